@@ -1044,6 +1044,13 @@ module evp_tb;
     #1;
     rst_core_n = 1'b0;
     rst_reg_n  = 1'b0;
+
+    // The simulator applies an asynchronous reset only on a falling edge, and
+    // a random start can leave the lanes' reset copies low already. A pulse on
+    // test_mode before the first clock edge lifts every reset net behind the
+    // synchronizers once, so that the reset then falls on each of them.
+    #1 test_mode = 1'b1;
+    #1 test_mode = 1'b0;
     repeat (2) @(posedge clk_core);
     checks_on = 1'b1;
     fork
