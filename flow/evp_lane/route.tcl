@@ -21,6 +21,11 @@ foreach {layer adjustment} $layer_adjustments {
 
 global_route -congestion_report_file $reports/9_route.congestion.rpt
 estimate_parasitics -global_routing
+
+# Slew and load are repaired again on routed wire lengths, with a margin,
+# because sign-off's extraction reads the long SRAM input nets slower than
+# the flow's estimate.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -hold -hold_margin $hold_margin
 repair_antennas -ratio_margin $antenna_margin
 detailed_placement

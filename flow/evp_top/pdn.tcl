@@ -76,8 +76,9 @@ foreach name {VDD VSS} {
 # Each channel gets a narrow pair of its own: VDD in its middle and VSS at
 # its east side. The channels' VSS straps join the VSS bar on TopMetal1; the
 # VDD ones get TopMetal2 straps, which also let a VDD tap stand at the die's
-# center line. The arm's east end, beyond the SRAMs, gets a VSS strap with a
-# TopMetal2 strap over it, since the east lanes' outermost straps are VDD.
+# center line. Where no lane VSS column lies within 50 um of the die's east
+# edge, the arm's east end beyond the SRAMs gets a VSS strap of its own with a
+# TopMetal2 strap over it.
 set channel_strap 4.0
 foreach channel_x [list 0.0 [expr {$west_lane_x + $lane_w}]] width [list $west_channel $lane_channel] {
     set vdd_x [expr {$channel_x + ($width - $channel_strap) / 2}]
@@ -85,8 +86,15 @@ foreach channel_x [list 0.0 [expr {$west_lane_x + $lane_w}]] width [list $west_c
     lappend columns [list VDD [dbu $vdd_x] [dbu [expr {$vdd_x + $channel_strap}]] channel]
     lappend columns [list VSS [dbu $vss_x] [dbu [expr {$vss_x + $channel_strap}]] channel]
 }
-set edge_x [expr {$die_w - 20.0}]
-lappend columns [list VSS [dbu $edge_x] [dbu [expr {$edge_x + $channel_strap}]] edge]
+set east_vss 0
+foreach column $columns {
+    lassign $column name x0 x1 kind
+    if {$name eq "VSS" && $kind eq "lane" && $x1 > [dbu [expr {$die_w - 50.0}]]} { set east_vss 1 }
+}
+if {!$east_vss} {
+    set edge_x [expr {$die_w - 20.0}]
+    lappend columns [list VSS [dbu $edge_x] [dbu [expr {$edge_x + $channel_strap}]] edge]
+}
 set columns [lsort -integer -index 1 $columns]
 
 # ------------------------------------------------------------------------------
@@ -257,8 +265,13 @@ foreach strap $tm2_straps {
 # Five taps per net, each at the foot of the TopMetal2 strap of its net
 # nearest to the middle of one fifth of the die width, so that most of a tap's
 # current rises straight up its own strap. A VSS tap joins its bar through a
-# TopMetal1 leg under the VDD bar.
+# TopMetal1 leg under the VDD bar. Taps are 29 um wide, twice a strap, so
+# that the VSS leg and its TopVia2 array keep their share of the drop. Straps
+# of the two nets stand only 25 um apart, so a VSS tap takes the nearest strap
+# that keeps it 20 um clear of every VDD tap.
 set taps {VDD {} VSS {}}
+set tap_width 29.0
+set tap_clear [expr {$tap_width + 20.0}]
 foreach name {VDD VSS} {
     set net [$block findNet $name]
     set bterm [$block findBTerm $name]
@@ -272,10 +285,19 @@ foreach name {VDD VSS} {
         foreach strap $tm2_straps {
             lassign $strap strap_net left right kind
             if {$strap_net ne $name} continue
-            set distance [expr {abs(($left + $right) / 2 - $target)}]
+            set center [expr {($left + $right) / 2}]
+            set crowded 0
+            foreach other [dict get $taps VDD] {
+                if {$name eq "VSS" && abs($center - $other) < $tap_clear} { set crowded 1 }
+            }
+            if {$crowded} continue
+            set distance [expr {abs($center - $target)}]
             if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $left $right] }
         }
         lassign $best distance left right
+        set center [expr {($left + $right) / 2}]
+        set left   [expr {$center - $tap_width / 2}]
+        set right  [expr {$center + $tap_width / 2}]
         set pin_top [expr {$name eq "VDD" ? $vdd_bar_y0 : $tap_vss_top}]
         add_shape $name $layer_tm2 $left 0 $right $pin_top
         if {$name eq "VSS"} { add_shape VSS $layer_tm1 $left 0 $right $vss_bar_y0 }

@@ -7,8 +7,8 @@
 set rail_width             0.44
 
 # TopMetal1 straps, the lane's supply pins
-set strap_width            6.0
-set strap_pitch          100.0
+set strap_width            6.5
+set strap_pitch           50.0
 
 # Metal5 straps across the SRAMs' Metal4 supply pins
 set sram_strap_width       5.0

@@ -15,6 +15,8 @@ set layer_adjustments {
 }
 
 # Repair and detailed route
+set slew_margin           20
+set cap_margin            10
 set antenna_margin        30
 set antenna_rounds         3
 set route_iterations      64
