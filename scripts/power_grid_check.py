@@ -573,7 +573,7 @@ def run(args, out):
             ends = [end for end in mesh.attach(args.tap_layer, cx, cy) if end[0] != "pad"]
             if not ends:
                 errors.append(f"{net} tap at ({cx:.2f}, {cy:.2f}) touches no wire of its net")
-            mesh.sources.append((cx, ends))
+            mesh.sources.append((rect, ends))
 
     # ------------------------------------------------------------------------------
     # Loads
@@ -624,8 +624,8 @@ def run(args, out):
                 load_names.append(name)
         if unplaced:
             errors.append(f"{unplaced} cells touch no {net} rail")
-        tap_nodes = [(x, np.unique([mesh.merged[mesh.node_of[index][0][position]] for index, position in ends]))
-                     for x, ends in mesh.sources if ends]
+        tap_nodes = [(rect, np.unique([mesh.merged[mesh.node_of[index][0][position]] for index, position in ends]))
+                     for rect, ends in mesh.sources if ends]
         source_nodes = np.unique(np.concatenate([nodes for _, nodes in tap_nodes])) if tap_nodes \
             else np.array([], dtype=int)
         if not len(source_nodes):
@@ -667,7 +667,19 @@ def run(args, out):
             errors.append(f"{net} drop {worst_mv:.2f} mV over the limit of {limit_mv:.1f} mV")
         tap_current = mesh.tap_amps.sum() * 1e3
         report.append(f"{'':6}taps deliver {tap_current:.1f} mA against {load_amps.sum() * 1e3:.1f} mA of load: "
-                      + ", ".join(f"{mesh.tap_amps[nodes].sum() * 1e3:.1f} at x = {x:.0f}" for x, nodes in mesh.tap_nodes))
+                      + ", ".join(f"{mesh.tap_amps[nodes].sum() * 1e3:.1f} at x = {(rect[0] + rect[2]) / 2:.0f}"
+                                  for rect, nodes in mesh.tap_nodes))
+
+    # Tap map for integration
+    tap_rows = [f"# evp_top supply taps, written by power_grid_check.py from {top.path}",
+                f"# die origin at the lower left corner, um; current at {args.scale}x the workload power",
+                "tap,net,layer,x0_um,y0_um,x1_um,y1_um,current_ma"]
+    for net, (mesh, *_rest) in results.items():
+        for index, (rect, nodes) in enumerate(sorted(mesh.tap_nodes, key=lambda tap: tap[0][0])):
+            tap_rows.append(f"{net}_{index},{net},{args.tap_layer},{rect[0]:.2f},{rect[1]:.2f},{rect[2]:.2f},"
+                            f"{rect[3]:.2f},{mesh.tap_amps[nodes].sum() * 1e3:.2f}")
+    (out / "tap_map.csv").write_text("\n".join(tap_rows) + "\n")
+    report.append(f"tap map   {out / 'tap_map.csv'}")
 
     # Shares of the levels
     top_layer = technology.order("TopMetal1")
