@@ -87,6 +87,21 @@ Figure                          Limit   Measured  Definition
 The testbench prints each figure and fails when one exceeds its limit. The
 measured values are those of the workload run in the lane's sign-off.
 
+1.4 RTL freeze
+--------------
+
+The RTL is frozen at commit a0ac168, the last change under ``rtl/``. Both
+levels have been taken from that RTL through placement, clock tree, routing,
+GDS and a whole sign-off run in every mode. A later change to the RTL must
+give its reason from a report, a review finding or a failing test, and is
+listed in the table below.
+
+====== ================================================= ==================================
+Commit Change                                            Reason
+====== ================================================= ==================================
+(none)
+====== ================================================= ==================================
+
 2 Clocks, modes and resets
 ==========================
 
