@@ -11,6 +11,35 @@ set reports $::env(FLOW_BUILD)/reports
 
 set_routing_layers -signal [list $routing_layer_min-$routing_layer_max] \
     -clock [list $routing_layer_min-$routing_layer_max]
+
+# ------------------------------------------------------------------------------
+# Diodes at the SRAM address pins
+# ------------------------------------------------------------------------------
+
+# Sign-off counts an SRAM pin's own Metal2 into the cumulative antenna ratio
+# and the router's check leaves it out, by about 100, so an address net that
+# the router passed was read at 201.5 against 200. Every address pin gets a
+# diode at the nearest row, which the legalizer finds.
+set block  [ord::get_db_block]
+set diode  [[ord::get_db] findMaster $antenna_diode]
+set placed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram} continue
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm getNet] eq "NULL" || ![string match $diode_pins $pin] && ![string match $diode_bist_pins $pin]} continue
+        set cell [odb::dbInst_create $block $diode sram_diode_$placed]
+        set box  [$iterm getBBox]
+        $cell setLocation [$box xMin] [$box yMin]
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect [$iterm getNet]
+        incr placed
+    }
+}
+global_connect
+detailed_placement
+check_placement
+puts "route: $placed diodes at SRAM address pins"
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -45,11 +74,13 @@ global_connect
 
 detailed_route -output_drc $reports/9_route.drc.rpt -droute_end_iter $route_iterations
 
-# Antenna rounds: diodes or jumpers on the nets that still break the rule,
-# then the detailed route again.
-for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
+# Antenna rounds: diodes on the nets within the margin of the rule, then
+# the detailed route again. The check alone knows no margin, and sign-off
+# read one SRAM address net at 201.5 that it had passed.
+for {set round 0} {$round < $antenna_rounds} {incr round} {
     repair_antennas -ratio_margin $antenna_margin
     detailed_route -output_drc $reports/9_route.drc.rpt -droute_end_iter $route_iterations
+    if {[check_antennas] == 0} break
 }
 check_antennas -report_file $reports/9_route.antenna.rpt
 

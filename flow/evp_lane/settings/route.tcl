@@ -14,6 +14,11 @@ set layer_adjustments {
     TopMetal1  0.15
 }
 
+# Antenna diodes at the SRAM address pins
+set antenna_diode         sg13g2_antennanp
+set diode_pins            {A_ADDR\[*\]}
+set diode_bist_pins       {A_BIST_ADDR\[*\]}
+
 # Repair and detailed route
 set slew_margin           20
 set cap_margin            10
