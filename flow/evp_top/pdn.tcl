@@ -147,14 +147,14 @@ pdngen
 # ------------------------------------------------------------------------------
 
 # Each rail carries 290 mA at 1.25 times the workload power, shared by the
-# lane columns of its net. Of the top's 13.5 mV at that power, 9 mV is left
+# lane columns of its net. Of the top's 13.5 mV at that power, 8.5 mV is left
 # to the straps and the rest to the south band, its vias and the lane pins.
 # A strap fed at its south end with current drawn evenly along its length
 # drops I * R / 2. The sign-off run sees the lanes' straps only as pins, so
 # no current is assumed to flow in them. The width also keeps the current
 # density under 70% of the layer's DC limit of 16 mA/um.
 set rail_current  0.290
-set strap_drop    0.009
+set strap_drop    0.0085
 set sheet_tm2     [$layer_tm2 getResistance]
 set density_limit [expr {0.7 * 16.0e-3}]
 foreach name {VDD VSS} {
@@ -248,30 +248,44 @@ foreach strap $tm2_straps {
     add_shape $name $layer_tm2 $left [expr {$name eq "VDD" ? $vdd_bar_y0 : $vss_strap_y0}] $right $die_h
 }
 
-# Wide TopMetal2 lines keep 5 um apart over parallel runs beyond 50 um.
+# Wide TopMetal2 lines keep 5 um apart over parallel runs beyond 50 um. A
+# signal wire between two straps needs 5 um on both sides, which the router
+# does not know, so narrower gaps are closed to it by a blockage.
+set wire_min [expr {[$layer_tm2 getWidth] / double($dbu)}]
+set closed   0
 set previous ""
 foreach strap $tm2_straps {
     lassign $strap name left right
-    if {$previous ne "" && $left - [lindex $previous 2] < 5.0} {
-        error [format "pdn: TopMetal2 straps at %.2f and %.2f are closer than 5 um" [lindex $previous 2] $left]
+    if {$previous ne ""} {
+        set gap [expr {$left - [lindex $previous 2]}]
+        if {$gap < 5.0} {
+            error [format "pdn: TopMetal2 straps at %.2f and %.2f are closer than 5 um" [lindex $previous 2] $left]
+        }
+        if {$gap < 10.0 + $wire_min} {
+            odb::dbObstruction_create $block $layer_tm2 [dbu [lindex $previous 2]] [dbu $vdd_bar_y0] [dbu $left] [dbu $die_h]
+            incr closed
+        }
     }
     set previous $strap
 }
+puts "pdn: $closed gaps between TopMetal2 straps closed to signal wires"
 
 # ------------------------------------------------------------------------------
 # Taps
 # ------------------------------------------------------------------------------
 
-# Five taps per net, each at the foot of the TopMetal2 strap of its net
-# nearest to the middle of one fifth of the die width, so that most of a tap's
-# current rises straight up its own strap. A VSS tap joins its bar through a
-# TopMetal1 leg under the VDD bar. Taps are 29 um wide, twice a strap, so
-# that the VSS leg and its TopVia2 array keep their share of the drop. Straps
-# of the two nets stand only 25 um apart, so a VSS tap takes the nearest strap
-# that keeps it 20 um clear of every VDD tap.
+# Five taps per net, each at the foot of a TopMetal2 strap of its net, so
+# that most of a tap's current rises straight up its own strap. A VSS tap
+# joins its bar through a TopMetal1 leg under the VDD bar. Taps are 29 um
+# wide, about twice a strap, so that the VSS leg and its TopVia2 array keep
+# their share of the drop. Straps of the two nets stand only 25 um apart, so
+# each pair straddles the middle of one fifth of the die width: VDD on the
+# strap nearest 37.5 um west of it and VSS nearest 37.5 um east, at least
+# 20 um clear of every VDD tap.
 set taps {VDD {} VSS {}}
-set tap_width 29.0
-set tap_clear [expr {$tap_width + 20.0}]
+set tap_width  29.0
+set tap_offset [dict create VDD -37.5 VSS 37.5]
+set tap_clear  [expr {$tap_width + 20.0}]
 foreach name {VDD VSS} {
     set net [$block findNet $name]
     set bterm [$block findBTerm $name]
@@ -280,7 +294,7 @@ foreach name {VDD VSS} {
     $bterm setSigType [expr {$name eq "VDD" ? "POWER" : "GROUND"}]
     $bterm setIoType INOUT
     for {set k 0} {$k < 5} {incr k} {
-        set target [expr {$die_w * (0.2 * $k + 0.1)}]
+        set target [expr {$die_w * (0.2 * $k + 0.1) + [dict get $tap_offset $name]}]
         set best ""
         foreach strap $tm2_straps {
             lassign $strap strap_net left right kind
