@@ -1129,29 +1129,32 @@ total                                  289 mA                      312,432 mA um
 =================== ================== ============== ============ ==================
 
 The drop is then 0.0145 x 312,432 / W mV with W in um. Section 15.4 leaves
-9.0 mV of the top's 13.5 mV for the straps, so W must be at least 503 um per
-net. The flow sizes the straps with a coarser model, in which each of the 18
-straps of a net carries 16.1 mA drawn evenly over the die height and drops
-I x R / 2. That asks for 28.85 um, rounded up to 29 um, and gives 8.95 mV. With
-18 straps of 29 um per net, W = 522 um and the drop by regions is 8.7 mV. The
-lane TopMetal1 straps below add to the conductance and are not counted here.
+8.5 mV of the top's 13.5 mV for the straps, so W must be at least 533 um per
+net. The flow sizes the straps with a coarser model, in which each strap of a
+lane column carries its share of 290 mA drawn evenly over the die height and
+drops I x R / 2. For the 38 VDD straps (7.6 mA each) that asks for 14.5 um and
+gives 8.48 mV, and for the 36 VSS straps (8.1 mA each) 15.5 um and 8.37 mV.
+With the two channel VDD straps described below counted, W is 580 um for VDD and
+558 um for VSS, and the drop by regions is 7.8 and 8.1 mV. The lane TopMetal1
+straps below add to the conductance and are not counted here.
 
 The straps lie over the lane straps of section 15.5. With the lane columns at
-x = 29.76 and 984.96 um, VDD straps are centered at x = 92.48 + 100k um and
-1,047.68 + 100k um, and VSS straps at x = 142.48 + 100k um and
-997.68 + 100k um, k from 0 to 8. The mirrored lanes in the east column line up
-because the lane pattern is symmetric about its vertical center line. The gap
-between neighboring straps over a lane is 21 um, above the 5 um that the
-wide-metal rule asks.
+x = 29.76 and 984.96 um, VDD straps are centered at x = 42.48 + 50k um and
+997.68 + 50k um, k from 0 to 18, and VSS straps at x = 67.48 + 50k um and
+1,022.68 + 50k um, k from 0 to 17. The mirrored lanes in the east column line
+up because the lane pattern is symmetric about its vertical center line. The
+gap between neighboring straps over a lane is 10 um, above the 5 um that the
+wide-metal rule asks. A signal wire in such a gap would need 5 um on both
+sides, so every gap narrower than 11.64 um carries a TopMetal2 routing
+blockage. The router does not know the rule.
 
 Each channel also has a pair of TopMetal1 straps 4 um wide, VDD in its middle
 and VSS 5 um from its east side. Each channel VDD strap has a TopMetal2 strap
-over it, 29 um wide in the west channel and 16.2 um wide in the lane channel,
-where it keeps exactly 5 um from the lane straps on either side. The channel
-VSS straps have no TopMetal2 above them and join the VSS bar on TopMetal1.
-A VSS TopMetal1 strap at the die's east edge, beyond the event SRAMs, carries a
-TopMetal2 strap of 29 um, because the east lanes' outermost straps are VDD.
-The TopMetal2 density is (36 x 29 + 29 + 16.2 + 29) / 1,910.4 = 59%.
+over it, 14.5 um wide, 13.1 um clear of the lane straps on either side. The
+channel VSS straps have no TopMetal2 above them and join the VSS bar on
+TopMetal1. The east lanes' outermost VSS column lies 37.7 um from the die's
+east edge, so the arm's east end needs no VSS strap of its own. The TopMetal2
+density is (580 + 558) / 1,910.4 = 60%.
 
 In the arm and the channels the top places a TopMetal1 strap in every strap
 column, as wide as the lane or channel strap of that column, and feeds its
@@ -1184,41 +1187,43 @@ continuous bar of its net. The VSS straps stop 5 um short of the VDD bar. The
 VSS bar is 29 um wide, because TopMetal1 wider than 30 um needs slits, and it
 keeps 2 um from the south lanes' straps. The band holds no rows.
 
-Each tap sits at the foot of the TopMetal2 strap of its net nearest to 0.1,
-0.3, 0.5, 0.7 and 0.9 of the die width. A tap is as wide as its strap. The tap
-centers are listed below.
+Each tap sits at the foot of a TopMetal2 strap of its net and is 29 um wide.
+Straps of the two nets stand 25 um apart, so each pair of taps straddles one
+of the points at 0.1, 0.3, 0.5, 0.7 and 0.9 of the die width. The VDD tap takes
+the strap nearest 37.5 um west of the point and the VSS tap the strap nearest
+37.5 um east of it, at least 20 um clear of every VDD tap. The tap centers are
+listed below.
 
 ====== =================================================================
 Net    Tap centers
 ====== =================================================================
-VDD    192.48, 592.48, 970.08, 1,347.68 and 1,747.68 um
-VSS    142.48, 542.48, 942.48, 1,297.68 and 1,697.68 um
+VDD    142.48, 542.48, 942.48, 1,297.68 and 1,697.68 um
+VSS    217.48, 617.48, 1,022.68, 1,372.68 and 1,772.68 um
 ====== =================================================================
 
-Neighboring taps of a net are 355 to 400 um apart, and each side of a tap
-serves at most about 200 um of bar. The VDD tap at 970.08 um stands on the lane
-channel's strap and is 16.2 um wide, and the others are 29 um wide. A VSS tap
-pin joins its leg through 70 TopVia2 cuts, and each VSS strap joins the bar
-through 154 cuts, in arrays of at most 20 um a side.
+Neighboring taps of a net are 350 to 405 um apart, and each side of a tap
+serves at most about 218 um of bar, at the VSS bar's west end and the VDD
+bar's east end. A VSS tap pin joins its leg through 70 TopVia2 cuts, and each
+VSS strap joins the bar through 77 cuts, in arrays of at most 20 um a side.
 
-Each side of a tap carries up to 29 mA in its bar, falling to 0 at 200 um. The
-drops in the south band, at 1.25 times, are listed below.
+Each side of a tap carries up to 33 mA in its bar, falling to 0 at its far
+end. The drops in the south band, at 1.25 times, are listed below.
 
 =================================================== ========== ==========
 Item                                                VDD        VSS
 =================================================== ========== ==========
-tap pin, 12 um of TopMetal2, 16.2 um wide, 58 mA    0.6 mV
+tap pin, 12 um of TopMetal2, 29 um wide, 58 mA      0.4 mV
 TopVia2 array under a VSS tap, 70 cuts, 58 mA                  1.8 mV
 VSS tap leg, 15.8 um of TopMetal1, 29 um wide                  0.7 mV
-bar, 200 um at 29 mA, 14 um TopMetal2 or 29 um      3.0 mV     2.1 mV
+bar, 218 um at 33 mA, 14 um TopMetal2 or 29 um      3.6 mV     2.6 mV
 TopMetal1
-VSS strap to bar, 154 cuts, 16.1 mA                            0.2 mV
-south band total                                    3.6 mV     4.8 mV
-straps                                              8.7 mV     8.7 mV
-top total, limit 13.5 mV                            12.3 mV    13.5 mV
+VSS strap to bar, 77 cuts, 8.1 mA                              0.2 mV
+south band total                                    3.9 mV     5.3 mV
+straps                                              7.8 mV     8.1 mV
+top total, limit 13.5 mV                            11.7 mV    13.4 mV
 =================================================== ========== ==========
 
-The VSS path reaches the top's share exactly in this estimate. Because the
+The VSS path stays just within the top's share in this estimate. Because the
 lane's own drop (section 15.5) is far below its share, the block's total stays
 within 21.6 mV.
 
@@ -1227,14 +1232,15 @@ within 21.6 mV.
 
 A lane's grid consists of Metal1 rails, TopMetal1 vertical straps and Metal5
 horizontal straps over the SRAMs. The TopMetal1 straps are the lane's supply
-pins and run its full height. They are 6 um wide at a pitch of 100 um per net.
-VDD straps are centered on the lane's vertical center line (x = 462.72 um) and
-every 100 um from it, and VSS straps midway, nine of each. The pattern is
+pins and run its full height. They are 6.5 um wide at a pitch of 50 um per
+net. VDD straps are centered on the lane's vertical center line (x = 462.72 um)
+and every 50 um from it, 19 in all, and VSS straps midway, 18 in all. The
+outermost straps, VDD, stand 12.72 um inside the lane's edges. The pattern is
 mirror-symmetric about that line, so the mirrored copies line up with the
 top's straps.
 
 Every crossing of a TopMetal1 strap with a Metal1 rail of its net carries a via
-stack, with 14 cuts on each of Via1 to Via4 and 6 cuts of TopVia1. A band
+stack, with 16 cuts on each of Via1 to Via4 and 7 cuts of TopVia1. A band
 20 um deep in front of each SRAM's pin edge has no rows, so it holds no cells
 and no supply via below TopMetal1, and the read and write buses can leave the
 pins.
@@ -1249,25 +1255,24 @@ from it.
 The lane's drop is estimated at 1.25 times with the mean current density of
 62.5 mA over the 496,783 um^2 of core less the SRAMs and their halos,
 1.26e-4 mA/um^2, doubled at hot spots. A Metal1 rail serves 7.56 um of row
-height and is fed every 100 um by straps of its net, so a stack feeds 100 um of
-rail, 0.19 mA at a hot spot.
+height and is fed every 50 um by straps of its net, so a stack feeds 50 um of
+rail, 0.095 mA at a hot spot.
 
 ===================================================== ==========
 Item                                                  Drop
 ===================================================== ==========
 TopMetal1 strap, fed along its length by TopVia2      under 0.1 mV
-via stack, 0.19 mA through 6.4 ohm                    1.2 mV
-Metal1 rail between straps, 100 um                    0.7 mV
-lane total, limit 8.1 mV                              1.9 mV
+via stack, 0.095 mA through 5.6 ohm                   0.5 mV
+Metal1 rail between straps, 50 um                     0.2 mV
+lane total, limit 8.1 mV                              0.8 mV
 ===================================================== ==========
 
 The lane's sign-off analysis, at the workload power and with the supplies
 ideal at its straps, gives 1.49 mV (0.138%) on VDD and 1.07 mV on VSS.
 
-The lane's TopMetal1 straps cover 18 x 6 / 925.44 = 11.7% of its area. The
-kit's rule TM1.c asks for a global TopMetal1 density of at least 25%, and the
-sign-off run does not check density. Whether fill or the chip level supplies
-the rest is an open point.
+The lane's TopMetal1 straps cover 37 x 6.5 / 925.44 = 26% of its area, above
+the global TopMetal1 density of 25% that the kit's rule TM1.c asks. The
+sign-off run does not check density.
 
 15.6 Event SRAM grid
 --------------------
@@ -1286,24 +1291,22 @@ The densities below are at 1.25 times, against 70% of each layer's limit.
 ========================================== ============ ========= ============ =======
 Conductor                                  Current      Width     Density      Limit
 ========================================== ============ ========= ============ =======
-VDD tap pin, TopMetal2, center tap         58 mA        16.2 um   3.6 mA/um    11.2
+VDD tap pin, TopMetal2                     58 mA        29 um     2.0 mA/um    11.2
 VSS tap pin and leg                        58 mA        29 um     2.0 mA/um    10.5
-VDD bar, TopMetal2                         29 mA        14 um     2.1 mA/um    11.2
-VSS bar, TopMetal1                         29 mA        29 um     1.0 mA/um    10.5
-TopMetal2 strap at its south end           16.1 mA      29 um     0.56 mA/um   11.2
-lane TopMetal1 strap, fed from one end     6.9 mA       6 um      1.2 mA/um    10.5
-Metal1 rail beside a stack, hot spot       0.095 mA     0.44 um   0.22 mA/um   0.7
-Via1 cut in a stack (14 cuts), hot spot    0.014 mA                            0.010
-TopVia1 cut in a stack (6 cuts), hot spot  0.032 mA                            0.17
+VDD bar, TopMetal2                         33 mA        14 um     2.4 mA/um    11.2
+VSS bar, TopMetal1                         33 mA        29 um     1.1 mA/um    10.5
+TopMetal2 strap at its south end           8.1 mA       15.5 um   0.52 mA/um   11.2
+lane TopMetal1 strap, fed from one end     3.5 mA       6.5 um    0.54 mA/um   10.5
+Metal1 rail beside a stack, hot spot       0.048 mA     0.44 um   0.11 mA/um   0.7
+Via1 cut in a stack (16 cuts), hot spot    0.0059 mA                           0.010
+TopVia1 cut in a stack (7 cuts), hot spot  0.014 mA                            0.17
 TopVia2 cut under a VSS tap (70 cuts)      0.83 mA                             5.7
-TopVia2 cut, VSS strap to bar (154 cuts)   0.10 mA                             5.7
+TopVia2 cut, VSS strap to bar (77 cuts)    0.11 mA                             5.7
 ========================================== ============ ========= ============ =======
 
-The Via1 cuts of a stack exceed the stricter reading of the limit at the
-hot-spot density of the estimate. At the mean density they carry 0.007 mA, and
-at 1.25 times the lane's sign-off power 0.006 mA at a hot spot. The sign-off
-runs check the IR drop but not the current density of the cuts, so this is an
-open point.
+Every conductor stays within its limit at the hot-spot density of the
+estimate. The sign-off runs check the IR drop but not the current density of
+the cuts, which the flat analysis of the project's own covers.
 
 A sign-off run of one level sees the other level's straps only as pins. The
 current that the south lanes' straps carry to the north is covered by the top's
