@@ -51,7 +51,7 @@ check-channels:
 # ------------------------------------------------------------------------------
 
 # $(1) case, $(2) command, $(3) message that the failure must print
-define expect_failure
+define expect_grid_failure
 	@mkdir -p $(GRID_BUILD)/faults
 	@if $(2) > $(GRID_BUILD)/faults/$(1).log 2>&1; then \
 	    echo "$(1): the check passed a bad input"; exit 1; fi
@@ -72,8 +72,8 @@ check-grid-faults: grid-python
 	@$(GRID_CHANNEL_CASE) --top-def $(GRID_CASES)/lanes_channels.def > $(GRID_BUILD)/faults/channels_good.log 2>&1 \
 	    || { tail -5 $(GRID_BUILD)/faults/channels_good.log; exit 1; }
 	@echo "good cases        pass"
-	$(call expect_failure,tap_missing,$(GRID_IR_CASE) --top-def $(GRID_CASES)/top_tap_missing.def --estimate-mw 0.2 --out $(GRID_BUILD)/faults/tap,south-edge taps)
-	$(call expect_failure,overload,$(GRID_IR_CASE) --top-def $(GRID_CASES)/top.def --estimate-mw 20 --out $(GRID_BUILD)/faults/overload,over the limit of)
-	$(call expect_failure,tm2_too_close,python3 scripts/tm2_spacing_check.py --def $(GRID_CASES)/tm2_too_close.def --tech-lef $(GRID_TECH_LEF) --report $(GRID_BUILD)/faults/tm2.rpt,^1 violations)
-	$(call expect_failure,wide_channel,$(GRID_CHANNEL_CASE) --top-def $(GRID_CASES)/lanes_wide_channel.def,is 40.00 um wide)
-	$(call expect_failure,missing_def,$(GRID_IR_CASE) --top-def $(GRID_CASES)/absent.def --estimate-mw 0.2 --out $(GRID_BUILD)/faults/absent,is missing)
+	$(call expect_grid_failure,tap_missing,$(GRID_IR_CASE) --top-def $(GRID_CASES)/top_tap_missing.def --estimate-mw 0.2 --out $(GRID_BUILD)/faults/tap,south-edge taps)
+	$(call expect_grid_failure,overload,$(GRID_IR_CASE) --top-def $(GRID_CASES)/top.def --estimate-mw 20 --out $(GRID_BUILD)/faults/overload,over the limit of)
+	$(call expect_grid_failure,tm2_too_close,python3 scripts/tm2_spacing_check.py --def $(GRID_CASES)/tm2_too_close.def --tech-lef $(GRID_TECH_LEF) --report $(GRID_BUILD)/faults/tm2.rpt,^1 violations)
+	$(call expect_grid_failure,wide_channel,$(GRID_CHANNEL_CASE) --top-def $(GRID_CASES)/lanes_wide_channel.def,is 40.00 um wide)
+	$(call expect_grid_failure,missing_def,$(GRID_IR_CASE) --top-def $(GRID_CASES)/absent.def --estimate-mw 0.2 --out $(GRID_BUILD)/faults/absent,is missing)

@@ -4,33 +4,33 @@ evp_lane,bench_lane_cycles_per_candidate,149
 evp_lane,bench_traffic_end_ns,759071
 evp_lane,bench_traffic_start_ns,657113
 evp_lane,bench_turnaround_cycles,6
-evp_lane,cell_area_um2,285610
+evp_lane,cell_area_um2,283397
 evp_lane,core_area_um2,832592
 evp_lane,die_area_um2,843057
 evp_lane,excepted_endpoints,0
 evp_lane,exceptions,6
-evp_lane,hold_slack_ns,0.059591
+evp_lane,hold_slack_ns,0.038064
 evp_lane,period_ns,8.51
-evp_lane,power_mw,22.21
-evp_lane,setup_slack_ns,1.06875
+evp_lane,power_mw,22.2496
+evp_lane,setup_slack_ns,0.922084
 evp_lane,synth_cells,15766
 evp_lane,timed_endpoints,19512
-evp_lane,wire_length_um,1.14436e+06
+evp_lane,wire_length_um,1.15759e+06
 evp_top,bench_cycles_per_candidate,37.25
 evp_top,bench_lane_cycles_per_candidate,149
 evp_top,bench_traffic_end_ns,759071
 evp_top,bench_traffic_start_ns,657113
 evp_top,bench_turnaround_cycles,6
-evp_top,cell_area_um2,172003
+evp_top,cell_area_um2,172372
 evp_top,core_area_um2,4.13059e+06
 evp_top,die_area_um2,4.24613e+06
 evp_top,excepted_endpoints,1450
 evp_top,exceptions,54
-evp_top,hold_slack_ns,0.066825
+evp_top,hold_slack_ns,0.066322
 evp_top,max_delays_ns,8.5
 evp_top,period_ns,8.51
-evp_top,power_mw,91.5417
-evp_top,setup_slack_ns,1.22174
-evp_top,synth_cells,5264
+evp_top,power_mw,91.7833
+evp_top,setup_slack_ns,0.931003
+evp_top,synth_cells,5257
 evp_top,timed_endpoints,18363
-evp_top,wire_length_um,1.03131e+06
+evp_top,wire_length_um,1.04741e+06
