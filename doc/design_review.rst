@@ -16,8 +16,8 @@ The column "Covered by" names the bench runs by their test and the physical
 items by the sign-off check that covers them. The column "Result" gives what
 has run. A bench run marked pass passes on the RTL and on both lane netlists,
 after synthesis and after routing, in gate simulation from three random start
-states and from all ones. All of these runs were made by the lane's sign-off at
-commit b535a45, which gives SIGNOFF PASS for ``evp_lane``.
+states and from all ones. All of these runs were made by the sign-off runs of
+run 007, which give SIGNOFF PASS for ``evp_lane`` and ``evp_top``.
 
 2 First review
 ==============
@@ -114,9 +114,9 @@ The findings of the first review are listed below.
        from the taps.
      - sign-off checks grid and ir at each level, a flat IR analysis of the
        merged grids from the taps
-     - lane: grid and ir pass, 1.49 mV (0.138%). Top sign-off not complete yet:
-       its latest run gives FAIL (crossings, drc, levels), with grid and ir
-       passing at 2.73 mV (0.252%)
+     - pass. Sign-off run 007: lane 0.057%, top 0.608% at the workload.
+       ``make check-ir-flat`` from the taps at 1.25 times: 0.38% (VDD) and
+       0.44% (VSS), Via1 to Via4 at 71.9% of the current limit
    * - R8
      - The event SRAMs have supply pins only on Metal4, which the top's
        TopMetal1 and TopMetal2 grid could not reach.
@@ -125,8 +125,8 @@ The findings of the first review are listed below.
        across its Metal4 pins, tied to the arm's TopMetal1 straps.
        The sign-off grid check covers every pin of both macros.
      - sign-off checks grid and ir of the top
-     - top sign-off not complete yet: its latest run gives FAIL (crossings,
-       drc, levels), with grid and ir passing
+     - pass. Sign-off run 007 of the top: grid and ir pass, and the flat
+       analysis loads both macros through their pins
    * - R9
      - The SRAM inputs need about 1.0 ns of hold at the slow corner against
        0.4 ns of flip-flop clock-to-output, so about 2,250 inputs (about 560
@@ -136,8 +136,9 @@ The findings of the first review are listed below.
        the setup loss is budgeted on the address and enable paths, and SRAM
        clock pins are left out of the skew figure.
      - sign-off checks slack and clocks, hold at every corner
-     - lane: pass, hold +0.060 ns at the fast corner, SRAM clocks advanced
-       0.895 ns at the slow corner. Top sign-off not complete yet
+     - pass. Sign-off run 007: hold +0.038 ns (lane) and +0.066 ns (top) at
+       the fast corner; SRAM clocks advanced 0.85 ns (lane) and 0.946 ns
+       (top) at the slow corner in the flow's clock tree stage
 
 3 Second review
 ===============

@@ -1001,10 +1001,9 @@ clock pin.
 =================================================== ========= ========= =========
 Quantity                                            Slow      Typical   Fast
 =================================================== ========= ========= =========
-mean arrival at the flip-flops                      1.344 ns  0.852 ns  0.573 ns
-skew over the flip-flops                            0.170 ns
-slew at the flip-flop clock pins                    77 ps
-SRAM clock advance                                  0.895 ns  0.565 ns  0.374 ns
+mean arrival at the flip-flops                      1.399 ns  0.884 ns  0.591 ns
+skew over the flip-flops                            0.155 ns
+slew at the flip-flop clock pins                    75 ps
 =================================================== ========= ========= =========
 
 The block's figures, with the lanes in place, are measured by the top's
@@ -1035,9 +1034,9 @@ flip-flops.
 
 The flow takes the SRAM clock pins out of the tree while it is built and then
 drives them through their own buffers, 0.85 ns ahead of the mean arrival at the
-flip-flops of their level. The lane's SRAMs are thus clocked 0.895 ns ahead at
-the slow corner (section 14.1), and the event SRAMs are set in the same way in
-the top. The lane's worst hold slack, at the fast corner, is +0.060 ns.
+flip-flops of their level. The flow's clock tree stage reads the lane's SRAMs
+0.850 and 0.847 ns ahead at the slow corner, and the top's event SRAMs
+0.946 ns. The lane's worst hold slack, at the fast corner, is +0.038 ns.
 
 At 0.7 ns the hold margin at the sharpest slew is zero after the hold
 uncertainty, so 0.7 ns is the floor. The advance also helps the read path,
@@ -1268,7 +1267,7 @@ lane total, limit 8.1 mV                              0.8 mV
 ===================================================== ==========
 
 The lane's sign-off analysis, at the workload power and with the supplies
-ideal at its straps, gives 1.49 mV (0.138%) on VDD and 1.07 mV on VSS.
+ideal at its straps, gives a worst drop of 0.615 mV (0.057%).
 
 The lane's TopMetal1 straps cover 37 x 6.5 / 925.44 = 26% of its area, above
 the global TopMetal1 density of 25% that the kit's rule TM1.c asks. The

@@ -15,6 +15,9 @@ Run  Level and flow state     Stage         WNS (ns)  TNS (ns)   Hold (ns)   Ove
 003  top, lane pins east      global route  +0.956    0          not timed   up to 602%          n/a        3,722,679 core (90%)
 004  lane, sign-off b535a45   sign-off      +1.069    0          +0.060      0                   0          285,610 cells
 005  top, sign-off c59dff1    sign-off      +1.222    0          +0.067      0                   0          see record
+006  flat grid, c59dff1       flat checks   +0.733    0          +0.052      n/a                 n/a        n/a                   
+007  lane, 50 um straps       sign-off      +0.922    0          +0.038      0                   0          283,397 cells
+007  top, 50 um lane straps   sign-off      +0.931    0          +0.066      0                   0          172,370 cells
 ===  =======================  ============  ========  =========  ==========  ==================  =========  ======================
 
 The records are listed below.
@@ -29,6 +32,8 @@ The records are listed below.
 * ``005-top-signoff.rst``: the top's whole sign-off.
 * ``006-grid-checks.rst``: the flat IR and current-density analysis from the
   taps, TopMetal2 spacing and channel widths.
+* ``007-lane-straps-and-signoff.rst``: the gate simulation's reset edge, the
+  lane straps at 50 um per net, and the passing sign-off runs of both levels.
 
 ``signoff.csv`` holds the figures of the recorded sign-off runs, and
 ``reports/`` short excerpts of the reports.
