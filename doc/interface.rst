@@ -41,7 +41,10 @@ Port             Dir   Width  Clock                        Meaning
 ``mbist_fail``   out   1      quasi-static                 BIST found a mismatch
 ================ ===== ====== ============================ ====================================
 
-The block also has the supply nets ``VDD`` and ``VSS``. The formats of
+The block also has the supply nets ``VDD`` and ``VSS``, each on five TopMetal2
+taps 29 um wide at the south edge (specification, section 15.4). The chip's
+core ring joins every tap. ``make handoff`` writes the tap map, with each
+tap's box and its current at 1.25 times the workload's power. The formats of
 ``cand_data`` and ``evt_data`` are given in the specification, sections 3.2 and
 3.4, and the candidate framing rule in section 3.3.
 

@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 Run 007: lane strap pitch, gate simulation and sign-off
-=====================================================
+=======================================================
 
 Two items were open after run 006: the top's gate simulation from one random
 start, and the current density of the lanes' Via1 to Via4 stacks in the flat

@@ -18,6 +18,7 @@ Run  Level and flow state     Stage         WNS (ns)  TNS (ns)   Hold (ns)   Ove
 006  flat grid, c59dff1       flat checks   +0.733    0          +0.052      n/a                 n/a        n/a                   
 007  lane, 50 um straps       sign-off      +0.922    0          +0.038      0                   0          283,397 cells
 007  top, 50 um lane straps   sign-off      +0.931    0          +0.066      0                   0          172,370 cells
+008  both, clean rebuild      sign-off      +0.922    0          +0.038      0                   0          as run 007
 ===  =======================  ============  ========  =========  ==========  ==================  =========  ======================
 
 The records are listed below.
@@ -34,6 +35,8 @@ The records are listed below.
   taps, TopMetal2 spacing and channel widths.
 * ``007-lane-straps-and-signoff.rst``: the gate simulation's reset edge, the
   lane straps at 50 um per net, and the passing sign-off runs of both levels.
+* ``008-make-signoff-clean.rst``: ``make signoff`` and ``make handoff`` as
+  one command each from a clean checkout.
 
 ``signoff.csv`` holds the figures of the recorded sign-off runs, and
 ``reports/`` short excerpts of the reports.
