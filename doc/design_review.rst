@@ -137,8 +137,8 @@ The findings of the first review are listed below.
        clock pins are left out of the skew figure.
      - sign-off checks slack and clocks, hold at every corner
      - pass. Sign-off run 007: hold +0.038 ns (lane) and +0.066 ns (top) at
-       the fast corner; SRAM clocks advanced 0.85 ns (lane) and 0.946 ns
-       (top) at the slow corner in the flow's clock tree stage
+       the fast corner; SRAM clocks advanced 0.836 ns (lane) and 0.942 ns
+       (top) at the slow corner in ``make flat-timing``
 
 3 Second review
 ===============

@@ -1034,9 +1034,11 @@ flip-flops.
 
 The flow takes the SRAM clock pins out of the tree while it is built and then
 drives them through their own buffers, 0.85 ns ahead of the mean arrival at the
-flip-flops of their level. The flow's clock tree stage reads the lane's SRAMs
-0.850 and 0.847 ns ahead at the slow corner, and the top's event SRAMs
-0.946 ns. The lane's worst hold slack, at the fast corner, is +0.038 ns.
+flip-flops of their level. The flat timing of the block, with extracted
+parasitics, reads every lane SRAM 0.836 ns ahead of its lane's flip-flops at
+the slow corner and the event SRAMs 0.942 ns ahead of the top's, and fails
+outside 0.7 to 1.0 ns. The lane's worst hold slack, at the fast corner, is
++0.038 ns.
 
 At 0.7 ns the hold margin at the sharpest slew is zero after the hold
 uncertainty, so 0.7 ns is the floor. The advance also helps the read path,

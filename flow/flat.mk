@@ -36,6 +36,8 @@ FLAT_INSERTION_MAX_NS ?=
 FLAT_SKEW_NS          ?=
 FLAT_SETUP_WNS_NS     ?=
 FLAT_HOLD_WNS_NS      ?=
+FLAT_ADVANCE_MIN_NS   ?=
+FLAT_ADVANCE_MAX_NS   ?=
 
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)/$(corner)/figures.tsv))
 
@@ -68,6 +70,7 @@ define flat_report
 	FLAT_STEP=report FLAT_RUNS="$(1)" FLAT_REPORT=$(2) FLAT_TOP=evp_top FLAT_CLOCK=clk_core \
 	FLAT_INSERTION_MAX_NS=$(FLAT_INSERTION_MAX_NS) FLAT_SKEW_NS=$(FLAT_SKEW_NS) \
 	FLAT_SETUP_WNS_NS=$(FLAT_SETUP_WNS_NS) FLAT_HOLD_WNS_NS=$(FLAT_HOLD_WNS_NS) \
+	FLAT_ADVANCE_MIN_NS=$(FLAT_ADVANCE_MIN_NS) FLAT_ADVANCE_MAX_NS=$(FLAT_ADVANCE_MAX_NS) \
 	$(FLAT_TIMER) $(FLAT_SCRIPT)
 endef
 
@@ -81,6 +84,14 @@ FLAT_FAULT_RUN := $(FLAT_FAULT)/func/slow_1p08V_125C/figures.tsv
 $(FLAT_FAULT_RUN): FLAT_LANES = u_lane0 u_lane1 u_lane2
 $(FLAT_FAULT_RUN): FLAT_REPORT = $(FLAT_FAULT)/flat_timing.rpt
 
-flat-timing-fault: $(FLAT_FAULT_RUN)
-	! $(call flat_report,$^,$(FLAT_FAULT)/flat_timing.rpt)
+# It must also fail where an SRAM clock advance misses its target, here the
+# good runs judged against a floor of 0.9 ns.
+flat-timing-fault: $(FLAT_FAULT_RUN) $(FLAT_RUNS)
+	! $(call flat_report,$(FLAT_FAULT_RUN),$(FLAT_FAULT)/flat_timing.rpt)
 	grep -q 'u_lane3: [0-9]* drivers without parasitics' $(FLAT_FAULT)/flat_timing.rpt
+	! $(MAKE) --no-print-directory flat-timing-report FLAT_ADVANCE_MIN_NS=0.9 FLAT_REPORT=$(FLAT_FAULT)/advance.rpt
+	grep -q 'advance_min_ns [0-9.]* against the target 0.9'  $(FLAT_FAULT)/advance.rpt
+
+.PHONY: flat-timing-report
+flat-timing-report:
+	$(call flat_report,$(FLAT_RUNS),$(FLAT_REPORT))

@@ -16,6 +16,8 @@ set limits {
     skew_ns          {0.7 max}
     setup_wns_ns     {0.0 min}
     hold_wns_ns      {0.0 min}
+    advance_min_ns   {0.7 min slow}
+    advance_max_ns   {1.0 max slow}
 }
 
 proc emit {key args} {
@@ -216,15 +218,20 @@ proc time_run {} {
     # purpose and stay out of the figures.
     set arrivals {}
     set levels {}
+    set memories {}
     foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
         set cell [get_cells -of_objects $pin]
-        if {[get_property [get_property $cell liberty_cell] is_memory]} continue
         set early [get_property $pin arrival_min_rise]
         set late  [get_property $pin arrival_max_rise]
         set arrival [expr {($early + $late) / 2}]
-        lappend arrivals $arrival
         set level [lindex [split [get_full_name $pin] /] 0]
-        dict lappend levels [expr {$level in $blocks ? $level : "top"}] $arrival
+        set level [expr {$level in $blocks ? $level : "top"}]
+        if {[get_property [get_property $cell liberty_cell] is_memory]} {
+            lappend memories [list [get_full_name $pin] $level $arrival]
+            continue
+        }
+        lappend arrivals $arrival
+        dict lappend levels $level $arrival
     }
     if {![llength $arrivals]} {
         fault "no flop on $clock"
@@ -245,6 +252,27 @@ proc time_run {} {
         set times [dict get $levels $level]
         emit level $level [llength $times] [figure [tcl::mathfunc::min {*}$times]] [figure [tcl::mathfunc::max {*}$times]]
     }
+
+    # --------------------------------------------------------------------------
+    # SRAM clock advance
+    # --------------------------------------------------------------------------
+
+    # Each SRAM clock pin against the mean arrival at the flops of its level
+    if {![llength $memories]} {
+        fault "no SRAM clock pin on $clock"
+        return
+    }
+    set advances {}
+    foreach memory $memories {
+        lassign $memory name level arrival
+        if {![dict exists $levels $level]} continue
+        set times [dict get $levels $level]
+        set advance [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $arrival}]
+        lappend advances $advance
+        emit sram $name [figure $advance]
+    }
+    emit advance_min_ns [figure [tcl::mathfunc::min {*}$advances]]
+    emit advance_max_ns [figure [tcl::mathfunc::max {*}$advances]]
 }
 
 # ==============================================================================
@@ -260,7 +288,7 @@ proc report_runs {} {
 
     set targets {}
     foreach {key limit} $limits {
-        lassign $limit value side
+        lassign $limit value side corner
         set variable FLAT_[string toupper [string map {_ns ""} $key]]_NS
         set target $value
         if {[info exists ::env($variable)] && $::env($variable) ne ""} {
@@ -270,7 +298,7 @@ proc report_runs {} {
                 set target $value
             }
         }
-        dict set targets $key [list $target $side]
+        dict set targets $key [list $target $side $corner]
     }
 
     # --------------------------------------------------------------------------
@@ -279,6 +307,7 @@ proc report_runs {} {
 
     set rows {}
     set levels {}
+    set srams {}
     set paths {}
     set inputs {}
     foreach file $::env(FLAT_RUNS) {
@@ -297,6 +326,7 @@ proc report_runs {} {
                 fault   { fault "$run: [lindex $fields 1]"; set verdict fail }
                 input   { dict set inputs [lindex $fields 2] [lrange $fields 1 end] }
                 level   { lappend levels [list $run {*}[lrange $fields 1 end]] }
+                sram    { lappend srams [list $run {*}[lrange $fields 1 end]] }
                 setup_path - hold_path { lappend paths [list $run $key {*}[lrange $fields 1 end]] }
                 default { dict set values $key [lindex $fields 1] }
             }
@@ -304,7 +334,8 @@ proc report_runs {} {
         close $stream
 
         dict for {key target} $targets {
-            lassign $target limit side
+            lassign $target limit side corner
+            if {$corner ne "" && ![string match "*/$corner*" $run]} continue
             if {![dict exists $values $key]} {
                 set verdict fail
                 continue
@@ -328,13 +359,16 @@ proc report_runs {} {
     puts $report "Targets: insertion <= [lindex [dict get $targets insertion_max_ns] 0] ns,\
         skew <= [lindex [dict get $targets skew_ns] 0] ns,\
         setup WNS >= [lindex [dict get $targets setup_wns_ns] 0] ns,\
-        hold WNS >= [lindex [dict get $targets hold_wns_ns] 0] ns."
+        hold WNS >= [lindex [dict get $targets hold_wns_ns] 0] ns,\
+        SRAM clock advance [lindex [dict get $targets advance_min_ns] 0] to\
+        [lindex [dict get $targets advance_max_ns] 0] ns at the slow corner."
     puts $report "Insertion is the rising edge's arrival at every $::env(FLAT_CLOCK) flop,\
         midway between early and late, SRAM clock pins excluded."
     puts $report ""
-    set columns {setup_wns_ns setup_tns_ns hold_wns_ns insertion_min_ns insertion_mean_ns insertion_max_ns skew_ns}
-    set layout "%-22s %8s %8s %8s %8s %8s %8s %8s %6s  %s"
-    puts $report [format $layout run setup TNS hold "ins min" "ins mean" "ins max" skew flops verdict]
+    set columns {setup_wns_ns setup_tns_ns hold_wns_ns insertion_min_ns insertion_mean_ns insertion_max_ns skew_ns
+                 advance_min_ns advance_max_ns}
+    set layout "%-22s %8s %8s %8s %8s %8s %8s %8s %8s %8s %6s  %s"
+    puts $report [format $layout run setup TNS hold "ins min" "ins mean" "ins max" skew "adv min" "adv max" flops verdict]
     foreach row $rows {
         lassign $row run values verdict
         set cells [lmap key [concat $columns flops] {
@@ -352,6 +386,17 @@ proc report_runs {} {
         }
         dict for {run span} $spans {
             puts $report [format "  %-22s %s" $run [join $span "  "]]
+        }
+    }
+    if {[llength $srams]} {
+        puts $report ""
+        puts $report "SRAM clock advance in the first slow run, against the mean flop arrival of the level (ns):"
+        set first ""
+        foreach sram $srams {
+            lassign $sram run name advance
+            if {![string match */slow* $run] || ($first ne "" && $run ne $first)} continue
+            set first $run
+            puts $report [format "  %-22s %-48s %s" $run $name $advance]
         }
     }
     if {[llength $paths]} {
