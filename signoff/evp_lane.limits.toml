@@ -44,3 +44,12 @@ max    = 160
 [[goal]]
 figure = "bench_turnaround_cycles"
 max    = 7
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Frozen with the RTL: 925.44 x 910.98 um at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 843058

@@ -96,3 +96,13 @@ driver    = "sg13g2_buf_8"
 [[goal]]
 figure = "bench_cycles_per_candidate"
 max    = 40
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Frozen with the RTL: 1,910.40 x 2,222.64 um, four lanes at 52% starting
+# utilization, two 29.76 um channels, the arm and the south supply band
+[[goal]]
+figure = "die_area_um2"
+max    = 4246132
