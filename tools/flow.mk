@@ -67,9 +67,12 @@ endef
 # GDS
 # ------------------------------------------------------------------------------
 
-# $(call stream_gds,TOP,DEF,LEF,CELL_GDS,TECH,MAP,GDS)
+# $(call stream_gds,TOP,DEF,LEF,CELL_GDS,TECH,MAP,GDS,BLOCKS,EMPTY)
+# BLOCKS lists hardened blocks as NAME=GDS, EMPTY matches cells that may
+# stay without layout.
 define stream_gds
 	GDS_TOP=$(1) GDS_DEF=$(2) GDS_LEF="$(3)" GDS_CELLS="$(4)" GDS_TECH=$(5) GDS_MAP=$(6) GDS_OUT=$(7) \
+	GDS_BLOCKS="$(8)" GDS_EMPTY='$(9)' \
 	$(STREAM) -zz -r $(CURDIR)/flow/lib/merge_gds.py > $(7:.gds=_gds.log) 2>&1 || { tail -20 $(7:.gds=_gds.log); rm -f $(7); exit 1; }
 	@grep -h '^merge_gds:' $(7:.gds=_gds.log)
 endef
