@@ -28,6 +28,9 @@ SRAM_GDS   = $(KIT)/sg13g2_sram/gds/$(1).gds
 STREAM_TECH := $(PLATFORM)/sg13g2.lyt
 STREAM_MAP  := $(PLATFORM)/sg13g2.map
 
+# The SRAMs' bit-cell wrappers are empty in the kit's GDS.
+SRAM_BITKIT := RM_IHPSG13_[0-9]P_BITKIT_.*
+
 # Clock gates come from the RTL's own slgcp instances, scan flops from the
 # scan swap after the floorplan.
 DONT_USE  := sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* \
@@ -167,7 +170,7 @@ $(LANE)/final/evp_lane.def $(LANE)/final/evp_lane.v: $(LANE)/10_final.odb
 	@test -s $@ || { echo "$@ missing, remove $< to rebuild it"; exit 1; }
 
 $(LANE)/final/evp_lane.gds: $(LANE)/final/evp_lane.def $(LANE)/stamps/gds
-	$(call stream_gds,evp_lane,$<,$(TECH_LEF) $(CELL_LEF) $(call SRAM_LEF,$(LANE_SRAM)),$(CELL_GDS) $(call SRAM_GDS,$(LANE_SRAM)),$(STREAM_TECH),$(STREAM_MAP),$@)
+	$(call stream_gds,evp_lane,$<,$(TECH_LEF) $(CELL_LEF) $(call SRAM_LEF,$(LANE_SRAM)),$(CELL_GDS) $(call SRAM_GDS,$(LANE_SRAM)),$(STREAM_TECH),$(STREAM_MAP),$@,,$(SRAM_BITKIT))
 
 $(LANE)/evp_lane_routed.png: $(LANE)/final/evp_lane.def
 	$(call layout_picture,$(TECH_LEF) $(CELL_LEF) $(call SRAM_LEF,$(LANE_SRAM)),$<,$@)

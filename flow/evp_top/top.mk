@@ -104,19 +104,15 @@ $(TOP)/evp_top_routed.png: $(TOP)/final/evp_top.def
 # ------------------------------------------------------------------------------
 
 # The routed DEF is streamed with the kit's cells and SRAM and the lane's own
-# GDS. The SRAM's bit-cell wrappers are empty in the kit's GDS.
+# GDS.
 LANE_GDS    ?= $(LANE)/final/evp_lane.gds
-TOP_GDS_KIT := $(PLATFORM)/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(TOP_SRAM).gds
+TOP_GDS_KIT := $(PLATFORM)/gds/sg13g2_stdcell.gds $(call SRAM_GDS,$(TOP_SRAM))
 
-$(TOP)/final/evp_top.lyt: $(TOP)/final/evp_top.def
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/sg13g2.lyt --output $@ \
-	    --lef-files $(TOP_LEF) --reference-dir $(@D) --map-files $(PLATFORM)/sg13g2.map
+$(TOP)/stamps/gds: FORCE
+	$(call content_stamp,flow/lib/merge_gds.py,$(TOP_LEF) $(STREAM_TECH) $(STREAM_MAP) $(TOP_GDS_KIT) $(shell $(STREAM) -v))
 
-$(TOP)/final/evp_top.gds: $(TOP)/final/evp_top.def $(TOP)/final/evp_top.lyt $(TOP_FLOW)/gds.py $(LANE_GDS)
-	$(STREAM) -zz -rd tech=$(TOP)/final/evp_top.lyt -rd design=$< -rd top=evp_top \
-	    -rd kit="$(TOP_GDS_KIT)" -rd blocks="evp_lane=$(LANE_GDS)" -rd empty='RM_IHPSG13_[0-9]P_BITKIT_.*' \
-	    -rd output=$@ -r $(TOP_FLOW)/gds.py > $(TOP)/logs/gds.log 2>&1 || { tail -20 $(TOP)/logs/gds.log; exit 1; }
-	@grep '^gds:' $(TOP)/logs/gds.log
+$(TOP)/final/evp_top.gds: $(TOP)/final/evp_top.def $(TOP)/stamps/gds $(LANE_GDS)
+	$(call stream_gds,evp_top,$<,$(TOP_LEF),$(TOP_GDS_KIT),$(STREAM_TECH),$(STREAM_MAP),$@,evp_lane=$(LANE_GDS),$(SRAM_BITKIT))
 
 # ------------------------------------------------------------------------------
 # Views
