@@ -143,7 +143,7 @@ $(LANE)/reports/ci_checks.ok: $(LANE)/6_stitched.odb $(LANE)/stamps/checks
 	@touch $@
 
 equiv-lane: $(LANE)/6_stitched.odb $(LANE)/synth/synth.v
-	$(call equivalence,evp_lane,$(LANE_RTL),MULTIPLIERS=$(MULTIPLIERS),$(LANE)/6_stitched.odb,$(LANE)/synth/stages,$(LANE)/eqcheck,$(LANE_LIBERTY),scan_out,scan_en=0,clk_core)
+	$(call equivalence,evp_lane,$(LANE_RTL),MULTIPLIERS=$(MULTIPLIERS),$(LANE)/6_stitched.odb,$(LANE)/synth/stages,$(LANE)/equivalence,$(LANE_LIBERTY),scan_out,scan_en=0,clk_core)
 
 check-floorplan-lane: $(LANE)/evp_lane.def
 	python3 scripts/check_floorplan.py --def $< --settings $(LANE_FLOW)/settings \
