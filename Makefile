@@ -51,7 +51,7 @@ LANE_SETUP    := $(LANE_FLOW)/setup.tcl flow/lib/stage.tcl $(LANE_SDC) $(wildcar
 LANE_SETTINGS  = $(addprefix $(LANE_FLOW)/settings/,$(addsuffix .tcl,$(1)))
 MULTIPLIERS   ?= 8
 
-.PHONY: synth-lane ci-lane place-lane equiv-lane lane-def lane-abstract count-lane \
+.PHONY: synth-lane ci-lane place-lane equiv-lane lane-def lane-abstract count-lane count-units \
         check-floorplan-lane cts-lane route-lane final-lane gds-lane
 
 synth-lane: $(LANE)/synth/synth.v
@@ -210,6 +210,13 @@ count-lane:
 # ==============================================================================
 
 -include flow/evp_top/top.mk
+
+# Cells and registers per unit at synthesis, and what placement added, for
+# both levels.
+count-units: $(LANE)/synth/synth.v $(LANE)/final/evp_lane.v $(TOP)/synth/synth.v $(TOP)/final/evp_top.v
+	python3 scripts/unit_counts.py --level evp_lane --placed $(LANE)/final/evp_lane.v $(LANE)/synth/synth.v
+	python3 scripts/unit_counts.py --level evp_top --placed $(TOP)/final/evp_top.v $(TOP)/synth/synth.v
+
 include tools/sim.mk
 
 # ==============================================================================

@@ -29,14 +29,14 @@ register port on its own clock.
 --------------------
 
 The block is hardened at two levels. The lane is placed four times in the top.
-The cell counts below exclude the SRAM macros. The lane's are those of its
-sign-off, and the top's, which exclude the lanes, those of its latest layout.
+The cell counts below exclude the SRAM macros and filler cells, and the top's
+exclude the lanes. They are those of the sign-off runs of run 007.
 
 =========== ======================= ============================= ============ ============
 Level       Module                  Instances                     Synthesis    Placed
 =========== ======================= ============================= ============ ============
-lane        ``evp_lane``            ``u_lane0`` to ``u_lane3``    15,766       18,578
-top         ``evp_top``             1                             5,264        8,748
+lane        ``evp_lane``            ``u_lane0`` to ``u_lane3``    15,766       18,251
+top         ``evp_top``             1                             5,257        8,689
 =========== ======================= ============================= ============ ============
 
 Each unit is one module. The units and their functions are listed below.
@@ -101,6 +101,74 @@ Commit Change                                            Reason
 ====== ================================================= ==================================
 (none)
 ====== ================================================= ==================================
+
+1.5 Size
+--------
+
+The plan estimated about 18,000 cells per lane and about 13,000 of the top's
+own as placed, about 85,000 for the block. With ``MULTIPLIERS`` at 8, the top
+of its range, the block measures as below (run 007). No unit was padded or cut
+to meet the estimate.
+
+============== ============ ============ ============
+Level          Planned      Synthesis    Placed
+============== ============ ============ ============
+lane           18,000       15,766       18,251
+top, own       13,000       5,257        8,689
+block          85,000       68,321       81,693
+============== ============ ============ ============
+
+The cells and registers of each unit at synthesis are listed below, as
+``make count-units`` prints them from the synthesized netlists. Clock gates
+and synchronizers count with the unit that holds them. Synthesis optimizes
+across unit borders, and 929 combinational cells of the lane lost their unit
+in the name. Every register that the units' functions need is present, as the
+last column shows.
+
+==================== ====== ========= ============================================================
+Unit                 Cells  Registers Registers held
+==================== ====== ========= ============================================================
+lane
+``evp_correlator``   6,236  458       per correlator, operand word (64), 8 products (128), word
+                                      sum (19), pass control
+``evp_score``        3,824  322       per correlator, energy term in three parts, partial dot
+                                      product, cost (32 each)
+``evp_interpolator`` 3,041  358       window sums, numerators and denominators of both axes,
+                                      sequential divider, residual product, result
+``evp_argmin``       577    135       running minimum per correlator, best cost, winner, pass
+                                      pipeline
+``evp_patch_buffer`` 487    482       next and current patch (200 pixel bits, S, P each)
+``evp_sram_512x64``  456    176       per SRAM, read-data capture (64), BIST command and compare
+``evp_sequencer``    216    73        read addresses, pending template write (43 bits), state
+no unit in name      929    0         logic merged across unit borders
+lane total           15,766 2,004
+top
+``evp_preprocessor`` 2,260  123       squarer pairs, patch sum and energy
+``evp_tag_fifo``     805    653       16 entries of 40 bits, pointers and count
+``evp_collector``    742    71        event register, lane turn, result ready
+``evp_input_stage``  313    258       three beats (192), coordinates and tag, framing
+``evp_dispatcher``   296    287       240-bit broadcast register, coordinates, lane loads
+``evp_sram_256x32_2p`` 223  44        per SRAM, BIST command, enable guard chain, compare
+``evp_mbist``        165    39        March C- element, address, background, result
+``evp_event_buffer`` 128    84        pointers, prefetch register (64)
+``evp_template_bus`` 121    101       held address and data, write to the lanes, handshake
+``evp_reg_port``     113    62        read data, status and error bits, synchronizers
+``evp_reset_sync``   4      4         two reset synchronizers
+``evp_top`` own      87     6         reset copies for the lanes, idle flag
+top total            5,257  1,732
+==================== ====== ========= ============================================================
+
+The top is 5,743 cells under its estimate at placement. Its largest stores,
+the 256-entry event FIFO and the templates, are SRAMs, the preprocessor
+shares eight squarers over the beats of a candidate, and the tag FIFO holds
+only the 40 bits of coordinates and tag that an event needs. Placement adds
+3,432 cells to the top: 1,535 buffers of the clock tree, the long nets across
+the die and timing repair, 1,356 antenna diodes beside the lanes' inputs and
+the gates that lane outputs drive, 404 tie cells for constant inputs, and 137
+inverters. The lane comes within 1.4% of its
+estimate. Placement adds 2,174 buffers, 155 inverters, 129 tie cells and 36
+antenna diodes at its SRAMs' address pins. The block is therefore 3.9% under
+the plan's 85,000 cells, which is a corrected estimate, not a target.
 
 2 Clocks, modes and resets
 ==========================
@@ -920,6 +988,11 @@ rounded up to 90 rows, 340.20 um, and each SRAM keeps 2 um from its edge of the
 arm. The SRAMs start 20 um east of the east lanes' pins. Rows keep 2 um from
 their long edges and 4 um from their short sides, where the macros' NWell
 reaches their edge.
+
+The outlines were frozen with the RTL and are limits of this specification.
+The lane's die is 925.44 x 910.98 um, at most 843,058 um^2, and the block's
+is 1,910.40 x 2,222.64 um, at most 4,246,132 um^2. Sign-off holds each
+level's die area to its limit.
 
 13.4 Pins
 ---------
