@@ -25,7 +25,7 @@ clock_tree_synthesis {*}$tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-lassign [clock_hang_macros $detached $sram_clock_advance $sram_clock_buffer] mean advances
+lassign [clock_hang_macros $detached $sram_clock_advance $sram_clock_buffer clk_core] mean advances
 puts [format "cts: mean register arrival %.3f ns" $mean]
 foreach {macro advance} $advances {
     puts [format "cts: %s clocked %.3f ns ahead of the registers" $macro $advance]
@@ -47,7 +47,7 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
-foreach {macro advance} [clock_macro_advances {A_CLK A_BIST_CLK}] {
+foreach {macro advance} [clock_macro_advances {A_CLK A_BIST_CLK} clk_core] {
     puts [format "cts: %s clocked %.3f ns ahead of the registers after repair" $macro $advance]
 }
 report_clock_skew > $::env(FLOW_BUILD)/reports/8_cts.skew.rpt

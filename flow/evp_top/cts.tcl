@@ -160,21 +160,9 @@ foreach name $balance_buffers {
 # ------------------------------------------------------------------------------
 
 # The SRAMs need about 1 ns of input hold at the slow corner, so their clock
-# pins are hung back 0.85 ns ahead of the top's clk_core registers. The
-# helper's mean takes in the clk_reg registers too, so the advance asked of it
-# is corrected by the difference.
+# pins are hung back 0.85 ns ahead of the top's clk_core registers.
 estimate_parasitics -placement
-set figures [block_clock_figures $lane_tables]
-set bias [expr {[clock_mean_register_arrival] - [dict get $figures top_mean]}]
-clock_hang_macros $sram_pins [expr {0.85 + $bias}] sg13g2_buf_8
-
-# The helper names each buffer after its macro, brackets included, which the
-# netlist and parasitics would read as a bus bit.
-foreach inst [$block getInsts] {
-    if {[regexp {^u_event_buffer.*_clock_buffer} [$inst getName]]} {
-        $inst rename [string map {[ _ ] _} [$inst getName]]
-    }
-}
+clock_hang_macros $sram_pins 0.85 sg13g2_buf_8 clk_core
 detailed_placement
 
 estimate_parasitics -placement

@@ -19,7 +19,9 @@ proc clock_detach_macros {pins} {
     return $detached
 }
 
-proc clock_mean_register_arrival {} {
+# Mean arrival at the clock pins of one clock's registers of this level,
+# those inside hardened blocks left out.
+proc clock_mean_register_arrival {clock} {
     set blocks {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock]} {
@@ -28,7 +30,7 @@ proc clock_mean_register_arrival {} {
     }
     set sum 0.0
     set count 0
-    foreach pin [all_registers -edge_triggered -clock_pins] {
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
         if {[dict exists $blocks [get_property [get_property $pin instance] ref_name]]} continue
         set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
         incr count
@@ -80,10 +82,10 @@ proc clock_distance {net x y} {
 # fed from the tree net whose arrival, with that buffer, comes nearest to the
 # registers' mean less the advance. Wire length is priced at 1 ps per 10 um.
 # Returns the registers' mean arrival and each macro's advance.
-proc clock_hang_macros {detached advance buffer} {
+proc clock_hang_macros {detached advance buffer clock} {
     set block [ord::get_db_block]
     set dbu   [$block getDefUnits]
-    set mean  [clock_mean_register_arrival]
+    set mean  [clock_mean_register_arrival $clock]
     set target [expr {$mean - $advance}]
 
     set groups {}
@@ -96,7 +98,9 @@ proc clock_hang_macros {detached advance buffer} {
         set root   [lindex $pairs 1]
         set pins   [lmap {iterm net} $pairs {set iterm}]
         lassign [[lindex $pins 0] getAvgXY] ok x y
-        set name   "[string map {. _ / _ \\ {}} [$inst getName]]_clock"
+        # Brackets are taken out too, or the netlist and parasitics would read
+        # the buffer's name as a bus bit.
+        set name   "[string map {. _ / _ \\ {} [ _ ] _} [$inst getName]]_clock"
 
         set estimate 0.15
         for {set try 0} {$try < 4} {incr try} {
@@ -143,8 +147,8 @@ proc clock_hang_macros {detached advance buffer} {
 }
 
 # Each macro's clock advance against the registers' mean arrival, as timed now.
-proc clock_macro_advances {pins} {
-    set mean [clock_mean_register_arrival]
+proc clock_macro_advances {pins clock} {
+    set mean [clock_mean_register_arrival $clock]
     set advances {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
