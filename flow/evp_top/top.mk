@@ -132,6 +132,41 @@ $(TOP)/views/evp_top.lef: $(TOP)/6_final.odb $(TOP_FLOW)/views.tcl
 $(TOP)/views/evp_top_%.lib: $(TOP)/6_final.odb $(TOP)/views/func_views.sdc $(TOP_FLOW)/views.tcl
 	$(call layout_step,$(TOP),$(TOP_FLOW)/views.tcl,views_$*,$*)
 
+# Hand-off constraints and timing models of every mode. Each mode's
+# constraints are written resolved, from a session on the sign-off
+# parasitics of all three corners, and each model from them less
+# set_driving_cell, one corner a session.
+TOP_MODES          := func shift mbist
+TOP_SIGNOFF        ?= build/signoff/evp_top
+TOP_RC_CORNER_slow := slow_1p08V_125C
+TOP_RC_CORNER_typ  := typ_1p20V_25C
+TOP_RC_CORNER_fast := fast_1p32V_m40C
+TOP_SIGNOFF_SPEF    = $(TOP_SIGNOFF)/parasitics/$(TOP_RC_CORNER_$(1)).spef
+TOP_VIEW_SPEF      := $(foreach corner,$(TOP_CORNERS),$(call TOP_SIGNOFF_SPEF,$(corner)))
+TOP_MODE_SDC       := $(foreach mode,$(TOP_MODES),$(TOP)/views/evp_top_$(mode).sdc)
+TOP_MODEL_SDC      := $(TOP_MODE_SDC:.sdc=_model.sdc)
+TOP_MODE_LIBS       = $(foreach corner,$(TOP_CORNERS),$(TOP)/views/evp_top_$(1)_$(corner).lib)
+
+.PHONY: mode-views-top
+mode-views-top: $(TOP_MODE_SDC) $(foreach mode,$(TOP_MODES),$(call TOP_MODE_LIBS,$(mode)))
+
+$(TOP_MODE_SDC) $(foreach mode,$(TOP_MODES),$(call TOP_MODE_LIBS,$(mode))): \
+    export VIEW_PARASITICS = $(foreach corner,$(TOP_CORNERS),$(corner) $(abspath $(call TOP_SIGNOFF_SPEF,$(corner))))
+
+$(TOP_MODE_SDC): $(TOP)/views/evp_top_%.sdc: constraints/evp_top/%.sdc $(TOP)/6_final.odb $(TOP_VIEW_SPEF) $(TOP_FLOW)/views.tcl
+	@mkdir -p $(@D)
+	$(call layout_step,$(TOP),$(TOP_FLOW)/views.tcl,views_sdc_$*,sdc:$*)
+
+$(TOP_MODEL_SDC): $(TOP)/views/evp_top_%_model.sdc: $(TOP)/views/evp_top_%.sdc
+	grep -v '^set_driving_cell' $< > $@
+
+define top_mode_model
+$(call TOP_MODE_LIBS,$(1)): $(TOP)/views/evp_top_$(1)_%.lib: $(TOP)/views/evp_top_$(1)_model.sdc $(TOP)/6_final.odb \
+    $(TOP_VIEW_SPEF) $(TOP_FLOW)/views.tcl
+	$$(call layout_step,$(TOP),$(TOP_FLOW)/views.tcl,views_$(1)_$$*,model:$(1):$$*)
+endef
+$(foreach mode,$(TOP_MODES),$(eval $(call top_mode_model,$(mode))))
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
