@@ -61,6 +61,7 @@ class Mesh:
         self.buckets = defaultdict(list)
         self.attachments = defaultdict(set)
         self.vias = []
+        self.links = []
         self.cut_area = {}
         self.sources = []
         self.shorts = []
@@ -104,6 +105,9 @@ class Mesh:
 
     def add_via(self, cut, count, ends, owner):
         self.vias.append((cut, count, ends, owner))
+
+    def add_link(self, ends, conductance, owner):
+        self.links.append((ends, conductance, owner))
 
     def join_overlaps(self):
         """Shorts between touching wires of one layer."""
@@ -181,6 +185,7 @@ class Mesh:
 
         via_ends = [([end_node(end, owner) for end in lower], [end_node(end, owner) for end in upper])
                     for cut, count, (lower, upper), owner in self.vias]
+        link_ends = [[[end_node(end, owner) for end in side] for side in ends] for ends, _, owner in self.links]
 
         # Touching wires and the wires under one via end become one node
         parent = list(range(len(node_x)))
@@ -208,6 +213,18 @@ class Mesh:
             branch_kind.append(2)
             branch_layer.append(layer_ids[cut])
             branch_measure.append(count)
+
+        # Links belong to no layer, so the density figures leave them out
+        for (_, conductance, _), nodes in zip(self.links, link_ends):
+            for side in nodes:
+                for node in side[1:]:
+                    union(side[0], node)
+            branch_a.append(nodes[0][0])
+            branch_b.append(nodes[1][0])
+            branch_g.append(conductance)
+            branch_kind.append(3)
+            branch_layer.append(-1)
+            branch_measure.append(1.0)
 
         # Merged nodes take one number each
         roots = np.array([root(node) for node in range(len(node_x))])
@@ -372,8 +389,14 @@ def main():
     parser.add_argument("--density-fraction", type=float, default=0.70)
     parser.add_argument("--taps", type=int, default=5, help="taps per net on the south edge")
     parser.add_argument("--tap-layer", default="TopMetal2")
+    parser.add_argument("--lane-model", choices=("grid", "pins"), default="grid",
+                        help="pins: each lane is its abstract's supply pins with its current at one node")
+    parser.add_argument("--lane-lef", help="lane abstract, for --lane-model pins")
+    parser.add_argument("--cell-drops", action="store_true", help="write the drop at every load")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if args.lane_model == "pins" and not args.lane_lef:
+        parser.error("--lane-model pins needs --lane-lef")
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -505,18 +528,61 @@ def run(args, out):
           f"at {args.scale}x, {block_watts * args.scale / args.supply * 1e3:.1f} mA per rail")
 
     # ------------------------------------------------------------------------------
+    # Lanes as their abstracts
+    # ------------------------------------------------------------------------------
+
+    # Each lane's wires, vias and cells give way to the supply pins of its
+    # abstract, and its whole current is drawn at one node tied through 1 mOhm
+    # to the centre of every pin shape. This is how the sign-off solver
+    # attaches a hardened block, so the two can be compared node by node.
+    pins_only = args.lane_model == "pins"
+    lane_watts = {}
+    if pins_only:
+        abstract = read_macros([args.lane_lef]).get(lane.name)
+        if abstract is None:
+            raise LayoutError(f"{args.lane_lef} has no macro {lane.name}")
+        if any(abs(a - b) > EPSILON for a, b in zip(abstract.size, lane_size)):
+            raise LayoutError(f"{args.lane_lef} gives {lane.name} the size {abstract.size}, the DEF {lane_size}")
+        for owner in placements:
+            lane_watts[owner] = sum(power.pop(key) for key in [key for key in power if key[0] == owner])
+        lanes_text = (f"pins of {Path(args.lane_lef).name} only, each lane's "
+                      f"{max(lane_watts.values()) * 1e3:.2f} mW at one node on every pin")
+    else:
+        lanes_text = "each lane's own grid and cells"
+    print(f"lanes     {lanes_text}")
+
+    def star(owner):
+        px, py, _ = placements[owner]
+        return ("pad", ("TopMetal1", round(px + lane_size[0] / 2, 3), round(py + lane_size[1] / 2, 3), "star"))
+
+    # ------------------------------------------------------------------------------
     # Meshes
     # ------------------------------------------------------------------------------
 
     meshes = {net: Mesh(technology, net) for net in nets}
     for owner, design in levels:
+        if pins_only and owner != "top":
+            continue
         for net, layer, rect, shape in design.special_wires:
             if net in meshes and layer in technology.sheet:
                 meshes[net].add_wire(layer, rect_to_die(owner, rect), owner)
 
+    lane_pins = defaultdict(list)
+    if pins_only:
+        for owner in sorted(placements):
+            px, py, orientation = placements[owner]
+            for pin, (use, shapes) in abstract.supply_pins.items():
+                net = next(n for n, u in nets.items() if u == use)
+                for layer, rect in shapes:
+                    placed = transform_rect(rect, orientation, lane_size[0], lane_size[1], (px, py))
+                    meshes[net].add_wire(layer, placed, owner)
+                    lane_pins[(owner, net)].append((layer, placed))
+
     # SRAM supply pins become wires of their net
     sram_pins = defaultdict(list)
     for owner, design in levels:
+        if pins_only and owner != "top":
+            continue
         for name, (master, x, y, orientation) in design.components.items():
             if not is_sram(master):
                 continue
@@ -534,6 +600,8 @@ def run(args, out):
     # Vias
     geometry = {}
     for owner, design in levels:
+        if pins_only and owner != "top":
+            continue
         for net, name, x, y in design.special_vias:
             if net not in meshes:
                 continue
@@ -550,6 +618,12 @@ def run(args, out):
                 ends.append(mesh.attach(layer, px, py))
             mesh.add_via(cut, count, ends, owner)
             mesh.cut_area[cut] = cut_area
+
+    for (owner, net), shapes in lane_pins.items():
+        for layer, rect in shapes:
+            ends = [end for end in meshes[net].attach(layer, (rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2)
+                    if end[0] != "pad"]
+            meshes[net].add_link(([star(owner)], ends), 1e3, owner)
 
     # Taps
     taps = defaultdict(list)
@@ -622,6 +696,11 @@ def run(args, out):
                 load_amps.append(amps)
                 load_owner.append(owner)
                 load_names.append(name)
+        for owner in sorted(lane_watts):
+            load_nodes.append(mesh.pad_ids[star(owner)[1]])
+            load_amps.append(lane_watts[owner] * args.scale / args.supply)
+            load_owner.append(owner)
+            load_names.append(f"{owner} pins")
         if unplaced:
             errors.append(f"{unplaced} cells touch no {net} rail")
         tap_nodes = [(rect, np.unique([mesh.merged[mesh.node_of[index][0][position]] for index, position in ends]))
@@ -652,7 +731,8 @@ def run(args, out):
               f"lane DEF  {lane.path} ({stamp(lane.path)})",
               f"power     {source}",
               f"block     {block_watts * 1e3:.1f} mW, {block_watts * args.scale / args.supply * 1e3:.1f} mA per rail "
-              f"at {args.scale}x", ""]
+              f"at {args.scale}x",
+              f"lanes     {lanes_text}", ""]
     report.append(f"{'net':<6}{'worst drop':>12}{'pct':>8}{'limit':>10}  {'x':>9}{'y':>9}  {'layer':<10}{'where'}")
     layers = technology.layers
     for net, (mesh, load_nodes, load_amps, load_owner, source_nodes) in results.items():
@@ -704,10 +784,22 @@ def run(args, out):
             if owner == "top":
                 report.append(f"{net:<6}{owner:<10}{worst:>8.2f}{'':>9}{'':>8}")
                 continue
+            if pins_only:
+                report.append(f"{net:<6}{owner:<10}{worst:>8.2f}{pins_drop.get(owner, 0.0) * 1e3:>9.2f}{'':>8}")
+                continue
             members = mesh.owner == owner
             alone = mesh.alone(load_nodes, load_amps, members, members & (mesh.layer == top_layer))
             alone_worst = np.nanmax(alone[load_nodes[mask]]) * 1e3
             report.append(f"{net:<6}{owner:<10}{worst:>8.2f}{pins_drop.get(owner, 0.0) * 1e3:>9.2f}{alone_worst:>8.2f}")
+
+    if args.cell_drops:
+        rows = ["net,level,instance,x_um,y_um,drop_mv"]
+        for net, (mesh, load_nodes, load_amps, load_owner, source_nodes) in results.items():
+            for node, owner, name in zip(load_nodes, load_owner, mesh.load_names):
+                rows.append(f"{net},{owner},{name.replace(chr(92), '')},{mesh.x[node]:.3f},{mesh.y[node]:.3f},"
+                            f"{mesh.drop[node] * 1e3:.4f}")
+        (out / "cell_drops.csv").write_text("\n".join(rows) + "\n")
+        report.append(f"cell drops {out / 'cell_drops.csv'}")
 
     # Connectivity
     report += ["", "Connectivity"]
