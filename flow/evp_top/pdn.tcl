@@ -146,9 +146,11 @@ pdngen
 # TopMetal2 strap width from the static drop budget
 # ------------------------------------------------------------------------------
 
-# Each rail carries 290 mA at 1.25 times the workload power, shared by the
-# lane columns of its net. Of the top's 13.5 mV at that power, 8.5 mV is left
-# to the straps and the rest to the south band, its vias and the lane pins.
+# The straps are sized for the block's estimate of 250 mW, 290 mA per rail
+# at 1.25 times, shared by the lane columns of its net. The measured workload
+# power, 91.8 mW, gives 106 mA per rail at 1.25 times. Of the top's 13.5 mV
+# at 1.25 times, 8.5 mV is left to the straps and the rest to the south band,
+# its vias and the lane pins.
 # A strap fed at its south end with current drawn evenly along its length
 # drops I * R / 2. The sign-off run sees the lanes' straps only as pins, so
 # no current is assumed to flow in them. The width also keeps the current
