@@ -771,7 +771,10 @@ module evp_tb;
     poll_status(STATUS_IDLE | STATUS_LOAD_ACTIVE, STATUS_IDLE | STATUS_LOAD_ACTIVE, "after the sweeps");
     reg_wr(CONTROL, 32'h0);
     ready_mode = READY_HIGH;
-    push_group(G_SWEEP, 0, case_count(G_SWEEP));
+
+    // Four rounds of an odd count, so that with round-robin dispatch every
+    // swept half-word is scored in each of the four lanes
+    push_group(G_SWEEP, 0, 4 * case_count(G_SWEEP));
     drain("swept templates");
   endtask
 
@@ -913,8 +916,8 @@ module evp_tb;
 
   // BIST during traffic, then a core reset and a reload with the pin still
   // high; then BIST from the idle load state with a template write, which
-  // BIST must drop, a restart that clears mbist_done, and core resets during
-  // runs
+  // BIST must drop, a restart that clears mbist_done, core resets during
+  // runs, and the pin rising around the release of a core reset
   task automatic run_mbist();
     longint length;
     load_templates(1'b0, 1'b1);
@@ -962,15 +965,15 @@ module evp_tb;
     wait_mbist_done(1'b0, length);
     mbist_start = 1'b0;
 
-    mbist_reset_sweep();
+    mbist_reset_sweep(length);
+    mbist_release_sweep(length);
   endtask
 
   // A core reset clears the BIST state, so after a reset at any point of a
   // run the next run takes as many cycles as an undisturbed one and passes.
   // The resets fall on every cycle of the entry, inside the march and just
   // before mbist_done, each with the pin held high through it.
-  task automatic mbist_reset_sweep();
-    longint reference;
+  task automatic mbist_reset_sweep(output longint reference);
     longint length;
     core_cycles(20);
     mbist_raise_aligned();
@@ -997,6 +1000,37 @@ module evp_tb;
       if (length != reference)
         fail($sformatf("run after a reset %0d cycles into a run takes %0d cycles, an undisturbed one %0d",
                        mbist_offsets[i], length, reference));
+    end
+  endtask
+
+  // The pin rises in the middle of each cycle from the release of a core reset
+  // to the seventh edge after it. The fourth rising edge after rst_core_n
+  // rises is the first to sample the pin, so a rise before it starts no run,
+  // and one after it starts a run of the usual length. After a rise that must
+  // not start a run, a run started later must still take the usual length,
+  // which it would not if a run had started at the release.
+  task automatic mbist_release_sweep(input longint reference);
+    longint length;
+    for (int k = 0; k <= 6; k++) begin
+      core_cycles(20);
+      core_reset(16);
+      repeat (k) @(posedge clk_core);
+      #(period_ns / 2.0) mbist_raise();
+      if (k < 4) begin
+        repeat (40) begin
+          @(negedge clk_core);
+          if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+            fail($sformatf("pin rising %0d edges after the reset release: BIST outputs not 0", k));
+        end
+        mbist_start = 1'b0;
+        core_cycles(20);
+        mbist_raise_aligned();
+      end
+      wait_mbist_done(1'b0, length);
+      mbist_start = 1'b0;
+      if (length != reference)
+        fail($sformatf("pin rising %0d edges after the reset release: run takes %0d cycles, an undisturbed one %0d",
+                       k, length, reference));
     end
   endtask
 
