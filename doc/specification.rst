@@ -1141,8 +1141,26 @@ are designed at 1.25 times that power, 312.5 mW, which at the slow corner's
 1.08 V is 290 mA per rail and 58 mA per tap. The estimate is split into
 62.5 mA per lane and 39 mA for the top's own logic and event SRAMs, per rail at
 1.25 times. The SRAM Liberty files carry no power figures, so the macros are
-included in these shares. The lane's sign-off power analysis of the workload
-gives 22.2 mW for one lane, against the 54 mW of its share at workload.
+included in these shares. The grid was sized for the estimate.
+
+The workload measures less (run 007). Its sign-off power analysis gives
+91.8 mW for the block, 22.25 mW for each lane and 2.79 mW for the top's own
+cells and event SRAMs. The currents at 1.25 times each power are listed below.
+
+================================= =================== ===================
+Current at 1.25x, per rail        Estimate, 250 mW    Measured, 91.8 mW
+================================= =================== ===================
+block                             290 mA              106.2 mA
+one lane                          62.5 mA             25.8 mA
+top's own cells and event SRAMs   39 mA               3.2 mA
+one tap, mean                     58 mA               21.2 mA
+one tap, flat analysis            n/a                 15.7 to 25.1 mA VDD,
+                                                      17.1 to 23.5 mA VSS
+================================= =================== ===================
+
+The measured current is 37% of the estimate, so the grid keeps a factor of
+2.73 on the current that it was sized for. Unless a figure is marked as
+measured, the currents of this section are those of the estimate.
 
 The static drop limit is 2% of 1.08 V per rail at 1.25 times. It is shared
 between the levels, because their drops add.
@@ -1360,7 +1378,8 @@ grid check covers every pin of both macros.
 15.7 Current density
 --------------------
 
-The densities below are at 1.25 times, against 70% of each layer's limit.
+The densities below are at 1.25 times the estimate, against 70% of each
+layer's limit. At the measured power every current is 37% of its value here.
 
 ========================================== ============ ========= ============ =======
 Conductor                                  Current      Width     Density      Limit
@@ -1386,6 +1405,47 @@ A sign-off run of one level sees the other level's straps only as pins. The
 current that the south lanes' straps carry to the north is covered by the top's
 own TopMetal2, and a flat analysis of the merged grids from the taps gives the
 block's figures for IR drop and current density.
+
+15.8 Drop of the block
+----------------------
+
+Each level's sign-off run sees the other level only as pins. The top's run
+ties a lane's supply pins together and draws the lane's power there, and the
+lane's run feeds its pins ideally. The flat analysis solves the merged grids
+of the top and the four lanes from the taps and gives the block's figure. The
+drop per rail at 1.25 times the measured power is listed below (run 009, on
+the layout of run 007).
+
+============================================ ================== ==================
+Item                                         VDD                VSS
+============================================ ================== ==================
+lane, its own sign-off run                   0.77 mV            0.72 mV
+top, its own sign-off run                    7.41 mV            8.20 mV
+of which the solver's strap branches         5.86 mV            5.76 mV
+sum of the two sign-off runs                 8.18 mV (0.76%)    8.92 mV (0.83%)
+flat analysis, at the worst lane's pins      3.47 mV            4.02 mV
+flat analysis, inside that lane              0.66 mV            0.69 mV
+flat analysis, block                         4.13 mV (0.38%)    4.71 mV (0.44%)
+limit                                        21.6 mV (2%)       21.6 mV (2%)
+============================================ ================== ==================
+
+The top's sign-off run reads 0.608% at the workload (5.93 mV on VDD and
+6.56 mV on VSS), against its share of 1.0%. About 4.7 mV of that comes from
+the sign-off solver's mesh, not from the grid. The solver holds each
+TopMetal2 strap as a chain of nodes that starts above the south band and joins
+the band only through one branch from the strap's north end, as long as the
+strap. At the workload 40 such branches carry all 85.0 mA of VDD and 36 carry
+83.0 mA of VSS, with a median of 4.69 and 4.61 mV across one branch. The same
+grid, with each lane's current drawn at its pins as the sign-off run draws it,
+gives 1.16 mV on VDD and 1.86 mV on VSS in the flat analysis. With VDD straps
+of 20.5 um, drawn only for this study, the solver joined them to the band at
+their south ends, and the sign-off VDD figure fell from 5.93 to 1.46 mV. They break the
+TopMetal2 spacing rule and were not kept.
+
+The sum of the two sign-off runs counts the solver's branches and lies above
+the flat figure, and both are within the limit. The block's worst drop,
+4.71 mV on VSS, would reach the 21.6 mV limit at about 526 mW with the same
+spread of power.
 
 16 Timing budgets
 =================
