@@ -1437,9 +1437,10 @@ the band only through one branch from the strap's north end, as long as the
 strap. At the workload 40 such branches carry all 85.0 mA of VDD and 36 carry
 83.0 mA of VSS, with a median of 4.69 and 4.61 mV across one branch. The same
 grid, with each lane's current drawn at its pins as the sign-off run draws it,
-gives 1.16 mV on VDD and 1.86 mV on VSS in the flat analysis. With VDD straps
-of 20.5 um, drawn only for this study, the solver joined them to the band at
-their south ends, and the sign-off VDD figure fell from 5.93 to 1.46 mV. They break the
+gives 1.16 mV on VDD and 1.86 mV on VSS in the flat analysis. With straps of
+20.5 um, drawn only for this study, the solver joined the VDD straps to the
+band at their south ends, and the sign-off VDD figure fell from 5.93 to
+1.46 mV. They break the
 TopMetal2 spacing rule and were not kept.
 
 The sum of the two sign-off runs counts the solver's branches and lies above
