@@ -1,0 +1,649 @@
+=============================
+Farnham-EVP Integration Notes
+=============================
+
+1 Block
+=======
+
+``evp_top`` is delivered as a hard macro in IHP SG13G2. It contains the top's
+own logic, the two event SRAMs and four placed copies of the hardened lane
+``evp_lane`` (``u_lane0`` to ``u_lane3``), ten SRAM macros in all. The core
+clock ``clk_core`` runs at 117.5 MHz (8.51 ns) and the register clock
+``clk_reg`` at 25 MHz (40 ns). Candidates enter on the west edge, events leave
+on the east edge, and the clocks, resets, register port, test pins and supply
+taps are on the south edge. The function, ports and registers are given in the
+Farnham-EVP Specification and the Farnham-EVP Interface Specification.
+
+Every figure below names the run it comes from. Runs 007 and 008 both built
+commit c0d2d60. Run 007 is the signed-off build, and run 008 rebuilt it from a
+clean checkout and gave every sign-off figure, the flat timing report and the
+tap map unchanged.
+
+1.1 Outline and orientation
+---------------------------
+
+The outline is 1,910.40 x 2,222.64 um (4,246,131 um^2), with its origin at the
+lower left corner (run 007). The block is placed at R0, as built, with the
+supply taps facing the chip's core ring on the south side. Every side and
+position in this document is given for that orientation.
+
+The layout reaches slightly beyond the outline at the ends of the standard
+cell rows. NWell and pSD extend 0.24 um past the west edge along the west
+channel (y = 56.5 to 2,219.0 um), and NWell 0.24 um and pSD 0.07 um past the
+east edge along the arm (y = 971.3 to 1,304.3 um), as read from the GDS of run
+007. The abstract does not show these shapes, so the chip must keep its own
+wells and implants clear of them by the kit's spacing rules.
+
+1.2 Pins
+--------
+
+Every signal pin sits on the outline and is reached from outside it. The pins
+are grouped by interface as listed below. Positions are pin centers in um,
+along the edge named (run 007). The position of each single pin is in the
+abstract.
+
+======================== ======================================== ====== ========================== ===========================
+Interface                Ports                                    Edge   Layers                     Position
+======================== ======================================== ====== ========================== ===========================
+candidate stream         ``cand_valid``, ``cand_last``,           west   Metal3 (63), Metal5 (4)    y = 988.26 to 1,244.46
+                         ``cand_data[63:0]``, ``cand_ready``
+event stream             ``evt_ready``, ``evt_valid``,            east   Metal3 (41), Metal5 (25)   y = 1,099.98 to 1,176.42
+                         ``evt_data[63:0]``
+clocks                   ``clk_core``, ``clk_reg``                south  Metal2                     x = 14.88, 19.68
+resets, register port    ``rst_core_n``, ``rst_reg_n``,           south  Metal2 (52), Metal4 (33)   x = 32.16 to 159.84
+                         ``reg_req``, ``reg_write``,
+                         ``reg_addr[15:0]``, ``reg_wdata[31:0]``,
+                         ``reg_ack``, ``reg_rdata[31:0]``
+test                     ``test_mode``, ``scan_en``,              south  Metal2 (21), Metal4 (24)   x = 910.56 to 1,029.60
+                         ``scan_in[19:0]``, ``scan_out[19:0]``,
+                         ``mbist_start``, ``mbist_done``,
+                         ``mbist_fail``
+supply                   ``VDD``, ``VSS``, five taps each         south  TopMetal2                  section 6.1
+======================== ======================================== ====== ========================== ===========================
+
+The west and east pins are 0.72 um deep and 0.20 um wide, and they lie along
+the arm, which spans y = 967.68 to 1,307.88 um. The south signal pins are
+0.20 um wide and 0.72 um deep, except the two clock pins, which are 0.30 um
+wide and 1.00 um deep. The clock pins stand at the foot of the west channel,
+where the block's clock trunk starts, and the test pins at the foot of the
+channel between the south lanes, whose center is at x = 970.08 um. On the
+south edge a Metal2 pin may lie under a Metal4 pin at the same x (for example
+``mbist_start`` and ``scan_out[8]`` at x = 917.28 um), so the chip reaches
+each on its own layer.
+
+1.3 Layers
+----------
+
+The block uses every metal layer from Metal1 to TopMetal2. Its own signals are
+routed on Metal1 to TopMetal2 and its clocks on Metal2 to TopMetal2 (run 007).
+Its supply straps run north and south over the whole height on TopMetal2,
+25 um apart, above the TopMetal1 straps of the lanes and channels. The
+abstract therefore carries an obstruction over the whole outline on each of
+Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1 and TopMetal2.
+
+The chip may route nothing over the block on any layer. Its own straps and
+ring stop at the outline, and its supply reaches the block only through the
+taps of section 6.1.
+
+2 Clocking
+==========
+
+2.1 Clocks
+----------
+
+``clk_core`` comes from the chip's clock divider, which is fed from a pad, and
+enters at the southwest corner. The block's constraints declare it with a
+``create_clock`` on the ``clk_core`` port, at 8.51 ns in func and mbist and at
+40 ns in shift. At the chip level the clock at that port is the divider's
+output, a generated clock of the pad clock, propagated through the chip's
+tree. The chip's constraints define it there, and the block's own clock
+definition stands for that generated clock at the boundary.
+
+``clk_reg`` comes from the register host, also at the southwest corner, at
+40 ns in every mode. It is asynchronous to ``clk_core``. Every crossing
+between the two is synchronized or held stable by a handshake, and the block's
+constraints bound each crossing path to 8.5 ns with no hold check in either
+direction. The chip's constraints should keep these bounds rather than declare
+the clocks exclusive, because a clock group would make the crossing paths
+false and leave them unbounded.
+
+The block was timed with a setup uncertainty of 0.26 ns, a hold uncertainty
+of 50 ps and derates of 5% late and 5% early on cells and nets, in every mode.
+
+2.2 Insertion delay and skew
+----------------------------
+
+The flat timing of run 007 times the top with its four lanes as netlists, on
+the sign-off parasitics of both levels. It takes the arrival of the rising
+edge at each of the 9,633 ``clk_core`` flip-flops (1,617 of the top's own and
+2,004 in each lane), midway between early and late, measured from the
+``clk_core`` pin. The SRAM clock pins are not counted. The figures are listed
+below.
+
+============ ============ ============ ============ ============
+Corner       Minimum      Mean         Maximum      Skew
+============ ============ ============ ============ ============
+slow         2.246 ns     2.384 ns     2.465 ns     0.218 ns
+fast         0.942 ns     1.007 ns     1.047 ns     0.105 ns
+============ ============ ============ ============ ============
+
+The limits are 5.1 ns of insertion delay and 0.7 ns of skew. At the slow
+corner the top's own flip-flops are reached from 2.246 to 2.406 ns and the
+lanes' from 2.307 to 2.465 ns. The typical corner was not run in the flat
+timing.
+
+The candidate finder and the event formatter of the chip exchange data with
+the top's own registers only. The chip's tree must therefore reach the
+``clk_core`` pin earlier than the registers of those two units by the mean
+arrival at the top's registers, which is listed with the port budgets in
+section 2.4. Any offset that is left counts against the chip's side of the
+port budgets.
+
+2.3 SRAM clock advance
+----------------------
+
+Inside the block every SRAM clock pin is driven through its own buffers ahead
+of the flip-flops of its level, so that the SRAM inputs meet their hold time
+without delay cells. At the slow corner the flat timing of run 007 reads each
+lane SRAM 0.836 ns ahead of the mean arrival at its lane's flip-flops, and
+the event SRAMs 0.942 to 0.943 ns ahead of the top's, against the range of
+0.7 to 1.0 ns of the Farnham-EVP Specification, section 14.3. At the fast
+corner the advance is 0.351 to 0.388 ns. The advance is fixed in the layout,
+and the chip has nothing to set for it.
+
+2.4 Port budgets
+----------------
+
+Every port budget counts from the mean arrival of its clock at the top's own
+registers. An input delay is the time that the chip may take from that edge
+to the block's pin, and an output delay is the time that the chip needs from
+the pin to its capturing edge. Every minimum delay is 0. The budgets are
+listed below by mode.
+
+============================================ ============ ======================= =======================
+Ports                                        Clock        func, mbist             shift
+============================================ ============ ======================= =======================
+``cand_valid``, ``cand_last``, ``cand_data`` ``clk_core`` input 3.4 ns            bounded
+``cand_ready``                               ``clk_core`` output 3.8 ns           bounded
+``evt_ready``                                ``clk_core`` input 3.4 ns            bounded
+``evt_valid``, ``evt_data``                  ``clk_core`` output 3.8 ns           bounded
+``reg_req``, ``reg_write``, ``reg_addr``,    ``clk_reg``  input 20 ns             bounded
+``reg_wdata``
+``reg_ack``, ``reg_rdata``                   ``clk_reg``  output 20 ns            bounded
+``scan_in[18:0]``, ``scan_out[18:0]``        ``clk_core`` bounded                 input and output 20 ns
+``scan_in[19]``, ``scan_out[19]``            ``clk_reg``  bounded                 input and output 20 ns
+``rst_core_n``, ``rst_reg_n``,               none         bounded                 bounded
+``mbist_start``
+``mbist_done``, ``mbist_fail``               none         bounded                 bounded
+``test_mode``, ``scan_en``                   none         constant 0              constant 1
+============================================ ============ ======================= =======================
+
+A bounded path runs inside the block from the pin to its first flip-flop, or
+from its last flip-flop to the pin, in at most 8.5 ns regardless of clock
+latency, and has no hold check. The reset pins are asserted asynchronously and
+released through the synchronizers of section 3, ``mbist_start`` is
+synchronized, and ``mbist_done`` and ``mbist_fail`` are quasi-static. The
+block was timed with each input driven by ``sg13g2_buf_4`` (the clocks by
+``sg13g2_buf_8``) and each output loaded with 10 fF.
+
+The mean arrivals from which the budgets count are listed below, from the
+top's sign-off run of run 007. The hand-off constraints name one register per
+clock as the reference, the one whose arrival lies nearest the mean at every
+corner.
+
+============ ============ ============ ============
+Clock        Slow         Typical      Fast
+============ ============ ============ ============
+``clk_core`` 2.338 ns     1.470 ns     0.985 ns
+``clk_reg``  0.738 ns     0.465 ns     0.309 ns
+============ ============ ============ ============
+
+The 313 ``clk_core`` registers at the ports lie within 0.062 ns of that mean
+at the slow corner, and the 80 ``clk_reg`` registers within 0.010 ns (run
+007).
+
+2.5 Timing results
+------------------
+
+The worst slack of the flat timing of run 007, with the lanes as netlists, is
+listed below for each mode and corner.
+
+====== ============ ============ ============
+Mode   Corner       Setup        Hold
+====== ============ ============ ============
+func   slow         +0.610 ns    +0.202 ns
+func   fast         +3.579 ns    +0.053 ns
+mbist  slow         +0.610 ns    +0.202 ns
+mbist  fast         +3.579 ns    +0.053 ns
+shift  slow         +3.509 ns    +0.202 ns
+shift  fast         +6.553 ns    +0.068 ns
+====== ============ ============ ============
+
+The typical corner was timed only in the top's sign-off run of run 007, with
+the lanes as timing models, where func gives +2.893 ns of setup and +0.157 ns
+of hold slack and shift +5.547 ns and +0.211 ns. Timing is closed at the slow
+corner, and hold also at the fast corner.
+
+3 Resets
+========
+
+3.1 Reset lengths and release
+-----------------------------
+
+``rst_core_n`` and ``rst_reg_n`` are active low. Each is asserted
+asynchronously, so every flip-flop with a reset clears at once, and released
+through a two-flop synchronizer in its own domain. Both clocks must run during
+a reset. The minimum lengths are listed below.
+
+============== ======================= ==================
+Reset          Minimum length          At nominal period
+============== ======================= ==================
+``rst_core_n`` 16 ``clk_core`` cycles  136 ns
+``rst_reg_n``  8 ``clk_reg`` cycles    320 ns
+============== ======================= ==================
+
+At power-up both resets must be asserted together with both clocks running,
+and each must be held for at least its minimum length. Either may be released
+first. The ``clk_core`` logic, the top and all four lanes together, leaves
+reset at the third rising ``clk_core`` edge after ``rst_core_n`` rises. The
+``clk_reg`` logic leaves reset at the second rising ``clk_reg`` edge after
+``rst_reg_n`` rises. No reset clears the SRAM contents.
+
+3.2 Ports during a reset
+------------------------
+
+No port accepts a transfer while the logic behind it is in reset.
+``cand_ready`` and ``evt_valid`` are 0 while the ``clk_core`` logic is in
+reset, and ``reg_ack`` is 0 while the ``clk_reg`` logic is in reset.
+``cand_ready`` stays 0 up to and including the fourth rising ``clk_core`` edge
+after ``rst_core_n`` rises and is 1 by the eighth. A register request raised in
+the first cycle after ``rst_reg_n`` rises is taken at the third ``clk_reg``
+edge.
+
+3.3 Reset of one domain alone
+-----------------------------
+
+A ``clk_core`` reset alone loses every candidate in flight and every buffered
+event. The input stage counts beats from 0 again, the framing count returns to
+0, and the BIST state and ``mbist_done`` and ``mbist_fail`` clear. A template
+write that the register side still holds is taken again after the reset and
+writes the same word once more. The SRAM contents and ``CONTROL.LOAD`` are
+unchanged.
+
+A ``clk_reg`` reset alone sets ``CONTROL.LOAD`` to 1, so the dispatcher stops
+taking candidates, and clears ``ERROR``. Candidates already dispatched finish
+and their events leave normally. An open register request is not acknowledged
+and the host must repeat it. A template write that the core side had already
+taken completes, and the host's retry writes the same word again.
+
+The outcome of either reset in each phase of a template transfer is given in
+the Farnham-EVP Interface Specification, section 6.
+
+4 Host and tester procedures
+============================
+
+4.1 Template loading
+--------------------
+
+``CONTROL.LOAD`` is 1 after power-up, after a ``clk_reg`` reset and after a
+BIST run starts, and while the core side sees it at 1 the dispatcher hands no
+candidate to a lane. A template write is applied only if the core side sees
+``LOAD`` = 1, the block is idle and no BIST run is in progress. Otherwise it
+is dropped and ``ERROR.TW_DROPPED`` is set. An applied write reaches all four
+lanes in the same cycle.
+
+The host loads the templates as follows:
+
+1. Write ``CONTROL.LOAD`` = 1 (address 0x8000).
+2. Read ``STATUS`` (0x8001) until ``LOAD_ACTIVE`` = 1 and ``IDLE`` = 1.
+3. Write the 2,048 template halves (0x0000 to 0x07FF).
+4. Read ``ERROR`` (0x8002). If ``TW_DROPPED`` is 1, clear it by writing 1 and
+   repeat from step 2.
+5. Write ``CONTROL.LOAD`` = 0.
+
+A template write is acknowledged within 12 ``clk_reg`` cycles while the
+``clk_core`` logic is out of reset, and the port takes at most one request
+every two cycles. The address and data layout of the halves is given in the
+Farnham-EVP Specification, section 3.5, and the register fields in the
+Farnham-EVP Interface Specification, section 5.
+
+4.2 Memory BIST
+---------------
+
+The BIST runs March C- over all ten SRAMs in parallel, with a solid and a
+checkerboard background, in mbist mode (``test_mode`` = 0, ``scan_en`` = 0)
+with ``clk_core`` at 8.51 ns. The tester runs it as follows:
+
+1. Bring the block out of reset with ``mbist_start`` low. The pin must be low
+   at a ``clk_core`` edge after the reset before a rising edge can start a
+   run. The ``clk_core`` logic first samples it at the fourth rising edge after
+   ``rst_core_n`` rises.
+2. Raise ``mbist_start`` and hold it high for at least three ``clk_reg``
+   cycles. It may stay high through the run.
+3. Wait for ``mbist_done`` = 1. It rises at the 10,267th ``clk_core`` edge
+   after the first edge at which the synchronizer takes the pin high, or one
+   edge later, which is about 87.4 us.
+4. Read ``mbist_fail`` while ``mbist_done`` is 1. It is 1 if any SRAM
+   mismatched. Both are also readable as ``STATUS.MBIST_DONE`` and
+   ``STATUS.MBIST_FAIL``.
+5. Assert ``rst_core_n`` for at least 16 ``clk_core`` cycles. This clears
+   ``mbist_done`` and ``mbist_fail``.
+6. Reload every template by the sequence of section 4.1. The run has set
+   ``CONTROL.LOAD``, so the dispatcher stays stopped until the host clears it
+   at the end of the reload.
+
+A run overwrites every template and every buffered event. From the start of a
+run until the next ``clk_core`` reset the candidate and event streams carry no
+defined data, and the receiver must ignore ``evt_valid`` and ``evt_data``. An
+event already in the prefetch register stays valid until it is taken. The
+input stage may still take beats, which are lost. Template writes during a run
+are dropped and flagged. After a run, and before the core reset of step 5, a
+template write is applied because ``LOAD`` is set, so the reload must wait
+for that reset.
+
+A ``clk_core`` reset during a run ends it at once, leaves the SRAM contents
+undefined and clears both outputs, and the templates must then be reloaded. A
+``clk_reg`` reset during a run does not affect it. A pin held high through a
+reset starts no run. The check of the final netlists of run 007 ran the BIST
+in 10,267 cycles, and all ten SRAMs passed.
+
+5 Test
+======
+
+5.1 Modes
+---------
+
+The block has three timed modes, each with its own constraints. The test pins
+in each mode are listed below.
+
+======== ============= =========== ============= ============= ============================
+Mode     ``test_mode`` ``scan_en`` ``clk_core``  ``clk_reg``   Use
+======== ============= =========== ============= ============= ============================
+func     0             0           8.51 ns       40 ns         normal operation
+mbist    0             0           8.51 ns       40 ns         memory BIST (section 4.2)
+shift    1             1           40 ns         40 ns         scan shift
+======== ============= =========== ============= ============= ============================
+
+``test_mode`` is static in every mode, and ``scan_en`` is static in func and
+mbist. While ``test_mode`` is 1 the outputs of both reset synchronizers and of
+the five reset copies in ``clk_core`` are held inactive, so the shifting chains
+are never reset. The synchronizers' own flip-flops still take the reset pins,
+so ``rst_core_n`` and ``rst_reg_n`` must be held high while the chains shift,
+as the scan simulation does. In func and mbist, ``scan_out`` carries no defined
+value.
+
+5.2 Scan chains
+---------------
+
+Every flip-flop is on a chain, and no chain mixes clocks. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 15 pass through the lanes,
+four to a lane, so that chain i is chain i mod 4 of lane i div 4 (``u_lane0``
+to ``u_lane3``). The chains are listed below with their lengths and with the
+flip-flops next to their input and output pins, as traced in the final
+netlists of run 007. The scan
+simulation of run 007 shifted every chain with exactly these lengths and no
+inversion.
+
+===== ============ ====== ======================================================= =======================================================
+Chain Clock        Length First flip-flop (from ``scan_in``)                      Last flip-flop (to ``scan_out``)
+===== ============ ====== ======================================================= =======================================================
+0     ``clk_core`` 501    ``u_lane0/u_patch_buffer.next_pixels[22]$_DFF_PN0_``    ``u_lane0/u_patch_buffer.pixels[9]$_DFF_PN0_``
+1     ``clk_core`` 501    ``u_lane0/u_patch_buffer.next_pixels[27]$_DFF_PN0_``    ``u_lane0/u_patch_buffer.pixels[2]$_DFF_PN0_``
+2     ``clk_core`` 501    ``u_lane0/u_patch_buffer.next_pixels[29]$_DFF_PN0_``    ``u_lane0/u_interpolator.numerator_x[33]$_DFF_PN0_``
+3     ``clk_core`` 501    ``u_lane0/u_interpolator.numerator_y[34]$_DFF_PN0_``    ``u_lane0/u_interpolator.divisor[0]$_DFF_PN0_``
+4     ``clk_core`` 501    ``u_lane1/u_patch_buffer.next_pixels[22]$_DFF_PN0_``    ``u_lane1/u_patch_buffer.pixels[9]$_DFF_PN0_``
+5     ``clk_core`` 501    ``u_lane1/u_patch_buffer.next_pixels[27]$_DFF_PN0_``    ``u_lane1/u_patch_buffer.pixels[2]$_DFF_PN0_``
+6     ``clk_core`` 501    ``u_lane1/u_patch_buffer.next_pixels[29]$_DFF_PN0_``    ``u_lane1/u_interpolator.numerator_x[33]$_DFF_PN0_``
+7     ``clk_core`` 501    ``u_lane1/u_interpolator.numerator_y[34]$_DFF_PN0_``    ``u_lane1/u_interpolator.divisor[0]$_DFF_PN0_``
+8     ``clk_core`` 501    ``u_lane2/u_patch_buffer.next_pixels[22]$_DFF_PN0_``    ``u_lane2/u_patch_buffer.pixels[9]$_DFF_PN0_``
+9     ``clk_core`` 501    ``u_lane2/u_patch_buffer.next_pixels[27]$_DFF_PN0_``    ``u_lane2/u_patch_buffer.pixels[2]$_DFF_PN0_``
+10    ``clk_core`` 501    ``u_lane2/u_patch_buffer.next_pixels[29]$_DFF_PN0_``    ``u_lane2/u_interpolator.numerator_x[33]$_DFF_PN0_``
+11    ``clk_core`` 501    ``u_lane2/u_interpolator.numerator_y[34]$_DFF_PN0_``    ``u_lane2/u_interpolator.divisor[0]$_DFF_PN0_``
+12    ``clk_core`` 501    ``u_lane3/u_patch_buffer.next_pixels[22]$_DFF_PN0_``    ``u_lane3/u_patch_buffer.pixels[9]$_DFF_PN0_``
+13    ``clk_core`` 501    ``u_lane3/u_patch_buffer.next_pixels[27]$_DFF_PN0_``    ``u_lane3/u_patch_buffer.pixels[2]$_DFF_PN0_``
+14    ``clk_core`` 501    ``u_lane3/u_patch_buffer.next_pixels[29]$_DFF_PN0_``    ``u_lane3/u_interpolator.numerator_x[33]$_DFF_PN0_``
+15    ``clk_core`` 501    ``u_lane3/u_interpolator.numerator_y[34]$_DFF_PN0_``    ``u_lane3/u_interpolator.divisor[0]$_DFF_PN0_``
+16    ``clk_core`` 539    ``u_dispatcher.coords_q[23]$_DFF_PP0_``                 ``u_dispatcher.pixels_q[95]$_DFF_PP0_``
+17    ``clk_core`` 539    ``u_tag_fifo.g_entry[9].entry_q[30]$_DFF_PP0_``         ``u_tag_fifo.g_entry[8].entry_q[37]$_DFF_PP0_``
+18    ``clk_core`` 539    ``u_tag_fifo.g_entry[8].entry_q[28]$_DFF_PP0_``         ``u_tag_fifo.g_entry[6].entry_q[17]$_DFF_PP0_``
+19    ``clk_reg``  115    ``u_reg_port.rdata_q[5]$_DFF_PP0_``                     ``u_template_bus.hold_addr_q[5]$_DFF_P_``
+===== ============ ====== ======================================================= =======================================================
+
+The chains hold 9,748 flip-flops, 2,004 in each lane and 1,732 in the top. A
+full load takes 539 shift cycles, 21.56 us at 40 ns. The pin position of every
+``scan_in`` and ``scan_out`` bit is in the abstract, within the test group of
+section 1.2.
+
+5.3 Clock gates
+---------------
+
+Every clock gate is an ``sg13g2_slgcp_1`` whose test enable ``SCE`` is driven
+by ``scan_en``. There are 29 in the top and 30 in each lane, 149 in all (final
+netlists of run 007). In shift every gate is held open. In func and mbist each
+gate follows its functional enable, and so it would in a capture cycle with
+``scan_en`` at 0.
+
+5.4 What was run
+----------------
+
+Func, mbist and shift are timed, in the sign-off run of each level at the
+slow, typical and fast corners and in the flat timing at the slow and fast
+corners (run 007). The scan simulation shifts every chain on the final
+netlists. Scan capture was not timed and has no constraint set, and no ATPG
+patterns were generated, so no fault coverage exists.
+
+6 Power
+=======
+
+6.1 Taps
+--------
+
+The supply enters only through five ``VDD`` and five ``VSS`` taps on
+TopMetal2 at the south edge, each 29 um wide. The chip's core ring must join
+every tap. The taps are listed below with the current that each carries at
+1.25 times the workload's power, from the flat grid analysis of run 007. Run
+008 wrote the same tap map, and the hand-off carries it as
+``evp_top_taps.csv``.
+
+====== ====== ========== ========== ======= ========== ======= =========
+Tap    Net    Layer      x0 (um)    y0      x1 (um)    y1      Current
+====== ====== ========== ========== ======= ========== ======= =========
+VDD_0  VDD    TopMetal2  127.98     0.00    156.98     12.00   19.62 mA
+VDD_1  VDD    TopMetal2  527.98     0.00    556.98     12.00   23.57 mA
+VDD_2  VDD    TopMetal2  927.98     0.00    956.98     12.00   15.71 mA
+VDD_3  VDD    TopMetal2  1,283.18   0.00    1,312.18   12.00   22.21 mA
+VDD_4  VDD    TopMetal2  1,683.18   0.00    1,712.18   12.00   25.12 mA
+VSS_0  VSS    TopMetal2  202.98     0.00    231.98     9.90    23.49 mA
+VSS_1  VSS    TopMetal2  602.98     0.00    631.98     9.90    22.87 mA
+VSS_2  VSS    TopMetal2  1,008.18   0.00    1,037.18   9.90    17.07 mA
+VSS_3  VSS    TopMetal2  1,358.18   0.00    1,387.18   9.90    22.09 mA
+VSS_4  VSS    TopMetal2  1,758.18   0.00    1,787.18   9.90    20.71 mA
+====== ====== ========== ========== ======= ========== ======= =========
+
+The block draws 91.8 mW at the workload in its sign-off run of run 007, which
+at 1.25 times and 1.08 V is 106.2 mA per rail. The grid was designed for the
+estimate of 250 mW, which at 1.25 times is 290 mA per rail and 58 mA per tap.
+
+6.2 Drop budget and the ring
+----------------------------
+
+The static drop limit is 2% of 1.08 V per rail at 1.25 times the power,
+21.6 mV, and it belongs to the block as a whole. The specification splits it
+into 0.75% for the lane and 1.25% for the top. The flat analysis of run 007,
+at 1.25 times the workload's power, gives the drops below.
+
+======= ================= ================= ================= ============
+Net     Block, worst      Top's own cells   Worst lane        Limit
+======= ================= ================= ================= ============
+VDD     4.13 mV (0.38%)   2.86 mV           4.13 mV           21.6 mV
+VSS     4.71 mV (0.44%)   3.48 mV           4.71 mV           21.6 mV
+======= ================= ================= ================= ============
+
+The analysis holds all five taps of a net at one ideal potential, and every
+node of both nets reaches a tap. The 2% of the block therefore counts from
+the taps. The chip's ring must join the five taps of each net, hold them at
+one potential and carry the tap currents of section 6.1. The drop of the ring
+up to the taps, and any difference between the taps of one net, falls in the
+chip's own budget and adds to the figures above.
+
+The top's own sign-off run of run 007 reads 0.608% at the workload power on
+VSS (6.56 mV) and 0.549% on VDD, within the top's share of 1.0% at the
+workload. That reading is about twice the flat analysis's figure for the
+top's cells, as listed in section 8.3.
+
+6.3 Current density
+-------------------
+
+The current density limit is 70% of each layer's DCCURRENTDENSITY in the
+kit's technology LEF, with the cut limits read per um^2 of cut. The worst
+density on each layer and via at 1.25 times the workload's power, from the
+flat analysis of run 007, is listed below. The last column gives the share of
+the 70% limit.
+
+=========== ===== ================= ================= ====== ========================
+Layer       Net   Worst density     70% limit         Share  Where
+=========== ===== ================= ================= ====== ========================
+Metal1      VDD   0.1955 mA/um      0.7000 mA/um      27.9%  ``u_lane3``
+Via1        VSS   0.0073 mA/cut     0.0101 mA/cut     71.9%  ``u_lane3``
+Via2        VSS   0.0073 mA/cut     0.0101 mA/cut     71.9%  ``u_lane3``
+Via3        VSS   0.0073 mA/cut     0.0101 mA/cut     71.9%  ``u_lane3``
+Metal4      VSS   0.0241 mA/um      1.4000 mA/um      1.7%   ``u_lane3``, SRAM pin
+Via4        VSS   0.0073 mA/cut     0.0101 mA/cut     71.9%  ``u_lane3``
+Metal5      VDD   0.0918 mA/um      1.4000 mA/um      6.6%   ``u_lane3``
+TopVia1     VDD   0.0230 mA/cut     0.1729 mA/cut     13.3%  ``u_lane3``
+TopMetal1   VSS   0.6488 mA/um      10.5000 mA/um     6.2%   top, south band
+TopVia2     VSS   0.3407 mA/cut     5.6700 mA/cut     6.0%   top, south band
+TopMetal2   VSS   1.6843 mA/um      11.2000 mA/um     15.0%  top, VSS tap
+=========== ===== ================= ================= ====== ========================
+
+No segment or via array is over its limit. The highest share, 71.9% on Via1
+to Via4, lies in the via stacks from the Metal1 rails of a lane.
+
+6.4 Decoupling
+--------------
+
+The block contains no decoupling cells. The final layouts of run 007 hold
+none of the kit's ``sg13g2_decap_4`` and ``sg13g2_decap_8``, which the flow
+does not use. The gaps in the rows hold filler cells (``sg13g2_fill_1`` to
+``sg13g2_fill_8``), 29,273 in the top and 22,976 in each lane. Only static
+drop was analysed, so the block's dynamic drop and any need for decoupling
+on the chip side near the taps are not known.
+
+The grid figures of this section come from run 007. A study of the top's
+drop in its sign-off run is in progress, and its figures are not included.
+
+7 Layer density
+===============
+
+The density of each layer of the block is given in section 7.1.
+
+7.1 Density by layer
+--------------------
+
+.. ===========================================================================
+.. DENSITY FIGURES GO HERE: one table of the density of every layer of
+.. evp_top.gds and evp_lane.gds against the kit's rules, with the run that
+.. measured them, introduced by one sentence.
+.. ===========================================================================
+
+8 Hand-off
+==========
+
+8.1 Corners
+-----------
+
+The views are given at three corners, listed below with the kit's Liberty
+corners that they use.
+
+======== ========= ============== ======================== ========================
+Corner   Supply    Temperature    Standard cells           SRAMs
+======== ========= ============== ======================== ========================
+slow     1.08 V    125 C          ``slow_1p08V_125C``      ``slow_1p08V_125C``
+typ      1.20 V    25 C           ``typ_1p20V_25C``        ``typ_1p20V_25C``
+fast     1.32 V    -40 C          ``fast_1p32V_m40C``      ``fast_1p32V_m55C``
+======== ========= ============== ======================== ========================
+
+The SRAMs' fast view is characterized at -55 C.
+
+8.2 Files
+---------
+
+``make handoff`` writes the hand-off set into one folder with a manifest. Its
+files are listed below.
+
+==================================================== ============================================ ================
+File                                                 Content                                      Corner, mode
+==================================================== ============================================ ================
+``evp_top.gds``                                      layout of the whole block, with the lanes    none
+                                                     and the SRAM macros merged in
+``evp_top.lef``                                      abstract of the block (section 1)            none
+``evp_top.v``                                        netlist of the top, with the lanes as        none
+                                                     instances of ``evp_lane``
+``evp_top_{slow,typ,fast}.spef``                     sign-off parasitics of the top               one corner each
+``evp_top_{func,shift,mbist}.sdc``                   constraints of each mode, every value        one mode each
+                                                     resolved, each read alone
+``evp_top_{func,shift,mbist}_{slow,typ,fast}.lib``   timing model of the block                    mode and corner
+``evp_lane.gds``                                     layout of the lane                           none
+``evp_lane.lef``                                     abstract of the lane                         none
+``evp_lane.v``                                       netlist of the lane                          none
+``evp_lane_{slow,typ,fast}.spef``                    sign-off parasitics of the lane              one corner each
+``evp_lane_{slow,typ,fast}.lib``                     timing model of the lane, from its           one corner each,
+                                                     functional constraints                       func
+``evp_top_taps.csv``                                 tap map of section 6.1                       1.25 times the
+                                                                                                  workload power
+``reports/``                                         sign-off reports of both levels, the flat    none
+                                                     timing, the flat grid analysis with its
+                                                     drop map, the TopMetal2 spacing and
+                                                     channel checks
+``MANIFEST.txt``                                     every file with its kind, mode, corner,      none
+                                                     size, checksum and source, and the commit
+==================================================== ============================================ ================
+
+Each timing model serves its own mode at its own corner, with the constraints
+of that mode. The func model times normal operation, the shift model scan
+shift, and the mbist model the memory BIST. The mbist constraints hold the
+same values as the func constraints. Where an mbist model's arcs equal those
+of the func model at its corner, it is left out of the set and listed in the
+manifest as not delivered, and the func model then serves mbist as well. No
+model covers scan capture. The arcs of the models count from the clock pins,
+so the insertion delay of the block is inside them.
+
+The chip's floorplan, routing and timing need the abstract, the constraints
+and the models of the top, and its layout merge needs ``evp_top.gds``. The
+lane's files serve a timing run of the block with its lanes as netlists, as
+the flat timing of run 007 did. That run reads
+``evp_top.v`` and ``evp_lane.v``, the top's parasitics for the top, and the
+lane's parasitics once for each lane by its instance path (``read_spef -path
+u_lane0`` to ``u_lane3``), with the constraints of the mode and the kit's cell
+and SRAM Liberty of the corner.
+
+8.3 Open items
+--------------
+
+The following were not checked or stay open at run 008.
+
+* The sign-off DRC run does not check density rules. Only the lanes'
+  TopMetal1 density was computed (26%, above the kit's minimum of 25%), and no
+  fill is drawn in the block (section 7).
+* Only static drop was analysed. No dynamic drop figure exists.
+* The top's own drop in its sign-off run (0.608% at the workload) is about
+  twice what the flat analysis gives for the top's cells. The cause of the
+  difference was not found in run 007.
+* Scan capture was not timed, and no ATPG was run, so the block has no fault
+  coverage figure.
+* The candidate and event streams are undefined after a BIST run until the
+  required ``clk_core`` reset, and a template write made after a run and
+  before that reset is applied, because ``LOAD`` is still set (section 4.2).
+* Three mutants of the lane RTL survive in the lane's sign-off. Read from the
+  RTL, none is visible at the top's ports. A template write issued during BIST
+  is masked by the SRAM wrappers, reads outside a pass are never used, and the
+  fine pass always starts before the next coarse pass. No proof of this was
+  run.
+* Three mutants survive in the top's sign-off. Two remove the reset of
+  ``tw_valid_q`` and of ``u_mbist.u_start_sync.stage1``, which the testbench's
+  zero start state cannot show, and the third inverts bit 36 of a constant in
+  the interpolator, which is equivalent.
+* The testbench lifts ``test_mode`` for 1 ns inside the power-up reset,
+  because the simulator applies an asynchronous reset only on a falling edge
+  (run 007). A gate-level simulation of the chip that starts from a random
+  state may need the same.
