@@ -13,13 +13,12 @@ import signal
 import subprocess
 import sys
 import time
-from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 CELL_VERILOG = KIT / "sg13g2_stdcell" / "verilog"
-CELL_LIBERTY = KIT / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib"
+CELL_MODELS = [CELL_VERILOG / "sg13g2_udp.v", CELL_VERILOG / "sg13g2_stdcell.v"]
 SRAM_VERILOG = KIT / "sg13g2_sram" / "verilog"
 LANE_SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 TOP_SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -29,7 +28,6 @@ SRAM_MODELS = [
     SRAM_VERILOG / f"{TOP_SRAM}.v",
     SRAM_VERILOG / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
 ]
-CLOCK_GATE_MODEL = ROOT / "tb" / "netlist" / "sg13g2_slgcp_1.v"
 BENCH = ROOT / "tb" / "netlist"
 
 LANE_CHAINS = 4
@@ -359,19 +357,6 @@ def require_command(template):
         raise CheckFailure(f"simulator {program} not found")
 
 
-def liberty_cells(work):
-    """Two-state cell models written from the Liberty, without the clock gate."""
-    target = work / "sg13g2_cells.v"
-    source = require(CELL_LIBERTY)
-    if target.is_file() and target.stat().st_mtime > source.stat().st_mtime:
-        return target
-    if shutil.which("yosys") is None:
-        raise CheckFailure("yosys not found")
-    script = f"read_liberty -ignore_miss_func {source}; write_verilog -noattr {target}"
-    run(f"yosys -q -p {shlex.quote(script)}", work / "sg13g2_cells.log", 300)
-    return require(target)
-
-
 def top_netlist(path, lane_views, work):
     """A DEF of the top is written out as Verilog with OpenROAD."""
     path = require(path)
@@ -413,14 +398,12 @@ def rtl_files(replacements=(), lanes=True):
     return files
 
 
-def verilator_build(build_template, run_template, files, top, work, defines, timeout):
-    require_command(build_template)
-    build = work / f"obj_{top}"
-    shutil.rmtree(build, ignore_errors=True)
-    file_list = write_file_list(work / f"{top}.f", files, defines)
-    command = build_template.format(build=build, top=top, files=file_list)
-    _, elapsed = run(command, work / f"{top}.build.log", timeout)
-    return run_template.format(build=build, top=top), elapsed
+def simulate(template, files, top, work, tag, defines=("FUNCTIONAL",), plusargs="", timeout=600):
+    """Compile and run one bench from a file list, with plusargs."""
+    require_command(template)
+    file_list = write_file_list(work / f"{tag}.f", files, defines)
+    command = template.format(files=file_list, top=top)
+    return run(f"{command} {plusargs}".strip(), work / f"{tag}.log", timeout)
 
 
 # ==============================================================================
@@ -503,32 +486,33 @@ def check_scan(options, work):
             owner = "evp_lane"
             _, _, flops, _ = tracer.trace(netlist.modules["evp_lane"], blocks[0][1])
         victim = flops[len(flops) // 2]
+        value = f"1'b{options.fault_value}"
         if owner == "evp_lane":
-            lane_path = faulted_copy(lane_path, work, [(victim, "SCD", "1'b0")])
+            lane_path = faulted_copy(lane_path, work, [(victim, "SCD", value)])
         else:
-            top_path = faulted_copy(top_path, work, [(victim, "SCD", "1'b0")])
+            top_path = faulted_copy(top_path, work, [(victim, "SCD", value)])
 
-    cells = liberty_cells(work)
-    files = [cells, CLOCK_GATE_MODEL, *SRAM_MODELS, lane_path]
+    files = [*CELL_MODELS, *SRAM_MODELS, lane_path]
     if top_path:
         files.append(top_path)
     files.append(BENCH / "evp_scan_tb.sv")
     defines = ["FUNCTIONAL"] + (["EVP_TOP"] if top_path else [])
-    run_command, build_time = verilator_build(options.verilator_build, options.verilator_run, files,
-                                              "evp_scan_tb", work, defines, options.timeout)
     longest = max(length for length, _ in expected.values())
-    text, run_time = run(f"{run_command} +max_length={longest + 64}", work / "evp_scan_tb.log",
-                         options.timeout)
+    text, run_time = simulate(options.four_state, files, "evp_scan_tb", work, "evp_scan_tb", defines,
+                              f"+max_length={longest + 64}", options.timeout)
 
     measured = {}
-    for match in re.finditer(r"^SCAN chain (\d+) (delay (\d+) inverted (\d)|broken)", text, re.M):
+    unknown = {}
+    for match in re.finditer(r"^SCAN chain (\d+) (?:delay (\d+) inverted (\d)|broken) unknown (\d+)",
+                             text, re.M):
         index = int(match.group(1))
-        measured[index] = (int(match.group(3)), int(match.group(4))) if match.group(3) else None
+        measured[index] = (int(match.group(2)), int(match.group(3))) if match.group(2) else None
+        unknown[index] = int(match.group(4))
     if "SCAN done" not in text:
         raise CheckFailure("scan bench did not finish")
 
     log(f"scan shift on {level}: {lane_path}" + (f", {top_path}" if top_path else ""))
-    log(f"{'chain':>5}  {'length':>6}  {'shift delay':>11}  result")
+    log(f"{'chain':>5}  {'length':>6}  {'shift delay':>11}  {'X cycles':>8}  result")
     errors = 0
     for index in range(chains):
         length, invert = expected[index]
@@ -536,10 +520,17 @@ def check_scan(options, work):
         shown = "none" if result is None else f"{result[0]}{' inv' if result[1] else ''}"
         good = result == (length, invert)
         errors += not good
-        log(f"{index:>5}  {length:>6}  {shown:>11}  {'ok' if good else 'MISMATCH'}")
-    log(f"build {build_time:.0f} s, shift {run_time:.1f} s")
+        log(f"{index:>5}  {length:>6}  {shown:>11}  {unknown.get(index, 0):>8}  "
+            f"{'ok' if good else 'MISMATCH'}")
+    log(f"shift run {run_time:.1f} s")
     if errors:
         raise CheckFailure(f"{errors} chains do not shift their length")
+    # Each chain must shift out X ahead of its first stimulus bit, which
+    # shows that the run started from X
+    known = [index for index in range(chains) if unknown.get(index, 0) == 0]
+    if known:
+        raise CheckFailure(f"chains {known} shift out no X ahead of their data: "
+                           "the run does not start from X")
 
 
 # ==============================================================================
@@ -548,7 +539,7 @@ def check_scan(options, work):
 
 def check_reset_x(options, work):
     require_command(options.four_state)
-    kit_cells = [require(CELL_VERILOG / "sg13g2_udp.v"), require(CELL_VERILOG / "sg13g2_stdcell.v")]
+    kit_cells = [require(f) for f in CELL_MODELS]
     sram = [require(f) for f in SRAM_MODELS]
     bench = BENCH / "evp_reset_x_tb.sv"
     runs = []
@@ -572,13 +563,12 @@ def check_reset_x(options, work):
 
     failures = []
     for name, files in runs:
-        tag = re.sub(r"\W+", "_", name)
-        file_list = write_file_list(work / f"reset_x_{tag}.f", files, ["FUNCTIONAL"])
-        command = options.four_state.format(files=file_list, top="evp_reset_x_tb")
+        tag = "reset_x_" + re.sub(r"\W+", "_", name)
         try:
-            text, elapsed = run(command, work / f"reset_x_{tag}.log", options.timeout)
+            text, elapsed = simulate(options.four_state, files, "evp_reset_x_tb", work, tag,
+                                     timeout=options.timeout)
         except CheckFailure as failure:
-            text = Path(work / f"reset_x_{tag}.log").read_text(errors="replace")
+            text = Path(work / f"{tag}.log").read_text(errors="replace")
             for line in text.splitlines():
                 if line.startswith("RESET"):
                     log(f"{name}: {line}")
@@ -609,7 +599,8 @@ def stuck_models(work):
     """Run-time copies of the SRAM core models with one selectable stuck cell.
 
     The plusarg stuck_sram names part of one macro's hierarchical path, and
-    stuck_address and stuck_bit the cell, which then reads as 1."""
+    stuck_address and stuck_bit the cell, which then reads as 1, or as X
+    with the plusarg stuck_unknown."""
     models = []
     for model in SRAM_MODELS:
         patch = STUCK_PATCHES.get(model.name)
@@ -622,6 +613,7 @@ def stuck_models(work):
             raise CheckFailure(f"{model.name}: read statement not found for the stuck cell")
         declarations = (
             "\nlogic [P_DATA_WIDTH-1:0] stuck_mask = '0;\nint stuck_address = -1;\n"
+            "logic stuck_value = 1'b1;\n"
             "initial begin\n"
             "  string path;\n"
             "  string here;\n"
@@ -632,10 +624,14 @@ def stuck_models(work):
             "      && $value$plusargs(\"stuck_bit=%d\", bit_index)) begin\n"
             "    for (int i = 0; i + path.len() <= here.len(); i++)\n"
             "      if (here.substr(i, i + path.len() - 1) == path) stuck_mask[bit_index] = 1'b1;\n"
-            "    if (stuck_mask != '0) $display(\"STUCK %m address %0d bit %0d\", stuck_address, bit_index);\n"
+            "    if ($test$plusargs(\"stuck_unknown\")) stuck_value = 1'bx;\n"
+            "    if (stuck_mask != '0) $display(\"STUCK %m address %0d bit %0d value %b\",\n"
+            "                                   stuck_address, bit_index, stuck_value);\n"
             "  end\n"
             "end\n")
-        faulty = line.replace(";", f" | (({address} == stuck_address) ? stuck_mask : '0);")
+        target_register, source = line.rstrip(";").split("<=")
+        cell = f"(({address} == stuck_address) ? stuck_mask : '0)"
+        faulty = f"{target_register}<=({source} & ~{cell}) | ({cell} & {{P_DATA_WIDTH{{stuck_value}}}});"
         text = text.replace(line, faulty)
         text = text.replace("\nalways @(posedge", declarations + "\nalways @(posedge", 1)
         target = work / ("stuck_" + model.name)
@@ -662,21 +658,11 @@ def check_mbist(options, work):
         macros = [n for c, n, _ in netlist.modules["evp_lane"].instances if c == LANE_SRAM]
         guard_fault = faulted_copy(lane_path, work, [(macros[0], "A_MEN", "1'b1")])
 
-    cells = liberty_cells(work)
+    kit_cells = [require(f) for f in CELL_MODELS]
     stuck = stuck_models(work)
     bench = [BENCH / "evp_bist_guard.sv", BENCH / "evp_mbist_tb.sv"]
-    base = [cells, CLOCK_GATE_MODEL]
     if guard_fault:
         design = [guard_fault if f == lane_path else f for f in design]
-
-    def one_run(tag, models, plusargs):
-        files = base + models + design + bench
-        run_command, build_time = verilator_build(options.verilator_build, options.verilator_run,
-                                                  files, "evp_mbist_tb", work / tag, ["FUNCTIONAL"],
-                                                  options.timeout)
-        text, run_time = run(f"{run_command} {plusargs}", work / tag / "evp_mbist_tb.log",
-                             options.timeout)
-        return text, build_time, run_time
 
     # The fault-free run must pass and a stuck cell in one SRAM must raise
     # mbist_fail. A stuck cell or guard fault in the first run is the failure
@@ -685,49 +671,55 @@ def check_mbist(options, work):
             else (SRAM_MODELS, "")}
     if not (options.fault_stuck or options.fault_guard):
         runs["stuck"] = (stuck, stuck_arguments(options.detect))
-    for tag in runs:
-        (work / tag).mkdir(exist_ok=True)
-    with ThreadPoolExecutor(len(runs)) as pool:
-        futures = {tag: pool.submit(one_run, tag, *runs[tag]) for tag in runs}
-        outcomes = {tag: future.result() for tag, future in futures.items()}
+    outcomes = {}
+    for tag, (models, plusargs) in runs.items():
+        outcomes[tag] = simulate(options.four_state, kit_cells + models + design + bench,
+                                 "evp_mbist_tb", work, f"evp_mbist_{tag}", plusargs=plusargs,
+                                 timeout=options.timeout)
 
-    text, build_time, run_time = outcomes["clean"]
+    text, run_time = outcomes["clean"]
     result = bist_result(text)
     log(f"BIST on {name}: {lane_path}" + (f", {top_path}" if top_path else ""))
+    if result["start"]:
+        log(f"before reset: mbist_done {result['start'][0]}, mbist_fail {result['start'][1]}")
     log(f"fault-free run: mbist_done after {result['cycles']} cycles, mbist_fail {result['fail']}, "
-        f"build {build_time:.0f} s, run {run_time:.1f} s")
+        f"run {run_time:.1f} s")
     report_macros(result)
     problems = bist_problems(result)
-    if result["fail"] != 0:
-        problems.append("mbist_fail = 1 in the fault-free run")
+    if result["fail"] != "0":
+        problems.append(f"mbist_fail = {result['fail']} in the fault-free run")
     if problems:
         raise CheckFailure("\n".join(problems))
 
-    text, build_time, run_time = outcomes["stuck"]
+    text, run_time = outcomes["stuck"]
     result = bist_result(text)
     log(f"stuck cell {options.detect}: mbist_done after {result['cycles']} cycles, "
         f"mbist_fail {result['fail']}, run {run_time:.1f} s")
     if result["stuck"] != 1:
         raise CheckFailure(f"the stuck cell matched {result['stuck']} macros, not one")
     problems = bist_problems(result)
-    if result["fail"] != 1:
-        problems.append("mbist_fail stayed 0 with a stuck cell")
+    if result["fail"] != "1":
+        problems.append(f"mbist_fail = {result['fail']} with a stuck cell")
     if problems:
         raise CheckFailure("\n".join(problems))
 
 
 def stuck_arguments(target):
-    path, address, bit = target.split(":")
-    return f"+stuck_sram={path} +stuck_address={address} +stuck_bit={bit}"
+    path, address, bit, *value = target.split(":")
+    unknown = " +stuck_unknown" if value == ["x"] else ""
+    return f"+stuck_sram={path} +stuck_address={address} +stuck_bit={bit}{unknown}"
 
 
 def bist_result(text):
-    result = {"cycles": None, "fail": None, "macros": [], "guard_errors": 0,
+    result = {"cycles": None, "fail": None, "start": None, "macros": [], "guard_errors": 0,
               "stuck": len(re.findall(r"^STUCK ", text, re.M))}
-    match = re.search(r"^MBIST done cycles (\d+) fail (\d)", text, re.M)
+    match = re.search(r"^MBIST start mbist_done (\w) mbist_fail (\w)", text, re.M)
+    if match:
+        result["start"] = (match.group(1).lower(), match.group(2).lower())
+    match = re.search(r"^MBIST done cycles (\d+) fail (\w)", text, re.M)
     if match:
         result["cycles"] = int(match.group(1))
-        result["fail"] = int(match.group(2))
+        result["fail"] = match.group(2).lower()
     for match in re.finditer(r"^GUARD (\S+) ports (\d) changes (\d+) writes (\d+) reads (\d+)", text, re.M):
         result["macros"].append((match.group(1), int(match.group(2)), int(match.group(3)),
                                  int(match.group(4)), int(match.group(5))))
@@ -745,6 +737,8 @@ def report_macros(result):
 
 def bist_problems(result):
     problems = []
+    if result["start"] is None or "x" not in result["start"]:
+        problems.append("mbist_done and mbist_fail known before reset: the run does not start from X")
     if result["cycles"] is None:
         problems.append("mbist_done did not rise")
     elif result["cycles"] >= BIST_CYCLE_LIMIT:
@@ -778,14 +772,15 @@ def main():
                         help="folder of the lane abstract, to read a top DEF")
     parser.add_argument("--work", default=str(ROOT / "build" / "netsim"))
     parser.add_argument("--timeout", type=int, default=600, help="seconds per tool run")
-    parser.add_argument("--verilator-build", help="two-state build command, with {build}, {top}, {files}")
-    parser.add_argument("--verilator-run", help="two-state run command, with {build}")
     parser.add_argument("--four-state", help="four-state simulation command, with {files}, {top}")
     parser.add_argument("--rtl-case", action="append", default=[],
                         help="RTL file that replaces the one of the same name")
     parser.add_argument("--fault-cut", type=int, help="cut the scan input of a flop in this chain")
+    parser.add_argument("--fault-value", choices=["0", "x"], default="0",
+                        help="value tied to the cut scan input")
     parser.add_argument("--fault-unreset", help="tie the reset pin of this lane flop inactive")
-    parser.add_argument("--fault-stuck", help="stuck cell PATH:ADDRESS:BIT in the fault-free run")
+    parser.add_argument("--fault-stuck",
+                        help="stuck cell PATH:ADDRESS:BIT[:x] in the fault-free run, reading 1 or X")
     parser.add_argument("--fault-guard", action="store_true",
                         help="hold one lane macro's functional memory enable high")
     parser.add_argument("--detect", default="u_lane2.u_sram1:37:5",

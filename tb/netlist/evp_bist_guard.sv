@@ -5,7 +5,7 @@
 
 `timescale 1ns/1ps
 
-// Set by the bench once both resets are released, so that the random start
+// Set by the bench once both resets are released, so that the unknown start
 // state of BIST_EN is not taken for a change.
 package evp_bist_guard_pkg;
   bit active = 1'b0;

@@ -30,8 +30,8 @@ module evp_mbist_tb;
   // Device under test
   // ===========================================================================
 
-  logic rst_core_n  = 1'b0;
-  logic rst_reg_n   = 1'b0;
+  logic rst_core_n;
+  logic rst_reg_n;
   logic mbist_start = 1'b0;
   logic mbist_done;
   logic mbist_fail;
@@ -70,6 +70,11 @@ module evp_mbist_tb;
   int start_cycle;
 
   initial begin
+    // Both resets start unknown, and so must the BIST outputs
+    #0.5;
+    $display("MBIST start mbist_done %b mbist_fail %b", mbist_done, mbist_fail);
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
     fork
       begin
         repeat (16) @(posedge clk_core);
@@ -90,7 +95,7 @@ module evp_mbist_tb;
     while (mbist_done !== 1'b1 && cycle - start_cycle < CYCLE_LIMIT) @(posedge clk_core);
 
     if (mbist_done === 1'b1) begin
-      $display("MBIST done cycles %0d fail %0d", cycle - start_cycle, mbist_fail);
+      $display("MBIST done cycles %0d fail %b", cycle - start_cycle, mbist_fail);
     end else begin
       $display("MBIST timeout after %0d cycles", CYCLE_LIMIT);
     end

@@ -17,7 +17,8 @@ module evp_scan_tb;
   logic clk = 1'b0;
   always #20.0 clk = ~clk;
 
-  logic [CHAINS-1:0] scan_in = '0;
+  // Unknown until the first stimulus bit, the same as every flop
+  logic [CHAINS-1:0] scan_in;
   logic [CHAINS-1:0] scan_out;
 
   // ===========================================================================
@@ -125,16 +126,25 @@ module evp_scan_tb;
     return 1'b1;
   endfunction
 
+  // Output cycles before the first known bit
+  function automatic int leading_unknown(int c);
+    for (int t = 0; t < cycles; t++) begin
+      if (!$isunknown(response[t][c])) return t;
+    end
+    return cycles;
+  endfunction
+
   task automatic report_chain(int c);
     for (int delay = 0; delay <= max_length; delay++) begin
       for (int invert = 0; invert < 2; invert++) begin
         if (stream_matches(c, delay, 1'(invert))) begin
-          $display("SCAN chain %0d delay %0d inverted %0d", c, delay, invert);
+          $display("SCAN chain %0d delay %0d inverted %0d unknown %0d", c, delay, invert,
+                   leading_unknown(c));
           return;
         end
       end
     end
-    $display("SCAN chain %0d broken", c);
+    $display("SCAN chain %0d broken unknown %0d", c, leading_unknown(c));
   endtask
 
 endmodule
