@@ -4,7 +4,7 @@
 # ==============================================================================
 
 NETSIM       ?= build/netsim
-SIM_THREADS  ?= 8
+SIM_THREADS  ?= 4
 SIM_TIMEOUT  ?= 900
 
 # Lane netlist from the routed lane; the top's once its flow writes one with
@@ -15,19 +15,14 @@ SIM_LANE_NETLIST ?= $(SIM_LANE_BUILD)/final/evp_lane.v
 SIM_TOP_NETLIST  ?= $(firstword $(wildcard $(SIM_TOP_BUILD)/final/evp_top.v $(SIM_TOP_BUILD)/evp_top.def))
 
 # ------------------------------------------------------------------------------
-# Simulator commands
+# Simulator command
 # ------------------------------------------------------------------------------
 
-# Two-state runs, cells from the Liberty, random start state
-VERILATOR_BUILD := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-                   -j $(SIM_THREADS) --Mdir {build} -o sim --top-module {top} -f {files}
-VERILATOR_RUN   := {build}/sim +verilator+rand+reset+2 +verilator+seed+7
-
-# Four-state runs, kit cell models without timing
-FOUR_STATE_SIM  := poppy sim -nospecify --seed 7 --top {top} -f {files}
+# Four-state runs from X, kit cell and SRAM models without timing
+FOUR_STATE_SIM := poppy sim -nospecify --seed 7 --threads $(SIM_THREADS) \
+                  --build-threads $(SIM_THREADS) --top {top} -f {files}
 
 NETLIST_SIM = python3 scripts/netlist_sim.py --work $(NETSIM) --timeout $(SIM_TIMEOUT) \
-              --verilator-build '$(VERILATOR_BUILD)' --verilator-run '$(VERILATOR_RUN)' \
               --four-state '$(FOUR_STATE_SIM)' --lane-netlist $(SIM_LANE_NETLIST) \
               $(if $(SIM_TOP_NETLIST),--top-netlist $(SIM_TOP_NETLIST) --lane-views $(SIM_LANE_BUILD)/views)
 
@@ -66,12 +61,15 @@ define expect_failure
 endef
 
 # The bad inputs, in order: the scan input of the middle flop of lane chain 1
-# tied low (top pins 1, 5, 9 and 13), the patch buffer's next_full without
-# reset in the RTL and in the lane netlist, one stuck SRAM cell in the
+# tied low (top pins 1, 5, 9 and 13), that of the middle flop of top chain 17
+# tied to X, the patch buffer's next_full without reset in the RTL and in the
+# lane netlist, one stuck SRAM cell and one cell that reads X in the
 # fault-free BIST run, and one lane macro's memory enable held high.
 check-sims-fault:
 	$(call expect_failure,scan,MISMATCH,scan --fault-cut 1)
+	$(call expect_failure,scan_unknown,17 +539 +none +[0-9]+ +MISMATCH,scan --fault-cut 17 --fault-value x)
 	$(call expect_failure,reset_rtl,rtl: RESET unknown u_lane.\.cand_free,reset-x --rtl-case tests/cases/netlist/evp_patch_buffer.sv)
 	$(call expect_failure,reset_netlist,netlists: RESET unknown u_lane.\.cand_free,reset-x --fault-unreset 'u_patch_buffer.next_full$$_DFF_PN0_')
 	$(call expect_failure,mbist_stuck,mbist_fail = 1 in the fault-free run,mbist --fault-stuck u_lane1.u_sram0:300:17)
+	$(call expect_failure,mbist_unknown,mbist_fail = x in the fault-free run,mbist --fault-stuck u_lane1.u_sram0:300:17:x)
 	$(call expect_failure,mbist_guard,GUARD ERROR,mbist --fault-guard)
