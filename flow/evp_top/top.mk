@@ -133,32 +133,46 @@ $(TOP)/views/evp_top_%.lib: $(TOP)/6_final.odb $(TOP)/views/func_views.sdc $(TOP
 	$(call layout_step,$(TOP),$(TOP_FLOW)/views.tcl,views_$*,$*)
 
 # Hand-off constraints and timing models of every mode. Each mode's
-# constraints are written resolved, from a session on the sign-off
-# parasitics of all three corners, and each model from them less
+# constraints are written resolved from a timing session of the flat block on
+# the sign-off parasitics of all three corners, and each model from them less
 # set_driving_cell, one corner a session.
 TOP_MODES          := func shift mbist
 TOP_SIGNOFF        ?= build/signoff/evp_top
+LANE_SIGNOFF       ?= build/signoff/evp_lane
+TOP_TIMER          ?= sta -no_init -no_splash -exit -threads 4
 TOP_RC_CORNER_slow := slow_1p08V_125C
 TOP_RC_CORNER_typ  := typ_1p20V_25C
 TOP_RC_CORNER_fast := fast_1p32V_m40C
 TOP_SIGNOFF_SPEF    = $(TOP_SIGNOFF)/parasitics/$(TOP_RC_CORNER_$(1)).spef
-TOP_VIEW_SPEF      := $(foreach corner,$(TOP_CORNERS),$(call TOP_SIGNOFF_SPEF,$(corner)))
+LANE_SIGNOFF_SPEF   = $(LANE_SIGNOFF)/parasitics/$(TOP_RC_CORNER_$(1)).spef
+TOP_VIEW_SPEF      := $(foreach corner,$(TOP_CORNERS),$(call TOP_SIGNOFF_SPEF,$(corner)) $(call LANE_SIGNOFF_SPEF,$(corner)))
 TOP_MODE_SDC       := $(foreach mode,$(TOP_MODES),$(TOP)/views/evp_top_$(mode).sdc)
 TOP_MODEL_SDC      := $(TOP_MODE_SDC:.sdc=_model.sdc)
 TOP_MODE_LIBS       = $(foreach corner,$(TOP_CORNERS),$(TOP)/views/evp_top_$(1)_$(corner).lib)
 
+# Kit Liberty, the top's and the lane's sign-off parasitics by corner
+TOP_SDC_CORNERS = $(foreach corner,$(TOP_CORNERS),$(corner) {liberty {$(call FLAT_LIBERTY,$(TOP_RC_CORNER_$(corner)))} \
+                  top_spef $(call TOP_SIGNOFF_SPEF,$(corner)) lane_spef $(call LANE_SIGNOFF_SPEF,$(corner))})
+
 .PHONY: mode-views-top
 mode-views-top: $(TOP_MODE_SDC) $(foreach mode,$(TOP_MODES),$(call TOP_MODE_LIBS,$(mode)))
 
+$(TOP_MODE_SDC): $(TOP)/views/evp_top_%.sdc: constraints/evp_top/%.sdc $(TOP)/final/evp_top.v $(LANE)/final/evp_lane.v \
+    $(TOP_VIEW_SPEF) scripts/handoff_sdc.tcl
+	@mkdir -p $(@D) $(TOP)/logs
+	SDC_CORNERS="$(TOP_SDC_CORNERS)" SDC_LANES="$(FLAT_LANES)" SDC_IN=$< SDC_OUT=$@ \
+	SDC_TOP_NETLIST=$(TOP)/final/evp_top.v SDC_LANE_NETLIST=$(LANE)/final/evp_lane.v \
+	$(TOP_TIMER) scripts/handoff_sdc.tcl > $(TOP)/logs/views_sdc_$*.log 2>&1 || { tail -20 $(TOP)/logs/views_sdc_$*.log; exit 1; }
+	@grep '^handoff_sdc:' $(TOP)/logs/views_sdc_$*.log
+
+# The reference registers of the budgets lie inside the lanes, which the
+# top's own session sees only by their timing views. The model's arcs do not
+# depend on the budgets, so the reference pins are taken out here.
+$(TOP_MODEL_SDC): $(TOP)/views/evp_top_%_model.sdc: $(TOP)/views/evp_top_%.sdc
+	grep -v '^set_driving_cell' $< | sed 's/ -reference_pin \[get_pins {[^}]*}\]//' > $@
+
 $(TOP_MODE_SDC) $(foreach mode,$(TOP_MODES),$(call TOP_MODE_LIBS,$(mode))): \
     export VIEW_PARASITICS = $(foreach corner,$(TOP_CORNERS),$(corner) $(abspath $(call TOP_SIGNOFF_SPEF,$(corner))))
-
-$(TOP_MODE_SDC): $(TOP)/views/evp_top_%.sdc: constraints/evp_top/%.sdc $(TOP)/6_final.odb $(TOP_VIEW_SPEF) $(TOP_FLOW)/views.tcl
-	@mkdir -p $(@D)
-	$(call layout_step,$(TOP),$(TOP_FLOW)/views.tcl,views_sdc_$*,sdc:$*)
-
-$(TOP_MODEL_SDC): $(TOP)/views/evp_top_%_model.sdc: $(TOP)/views/evp_top_%.sdc
-	grep -v '^set_driving_cell' $< > $@
 
 define top_mode_model
 $(call TOP_MODE_LIBS,$(1)): $(TOP)/views/evp_top_$(1)_%.lib: $(TOP)/views/evp_top_$(1)_model.sdc $(TOP)/6_final.odb \
