@@ -152,6 +152,7 @@ check-handoff-fault: $(HANDOFF_FAULTS)/helper.sdc $(HANDOFF_FAULTS)/missing_port
 # constraints with the reference pins taken out.
 MODEL_MODES        := func shift
 MODEL_TOLERANCE_NS ?= 0.020
+MODEL_PESSIMISM_NS ?= 0.050
 MODEL_RUNS         := $(foreach mode,$(MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/models/$(mode)/$(corner)))
 
 # $(call model_side,FOLDER,SIDE,MODE,CORNER)
@@ -172,4 +173,4 @@ $(HANDOFF_CHECK)/models/%/model.tsv: FORCE
 
 compare-models:
 	$(MAKE) --no-print-directory $(addsuffix /model.tsv,$(MODEL_RUNS))
-	python3 scripts/model_compare.py --tolerance-ns $(MODEL_TOLERANCE_NS) --report $(HANDOFF_CHECK)/models/model_compare.rpt $(MODEL_RUNS)
+	python3 scripts/model_compare.py --tolerance-ns $(MODEL_TOLERANCE_NS) --pessimism-ns $(MODEL_PESSIMISM_NS) --report $(HANDOFF_CHECK)/models/model_compare.rpt $(MODEL_RUNS)

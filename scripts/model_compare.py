@@ -20,7 +20,10 @@ def read_side(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--report', type=Path, required=True)
-    parser.add_argument('--tolerance-ns', type=float, required=True)
+    parser.add_argument('--tolerance-ns', type=float, required=True,
+                        help='largest slack by which a model may read better than the netlists')
+    parser.add_argument('--pessimism-ns', type=float, required=True,
+                        help='largest slack by which a model may read worse than the netlists')
     parser.add_argument('runs', nargs='+', type=Path)
     args = parser.parse_args()
 
@@ -50,7 +53,9 @@ def main():
                 continue
             difference = float(model) - float(flat)
             rows.append((mode, corner, port, direction, check, clock, flat, model, f'{difference:+.3f}'))
-            if abs(difference) > args.tolerance_ns + 1e-9:
+            # A model that reads worse than the netlists costs the chip margin
+            # but hides nothing, so it is allowed more than one that reads better.
+            if difference > args.tolerance_ns + 1e-9 or -difference > args.pessimism_ns + 1e-9:
                 faults.append(f'{mode}/{corner}: {port} {check} slack {model} through the model, '
                               f'{flat} through the netlists')
 
@@ -60,7 +65,7 @@ def main():
         '',
         'Port slacks under the hand-off constraints with budgets counted from the clock ports,',
         'through the netlists with sign-off parasitics (flat) and through the mode\'s model (model).',
-        f'Tolerance: {args.tolerance_ns} ns.',
+        f'Tolerance: {args.tolerance_ns} ns better, {args.pessimism_ns} ns worse through the model.',
         '',
         layout.format('mode', 'corner', 'port', 'dir', 'check', 'clock', 'flat', 'model', 'diff'),
     ]

@@ -134,8 +134,8 @@ $(TOP)/views/evp_top_%.lib: $(TOP)/6_final.odb $(TOP)/views/func_views.sdc $(TOP
 
 # Hand-off constraints and timing models of every mode. Each mode's
 # constraints are written resolved from a timing session of the flat block on
-# the sign-off parasitics of all three corners, and each model from them less
-# set_driving_cell, one corner a session.
+# the sign-off parasitics of all three corners, and each model from the flat
+# block and those constraints less set_driving_cell, one corner a session.
 TOP_MODES          := func shift mbist
 TOP_SIGNOFF        ?= build/signoff/evp_top
 LANE_SIGNOFF       ?= build/signoff/evp_lane
@@ -165,19 +165,19 @@ $(TOP_MODE_SDC): $(TOP)/views/evp_top_%.sdc: constraints/evp_top/%.sdc $(TOP)/fi
 	$(TOP_TIMER) scripts/handoff_sdc.tcl > $(TOP)/logs/views_sdc_$*.log 2>&1 || { tail -20 $(TOP)/logs/views_sdc_$*.log; exit 1; }
 	@grep '^handoff_sdc:' $(TOP)/logs/views_sdc_$*.log
 
-# The reference registers of the budgets lie inside the lanes, which the
-# top's own session sees only by their timing views. The model's arcs do not
-# depend on the budgets, so the reference pins are taken out here.
 $(TOP_MODEL_SDC): $(TOP)/views/evp_top_%_model.sdc: $(TOP)/views/evp_top_%.sdc
-	grep -v '^set_driving_cell' $< | sed 's/ -reference_pin \[get_pins {[^}]*}\]//' > $@
-
-$(TOP_MODE_SDC) $(foreach mode,$(TOP_MODES),$(call TOP_MODE_LIBS,$(mode))): \
-    export VIEW_PARASITICS = $(foreach corner,$(TOP_CORNERS),$(corner) $(abspath $(call TOP_SIGNOFF_SPEF,$(corner))))
+	grep -v '^set_driving_cell' $< > $@
 
 define top_mode_model
-$(call TOP_MODE_LIBS,$(1)): $(TOP)/views/evp_top_$(1)_%.lib: $(TOP)/views/evp_top_$(1)_model.sdc $(TOP)/6_final.odb \
-    $(TOP_VIEW_SPEF) $(TOP_FLOW)/views.tcl
-	$$(call layout_step,$(TOP),$(TOP_FLOW)/views.tcl,views_$(1)_$$*,model:$(1):$$*)
+$(call TOP_MODE_LIBS,$(1)): $(TOP)/views/evp_top_$(1)_%.lib: $(TOP)/views/evp_top_$(1)_model.sdc $(TOP)/final/evp_top.v \
+    $(LANE)/final/evp_lane.v $(TOP_VIEW_SPEF) scripts/handoff_model.tcl
+	MODEL_LIBERTY="$$(call FLAT_LIBERTY,$$(TOP_RC_CORNER_$$*))" MODEL_SDC=$$< MODEL_OUT=$$@ \
+	MODEL_NAME=evp_top_$(1)_$$* MODEL_LANES="$$(FLAT_LANES)" \
+	MODEL_TOP_NETLIST=$(TOP)/final/evp_top.v MODEL_LANE_NETLIST=$(LANE)/final/evp_lane.v \
+	MODEL_TOP_SPEF=$$(call TOP_SIGNOFF_SPEF,$$*) MODEL_LANE_SPEF=$$(call LANE_SIGNOFF_SPEF,$$*) \
+	$(PNR) -exit scripts/handoff_model.tcl > $(TOP)/logs/views_$(1)_$$*.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/views_$(1)_$$*.log; exit 1; }
+	@grep '^handoff_model:' $(TOP)/logs/views_$(1)_$$*.log
 endef
 $(foreach mode,$(TOP_MODES),$(eval $(call top_mode_model,$(mode))))
 

@@ -12,19 +12,6 @@ file mkdir $views
 if {$::env(FLOW_STEP) eq "lef"} {
     read_db $::env(FLOW_BUILD)/6_final.odb
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
-} elseif {[string match model:* $::env(FLOW_STEP)]} {
-    # Timing model of one mode at one corner, from the resolved constraints
-    # less set_driving_cell and the sign-off parasitics
-    lassign [split $::env(FLOW_STEP) :] - mode corner
-    foreach lib [dict get $liberty $corner] {
-        read_liberty $lib
-    }
-    read_db $::env(FLOW_BUILD)/6_final.odb
-    read_parasitics_model
-    read_sdc $views/${design}_${mode}_model.sdc
-    read_spef [dict get $::env(VIEW_PARASITICS) $corner]
-    write_timing_model -library_name ${design}_${mode}_$corner $views/${design}_${mode}_$corner.lib
-    puts "views: $mode model written at the $corner corner"
 } else {
     # One corner a session: with several loaded, every view would take the
     # slow corner's clock-to-output and hide hold misses at the chip level.
