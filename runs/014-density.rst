@@ -68,10 +68,10 @@ Fill
 ====
 
 The kit's filler was run on a copy of each level, inside a temporary seal
-ring frame on the outline, and the density deck on the filled copy. This
-took 7 minutes for the lane and 33 for the top, with the scripts run one by
-one. ``make density-fill-trial`` repeated the lane's figures exactly, and its
-run on the top had not ended when this record was written. The
+ring frame on the outline, and the density deck on the filled copy. The
+scripts were first run one by one, and ``make density-fill-trial`` then
+repeated every figure exactly in 45 minutes, most of it the top's Activ fill
+while a density run went beside it. The
 free area of each metal was measured beside it, as the outline less the drawn
 metal grown by the filler's clearance, then the part that holds a fill square
 (1 um for Metal1 to Metal5, 0.42 um off, and 5 um for TopMetal, 3 um off).
