@@ -488,8 +488,11 @@ chip's own budget and adds to the figures above.
 
 The top's own sign-off run of run 007 reads 0.608% at the workload power on
 VSS (6.56 mV) and 0.549% on VDD, within the top's share of 1.0% at the
-workload. That reading is about twice the flat analysis's figure for the
-top's cells, as listed in section 8.3.
+workload. About 4.7 mV of that reading comes from the sign-off solver's mesh,
+which feeds each TopMetal2 strap from its north end only, and not from the
+grid (run 009, and the Farnham-EVP Specification, section 15.8). The sum of
+the two levels' sign-off readings at 1.25 times the workload, 8.18 mV on VDD
+and 8.92 mV on VSS, lies above the flat figures and within the limit.
 
 6.3 Current density
 -------------------
@@ -529,22 +532,46 @@ does not use. The gaps in the rows hold filler cells (``sg13g2_fill_1`` to
 drop was analysed, so the block's dynamic drop and any need for decoupling
 on the chip side near the taps are not known.
 
-The grid figures of this section come from run 007. A study of the top's
-drop in its sign-off run is in progress, and its figures are not included.
-
 7 Layer density
 ===============
 
-The density of each layer of the block is given in section 7.1.
+The block ships without fill. The kit's density check was run on both GDS
+files of run 007, density rules only (run 014), and its figures are listed
+below against the kit's rules. The window rules take squares of 800 um,
+400 um apart. GatPoly has a global minimum only, and TopMetal1 and TopMetal2
+have no window rule.
 
-7.1 Density by layer
---------------------
+=========== ================ =============== ============ ============ ==========================
+Layer       Global min, max  Window min, max Lane         Top          Windows under the minimum
+=========== ================ =============== ============ ============ ==========================
+Activ       35%, 55%         25%, 65%        34.01%       32.95%       none
+GatPoly     15%              none            21.07%       21.13%       none
+Metal1      35%, 60%         25%, 75%        30.50%       28.78%       none
+Metal2      35%, 60%         25%, 75%        20.03%       18.97%       18 of 20 in the top, worst
+                                                                       14.07%
+Metal3      35%, 60%         25%, 75%        22.86%       21.67%       17 of 20, worst 16.39%
+Metal4      35%, 60%         25%, 75%        26.30%       24.32%       14 of 20, worst 19.26%
+Metal5      35%, 60%         25%, 75%        15.18%       14.32%       20 of 20, worst 11.30%
+TopMetal1   25%, 70%         none            30.46%       30.75%       none
+TopMetal2   25%, 70%         none            0.00%        59.50%       none
+=========== ================ =============== ============ ============ ==========================
 
-.. ===========================================================================
-.. DENSITY FIGURES GO HERE: one table of the density of every layer of
-.. evp_top.gds and evp_lane.gds against the kit's rules, with the run that
-.. measured them, introduced by one sentence.
-.. ===========================================================================
+Activ and Metal1 to Metal5 are under their global minimum at both levels, and
+Metal2 to Metal5 under the window minimum. No layer and no window is over its
+maximum. The lane draws no TopMetal2, which the top draws over it.
+
+Fill is left to the chip. The kit's filler, run on copies of both levels in
+run 014, lifted Activ to 35.32% in the top but left Metal2 to Metal5 at
+24.08%, 25.10%, 28.40% and 23.98%, with 17, 14, 5 and 19 windows still under
+25%, because its squares stand 1.5 to 2 um apart. Fill inside the block with
+that filler would therefore fail the same rules and still need new sign-off
+runs. The abstract obstructs Metal1 to TopMetal2 over the whole outline, so a
+fill step that reads it will not enter the block, and the chip must fill on
+the merged GDS, which carries no no-fill layer. The chip must fill Metal2 to
+Metal5 inside the block more densely than the filler's default, down to the
+rule's spacing of 0.42 um, or hold a waiver for the block. TopMetal2 leaves
+room for almost no fill and stays at 59.50%. The block's timing views hold no
+fill, so the block must be timed again with the chip's fill in place.
 
 8 Hand-off
 ==========
