@@ -24,9 +24,10 @@ HANDOFF_SPEF  := $(TOP_VIEW_SPEF)
 
 # Layout, abstract and netlist of both levels, the sign-off parasitics of
 # both levels by corner, the top's resolved constraints and timing models by
-# mode, the lane's timing views, the tap map and the reports. The memory test
-# models are left out where their arcs equal the functional ones.
-handoff: check-ir-flat
+# mode, the lane's timing views, the tap map and the reports, the layer
+# density among them. The memory test models are left out where their arcs
+# equal the functional ones.
+handoff: check-ir-flat check-density
 	$(MAKE) --no-print-directory THREADS=$(HANDOFF_THREADS) $(addprefix -o ,$(HANDOFF_BUILT)) mode-views-top
 	@for file in $(HANDOFF_BUILT) $(HANDOFF_SPEF); do \
 	    test -s $$file || { echo "handoff: $$file is missing"; exit 1; }; done
@@ -49,6 +50,8 @@ handoff: check-ir-flat
 	cp $(GRID_BUILD)/ir_flat.rpt $(GRID_BUILD)/ir_drop.png $(HANDOFF)/reports/
 	for level in evp_lane evp_top; do cp build/signoff/$$level/report.json $(HANDOFF)/reports/$$level.signoff.json; done
 	cp $(FLAT_REPORT) $(GRID_BUILD)/tm2_spacing.rpt $(GRID_BUILD)/channels.rpt $(HANDOFF)/reports/
+	cp $(DENSITY_BUILD)/evp_lane.rpt $(HANDOFF)/reports/evp_lane.density.rpt
+	cp $(DENSITY_BUILD)/evp_top.rpt $(HANDOFF)/reports/evp_top.density.rpt
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --views $(TOP)/views --modes $(TOP_MODES) \
 	    --corners $(HANDOFF_RC_CORNERS) --top-signoff $(TOP_SIGNOFF) --lane-signoff $(LANE_SIGNOFF) \
 	    --top $(TOP) --lane $(LANE) --grid $(GRID_BUILD)
