@@ -232,6 +232,7 @@ ci:
 	bash scripts/ci.sh
 include flow/flat.mk
 include flow/checks.mk
+include tb/proofs/proofs.mk
 
 # ==============================================================================
 # Sign-off and hand-off
@@ -248,6 +249,7 @@ signoff: gds-lane lane-abstract gds-top
 	$(MAKE) check-sims check-sims-fault
 	$(MAKE) flat-timing flat-timing-fault
 	$(MAKE) check-ir-flat check-tm2-spacing check-channels check-grid-faults
+	$(MAKE) check-proofs check-proofs-fault
 
 include flow/handoff.mk
 include flow/density.mk

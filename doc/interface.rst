@@ -466,8 +466,10 @@ At the rising edge at which ``tw_valid`` is 1, the lane takes a write of
 ``tw_addr[10:3]``. It writes the SRAM and address of the specification, section
 3.5, through the bit mask, and the other half of the word is unchanged. A write
 may arrive in every cycle. Writes take priority over the sequencer's reads, and
-the top gives them only while the lane holds no candidate, so no read is ever
-displaced.
+the top gives them only while the lane holds no candidate and none is being
+loaded, so no read is ever displaced. The top never gives a write while
+``mbist_enable`` is 1 or in the two cycles after it falls. While ``rst_n`` is
+0, ``tw_valid`` is ignored.
 
 8.5 BIST commands
 -----------------
@@ -483,6 +485,9 @@ it. The read data is captured at the edge after the SRAM takes the read, and a
 mismatch sets ``mbist_fail[s]`` at the edge after that. ``mbist_fail[s]`` stays
 set and clears at the first edge at which the wrapper sees ``mbist_enable``
 high. A core reset clears it too.
+
+After ``mbist_enable`` has been 1, the lane's results and its candidate
+hand-off are not defined until the lane's next reset.
 
 9 Concurrent requests
 =====================

@@ -242,6 +242,15 @@ request that the register side still holds is taken again after the reset.
 That retake writes the same word once more. The SRAM contents and
 ``CONTROL.LOAD`` are unaffected.
 
+A template write whose transfer a ``clk_core`` reset cuts therefore always
+ends with the host's word in every lane. A word that the lanes had not yet
+written is written when the request is taken again, and a word already
+written is written once more. From the assertion of a ``clk_core`` reset to
+the first ``clk_core`` edge within it, the crossing's write strobe to the
+lanes has no defined value. The lanes are held in the same reset and ignore
+it, because the crossing and every lane take copies of the one core reset,
+which is released only at a ``clk_core`` edge.
+
 A ``clk_reg`` reset alone sets ``CONTROL.LOAD`` to 1, so the dispatcher stops
 taking candidates, and clears ``ERROR``. Candidates already dispatched finish
 and their events leave normally. An open register request is not acknowledged
