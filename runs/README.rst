@@ -19,6 +19,12 @@ Run  Level and flow state     Stage         WNS (ns)  TNS (ns)   Hold (ns)   Ove
 007  lane, 50 um straps       sign-off      +0.922    0          +0.038      0                   0          283,397 cells
 007  top, 50 um lane straps   sign-off      +0.931    0          +0.066      0                   0          172,370 cells
 008  both, clean rebuild      sign-off      +0.922    0          +0.038      0                   0          as run 007
+009  top, sign-off drop       power, ir     n/a       n/a        n/a         n/a                 n/a        layout of run 007
+010  netlist simulations      own checks    n/a       n/a        n/a         n/a                 n/a        layout of run 007
+011  both, flow library       GDS           +0.906    0          not timed   0                   n/a        byte-equal to 007
+012  bench, mutant survivors  bench         n/a       n/a        n/a         n/a                 n/a        n/a
+013  hand-off views           views         +0.610    0          +0.053      n/a                 n/a        layout of run 007
+014  layer density            density       n/a       n/a        n/a         n/a                 n/a        layout of run 007
 ===  =======================  ============  ========  =========  ==========  ==================  =========  ======================
 
 The records are listed below.
@@ -37,6 +43,18 @@ The records are listed below.
   lane straps at 50 um per net, and the passing sign-off runs of both levels.
 * ``008-make-signoff-clean.rst``: ``make signoff`` and ``make handoff`` as
   one command each from a clean checkout.
+* ``009-top-ir-drop.rst``: the cause of the top's drop in its sign-off run,
+  the sign-off solver's branch from each strap's north end.
+* ``010-netlist-sims-simulator.rst``: scan shift and BIST netlist checks on
+  the team's simulator, four-state from X.
+* ``011-flow-library-fixes.rst``: the clock library and GDS merge fixes, with
+  both levels rebuilt byte-equal.
+* ``012-mutant-survivors.rst``: a test for one mutant survivor and proofs for
+  the other five.
+* ``013-handoff-views.rst``: resolved constraints, timing models per mode and
+  corner, and the lane's views in the hand-off set.
+* ``014-density.rst``: layer density of both levels and the decision to ship
+  unfilled.
 
 ``signoff.csv`` holds the figures of the recorded sign-off runs, and
 ``reports/`` short excerpts of the reports.
