@@ -38,6 +38,9 @@ step lane-equiv   make equiv-lane
 step lane-targets  make check-floorplan-lane
 step targets-fault make check-floorplan-bad
 
+# The density report on its bad inputs
+step density-fault make check-density-faults
+
 # Constraints and taps before routing
 step lane-early    signoff run signoff/evp_lane.toml --early build/evp_lane/evp_lane.def --out build/ci/early-lane
 step top-placed    make top-def
