@@ -16,8 +16,9 @@ HANDOFF_RC_CORNERS := $(foreach corner,$(TOP_CORNERS),$(corner):$(TOP_RC_CORNER_
 
 # The signed-off build is taken as it stands: make is told that these files
 # are up to date, so that a changed flow script cannot start a new layout
-# under the hand-off. A missing one stops the target.
-HANDOFF_BUILT := $(TOP)/6_final.odb $(TOP)/final/evp_top.gds $(TOP)/final/evp_top.v $(TOP)/views/evp_top.lef \
+# under the hand-off. A missing one stops the target. The top's abstract,
+# which sign-off does not need, is written here from the final database.
+HANDOFF_BUILT := $(TOP)/6_final.odb $(TOP)/final/evp_top.gds $(TOP)/final/evp_top.v \
                  $(LANE)/final/evp_lane.gds $(LANE)/final/evp_lane.v $(LANE)/views/evp_lane.lef \
                  $(foreach corner,$(TOP_CORNERS),$(LANE)/views/evp_lane_$(corner).lib)
 HANDOFF_SPEF  := $(TOP_VIEW_SPEF)
@@ -28,7 +29,8 @@ HANDOFF_SPEF  := $(TOP_VIEW_SPEF)
 # density among them. The memory test models are left out where their arcs
 # equal the functional ones.
 handoff: check-ir-flat check-density
-	$(MAKE) --no-print-directory THREADS=$(HANDOFF_THREADS) $(addprefix -o ,$(HANDOFF_BUILT)) mode-views-top
+	$(MAKE) --no-print-directory THREADS=$(HANDOFF_THREADS) $(addprefix -o ,$(HANDOFF_BUILT)) \
+	    mode-views-top $(TOP)/views/evp_top.lef
 	@for file in $(HANDOFF_BUILT) $(HANDOFF_SPEF); do \
 	    test -s $$file || { echo "handoff: $$file is missing"; exit 1; }; done
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/reports
