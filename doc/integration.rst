@@ -14,16 +14,16 @@ on the east edge, and the clocks, resets, register port, test pins and supply
 taps are on the south edge. The function, ports and registers are given in the
 Farnham-EVP Specification and the Farnham-EVP Interface Specification.
 
-Every figure below names the run it comes from. Runs 007 and 008 both built
-commit c0d2d60. Run 007 is the signed-off build, and run 008 rebuilt it from a
-clean checkout and gave every sign-off figure, the flat timing report and the
-tap map unchanged.
+Every figure below names the run it comes from. Run 015 is release 1.0: a
+clean rebuild of commit c31a4f6, its sign-off and release runs and the
+hand-off set. It gave the same layouts, byte for byte, as the earlier
+signed-off build of run 015, and every figure of that run unchanged.
 
 1.1 Outline and orientation
 ---------------------------
 
 The outline is 1,910.40 x 2,222.64 um (4,246,131 um^2), with its origin at the
-lower left corner (run 007). The block is placed at R0, as built, with the
+lower left corner (run 015). The block is placed at R0, as built, with the
 supply taps facing the chip's core ring on the south side. Every side and
 position in this document is given for that orientation.
 
@@ -31,7 +31,7 @@ The layout reaches slightly beyond the outline at the ends of the standard
 cell rows. NWell and pSD extend 0.24 um past the west edge along the west
 channel (y = 56.5 to 2,219.0 um), and NWell 0.24 um and pSD 0.07 um past the
 east edge along the arm (y = 971.3 to 1,304.3 um), as read from the GDS of run
-007. The abstract does not show these shapes, so the chip must keep its own
+015. The abstract does not show these shapes, so the chip must keep its own
 wells and implants clear of them by the kit's spacing rules.
 
 1.2 Pins
@@ -39,7 +39,7 @@ wells and implants clear of them by the kit's spacing rules.
 
 Every signal pin sits on the outline and is reached from outside it. The pins
 are grouped by interface as listed below. Positions are pin centers in um,
-along the edge named (run 007). The position of each single pin is in the
+along the edge named (run 015). The position of each single pin is in the
 abstract.
 
 ======================== ======================================== ====== ========================== ===========================
@@ -75,7 +75,7 @@ each on its own layer.
 ----------
 
 The block uses every metal layer from Metal1 to TopMetal2. Its own signals are
-routed on Metal1 to TopMetal2 and its clocks on Metal2 to TopMetal2 (run 007).
+routed on Metal1 to TopMetal2 and its clocks on Metal2 to TopMetal2 (run 015).
 Its supply straps run north and south over the whole height on TopMetal2,
 25 um apart, above the TopMetal1 straps of the lanes and channels. The
 abstract therefore carries an obstruction over the whole outline on each of
@@ -113,7 +113,7 @@ of 50 ps and derates of 5% late and 5% early on cells and nets, in every mode.
 2.2 Insertion delay and skew
 ----------------------------
 
-The flat timing of run 007 times the top with its four lanes as netlists, on
+The flat timing of run 015 times the top with its four lanes as netlists, on
 the sign-off parasitics of both levels. It takes the arrival of the rising
 edge at each of the 9,633 ``clk_core`` flip-flops (1,617 of the top's own and
 2,004 in each lane), midway between early and late, measured from the
@@ -144,7 +144,7 @@ port budgets.
 
 Inside the block every SRAM clock pin is driven through its own buffers ahead
 of the flip-flops of its level, so that the SRAM inputs meet their hold time
-without delay cells. At the slow corner the flat timing of run 007 reads each
+without delay cells. At the slow corner the flat timing of run 015 reads each
 lane SRAM 0.836 ns ahead of the mean arrival at its lane's flip-flops, and
 the event SRAMs 0.942 to 0.943 ns ahead of the top's, against the range of
 0.7 to 1.0 ns of the Farnham-EVP Specification, section 14.3. At the fast
@@ -187,7 +187,7 @@ block was timed with each input driven by ``sg13g2_buf_4`` (the clocks by
 ``sg13g2_buf_8``) and each output loaded with 10 fF.
 
 The mean arrivals from which the budgets count are listed below, from the
-top's sign-off run of run 007. The hand-off constraints name one register per
+top's sign-off run of run 015. The hand-off constraints name one register per
 clock as the reference, the one whose arrival lies nearest the mean at every
 corner.
 
@@ -200,12 +200,12 @@ Clock        Slow         Typical      Fast
 
 The 313 ``clk_core`` registers at the ports lie within 0.062 ns of that mean
 at the slow corner, and the 80 ``clk_reg`` registers within 0.010 ns (run
-007).
+015).
 
 2.5 Timing results
 ------------------
 
-The worst slack of the flat timing of run 007, with the lanes as netlists, is
+The worst slack of the flat timing of run 015, with the lanes as netlists, is
 listed below for each mode and corner.
 
 ====== ============ ============ ============
@@ -219,7 +219,7 @@ shift  slow         +3.509 ns    +0.202 ns
 shift  fast         +6.553 ns    +0.068 ns
 ====== ============ ============ ============
 
-The typical corner was timed only in the top's sign-off run of run 007, with
+The typical corner was timed only in the top's sign-off run of run 015, with
 the lanes as timing models, where func gives +2.893 ns of setup and +0.157 ns
 of hold slack and shift +5.547 ns and +0.211 ns. Timing is closed at the slow
 corner, and hold also at the fast corner.
@@ -344,7 +344,7 @@ for that reset.
 A ``clk_core`` reset during a run ends it at once, leaves the SRAM contents
 undefined and clears both outputs, and the templates must then be reloaded. A
 ``clk_reg`` reset during a run does not affect it. A pin held high through a
-reset starts no run. The check of the final netlists of run 007 ran the BIST
+reset starts no run. The check of the final netlists of run 015 ran the BIST
 in 10,267 cycles, and all ten SRAMs passed.
 
 5 Test
@@ -380,8 +380,8 @@ Every flip-flop is on a chain, and no chain mixes clocks. Chain i runs from
 four to a lane, so that chain i is chain i mod 4 of lane i div 4 (``u_lane0``
 to ``u_lane3``). The chains are listed below with their lengths and with the
 flip-flops next to their input and output pins, as traced in the final
-netlists of run 007. The scan
-simulation of run 007 shifted every chain with exactly these lengths and no
+netlists of run 015. The scan
+simulation of run 015 shifted every chain with exactly these lengths and no
 inversion.
 
 ===== ============ ====== ======================================================= =======================================================
@@ -419,7 +419,7 @@ section 1.2.
 
 Every clock gate is an ``sg13g2_slgcp_1`` whose test enable ``SCE`` is driven
 by ``scan_en``. There are 29 in the top and 30 in each lane, 149 in all (final
-netlists of run 007). In shift every gate is held open. In func and mbist each
+netlists of run 015). In shift every gate is held open. In func and mbist each
 gate follows its functional enable, and so it would in a capture cycle with
 ``scan_en`` at 0.
 
@@ -428,7 +428,7 @@ gate follows its functional enable, and so it would in a capture cycle with
 
 Func, mbist and shift are timed, in the sign-off run of each level at the
 slow, typical and fast corners and in the flat timing at the slow and fast
-corners (run 007). The scan simulation shifts every chain on the final
+corners (run 015). The scan simulation shifts every chain on the final
 netlists. Scan capture was not timed and has no constraint set, and no ATPG
 patterns were generated, so no fault coverage exists.
 
@@ -441,9 +441,8 @@ patterns were generated, so no fault coverage exists.
 The supply enters only through five ``VDD`` and five ``VSS`` taps on
 TopMetal2 at the south edge, each 29 um wide. The chip's core ring must join
 every tap. The taps are listed below with the current that each carries at
-1.25 times the workload's power, from the flat grid analysis of run 007. Run
-008 wrote the same tap map, and the hand-off carries it as
-``evp_top_taps.csv``.
+1.25 times the workload's power, from the flat grid analysis of run 015. The
+hand-off carries it as ``evp_top_taps.csv``.
 
 ====== ====== ========== ========== ======= ========== ======= =========
 Tap    Net    Layer      x0 (um)    y0      x1 (um)    y1      Current
@@ -460,7 +459,7 @@ VSS_3  VSS    TopMetal2  1,358.18   0.00    1,387.18   9.90    22.09 mA
 VSS_4  VSS    TopMetal2  1,758.18   0.00    1,787.18   9.90    20.71 mA
 ====== ====== ========== ========== ======= ========== ======= =========
 
-The block draws 91.8 mW at the workload in its sign-off run of run 007, which
+The block draws 91.8 mW at the workload in its sign-off run of run 015, which
 at 1.25 times and 1.08 V is 106.2 mA per rail. The grid was designed for the
 estimate of 250 mW, which at 1.25 times is 290 mA per rail and 58 mA per tap.
 
@@ -469,7 +468,7 @@ estimate of 250 mW, which at 1.25 times is 290 mA per rail and 58 mA per tap.
 
 The static drop limit is 2% of 1.08 V per rail at 1.25 times the power,
 21.6 mV, and it belongs to the block as a whole. The specification splits it
-into 0.75% for the lane and 1.25% for the top. The flat analysis of run 007,
+into 0.75% for the lane and 1.25% for the top. The flat analysis of run 015,
 at 1.25 times the workload's power, gives the drops below.
 
 ======= ================= ================= ================= ============
@@ -486,7 +485,7 @@ one potential and carry the tap currents of section 6.1. The drop of the ring
 up to the taps, and any difference between the taps of one net, falls in the
 chip's own budget and adds to the figures above.
 
-The top's own sign-off run of run 007 reads 0.608% at the workload power on
+The top's own sign-off run of run 015 reads 0.608% at the workload power on
 VSS (6.56 mV) and 0.549% on VDD, within the top's share of 1.0% at the
 workload. About 4.7 mV of that reading comes from the sign-off solver's mesh,
 which feeds each TopMetal2 strap from its north end only, and not from the
@@ -500,7 +499,7 @@ and 8.92 mV on VSS, lies above the flat figures and within the limit.
 The current density limit is 70% of each layer's DCCURRENTDENSITY in the
 kit's technology LEF, with the cut limits read per um^2 of cut. The worst
 density on each layer and via at 1.25 times the workload's power, from the
-flat analysis of run 007, is listed below. The last column gives the share of
+flat analysis of run 015, is listed below. The last column gives the share of
 the 70% limit.
 
 =========== ===== ================= ================= ====== ========================
@@ -525,7 +524,7 @@ to Via4, lies in the via stacks from the Metal1 rails of a lane.
 6.4 Decoupling
 --------------
 
-The block contains no decoupling cells. The final layouts of run 007 hold
+The block contains no decoupling cells. The final layouts of run 015 hold
 none of the kit's ``sg13g2_decap_4`` and ``sg13g2_decap_8``, which the flow
 does not use. The gaps in the rows hold filler cells (``sg13g2_fill_1`` to
 ``sg13g2_fill_8``), 29,273 in the top and 22,976 in each lane. Only static
@@ -536,7 +535,7 @@ on the chip side near the taps are not known.
 ===============
 
 The block ships without fill. The kit's density check was run on both GDS
-files of run 007, density rules only (run 014), and its figures are listed
+files of run 015, density rules only (run 014, on the same files), and its figures are listed
 below against the kit's rules. The window rules take squares of 800 um,
 400 um apart. GatPoly has a global minimum only, and TopMetal1 and TopMetal2
 have no window rule.
@@ -638,7 +637,7 @@ so the insertion delay of the block is inside them.
 The chip's floorplan, routing and timing need the abstract, the constraints
 and the models of the top, and its layout merge needs ``evp_top.gds``. The
 lane's files serve a timing run of the block with its lanes as netlists, as
-the flat timing of run 007 did. That run reads
+the flat timing of run 015 did. That run reads
 ``evp_top.v`` and ``evp_lane.v``, the top's parasitics for the top, and the
 lane's parasitics once for each lane by its instance path (``read_spef -path
 u_lane0`` to ``u_lane3``), with the constraints of the mode and the kit's cell
@@ -647,29 +646,25 @@ and SRAM Liberty of the corner.
 8.3 Open items
 --------------
 
-The following were not checked or stay open at run 008.
+The following were not checked or stay open at run 015.
 
-* The sign-off DRC run does not check density rules. Only the lanes'
-  TopMetal1 density was computed (26%, above the kit's minimum of 25%), and no
-  fill is drawn in the block (section 7).
+* The block ships unfilled and is under the kit's minimum density on Activ
+  and Metal1 to Metal5 (section 7).
 * Only static drop was analysed. No dynamic drop figure exists.
-* The top's own drop in its sign-off run (0.608% at the workload) is about
-  twice what the flat analysis gives for the top's cells. The cause of the
-  difference was not found in run 007.
+* The top's own drop in its sign-off run holds about 4.7 mV from the sign-off
+  solver's mesh (section 6.2).
 * Scan capture was not timed, and no ATPG was run, so the block has no fault
   coverage figure.
+* The lane's timing views (``evp_lane_*.lib``) are written on the flow's own
+  extraction at nominal RC for every corner. The top's models and the flat
+  timing use the sign-off parasitics of each corner.
 * The candidate and event streams are undefined after a BIST run until the
   required ``clk_core`` reset, and a template write made after a run and
   before that reset is applied, because ``LOAD`` is still set (section 4.2).
-* Three mutants of the lane RTL survive in the lane's sign-off. Read from the
-  RTL, none is visible at the top's ports. A template write issued during BIST
-  is masked by the SRAM wrappers, reads outside a pass are never used, and the
-  fine pass always starts before the next coarse pass. No proof of this was
-  run.
-* Three mutants survive in the top's sign-off. Two remove the reset of
-  ``tw_valid_q`` and of ``u_mbist.u_start_sync.stage1``, which the testbench's
-  zero start state cannot show, and the third inverts bit 36 of a constant in
-  the interpolator, which is equivalent.
+* Five mutants of the RTL that no test at the block's ports can show are
+  answered by proofs, and the sign-off still counts them as survivors. Two of
+  them change the lane only after a BIST run that no core reset has followed,
+  where no stream data is defined (section 4.2).
 * The testbench lifts ``test_mode`` for 1 ns inside the power-up reset,
   because the simulator applies an asynchronous reset only on a falling edge
   (run 007). A gate-level simulation of the chip that starts from a random
