@@ -137,7 +137,10 @@ define expect_handoff_failure
 	@printf '%-16s fails as it must: ' $(1); grep -m1 -- "$(2)" $(HANDOFF_FAULTS)/$(1).rpt | sed 's/^ *//'
 endef
 
+# The third bad input takes the flow's own nominal parasitics, which the
+# top's slow view step writes from the final database.
 check-handoff-fault: $(HANDOFF_FAULTS)/helper.sdc $(HANDOFF_FAULTS)/missing_port.sdc
+	$(MAKE) --no-print-directory -o $(TOP)/6_final.odb $(TOP)/views/evp_top_slow.lib
 	$(call handoff_time,$(HANDOFF_FAULTS)/helper/$(HANDOFF_SLOW)/figures.tsv,func,slow_1p08V_125C,\
 	    $(HANDOFF_FAULTS)/helper.sdc,$(HANDOFF)/evp_top_slow.spef,$(HANDOFF)/evp_lane_slow.spef)
 	$(call expect_handoff_failure,helper,does not read alone)
