@@ -10,14 +10,15 @@ design description. Concrete cases were worked through it: area and pin counts
 against the floorplan, timing budgets across boundaries and corners, the clock
 and power structure, and the design's own hazards. Only faults shown by a
 failing case are recorded. A second review, of the revised design, added the
-cases S1 to S4. Every fix is part of the specification.
+cases S1 to S4, and a review of the signed-off design added the cases C1 to
+C6 and, for the hand-off, H1 to H5. Every fix is part of the specification.
 
 The column "Covered by" names the bench runs by their test and the physical
 items by the sign-off check that covers them. The column "Result" gives what
 has run. A bench run marked pass passes on the RTL and on both lane netlists,
 after synthesis and after routing, in gate simulation from three random start
 states and from all ones. All of these runs were made by the sign-off runs of
-run 007, which give SIGNOFF PASS for ``evp_lane`` and ``evp_top``.
+the release run 015, which give SIGNOFF PASS for ``evp_lane`` and ``evp_top``.
 
 2 First review
 ==============
@@ -190,3 +191,114 @@ The cases of the second review are listed below.
      - test=framing, a beat offered through a core reset and taken in the first
        cycle ``cand_ready`` rises, test=reset_traffic
      - pass
+
+4 Review of the signed-off design
+=================================
+
+The signed-off first full pass (runs 007 and 008) was reviewed from what had
+been built and recorded, and the review then covered the hand-off to chip
+integration. Its findings are listed below. The results are those of the
+clean rebuild and release run 015 unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 28 17 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - C1
+     - The top's static drop in its sign-off run rose from 0.286% to 0.608%
+       at the workload when the lane straps went to 50 um per net, against a
+       flat figure about half as large, and no cause was known.
+     - moderate
+     - Found by partial sign-off runs and the flat analysis with the lanes as
+       pins: the sign-off solver feeds each TopMetal2 strap from its north
+       end only, about 4.7 mV. The grid is unchanged, and the specification,
+       section 15.8, adds up both analyses per rail.
+     - run 009, the top's sign-off ``ir`` check, ``make check-ir-flat``
+     - cause found, 0.608% within 1.0%
+   * - C2
+     - The grid was derived from a 250 mW estimate, 2.7 times the measured
+       91.8 mW, and the derivation did not say so.
+     - minor
+     - The specification, section 15.1, gives the currents per rail, lane and
+       tap at both powers and the margin of 2.73, and the grid script says
+       which current it quotes.
+     - the top's sign-off ``power`` check, the tap map of ``make
+       check-ir-flat``
+     - stated
+   * - C3
+     - Six mutants survived on arguments read from the RTL, and the reset
+       sweep over a template transfer could not catch a missing reset on
+       ``tw_valid_q``.
+     - moderate
+     - The BIST pin is swept over every cycle around a core reset release,
+       which catches the synchronizer without reset. Ten proofs show the
+       other five invisible at the block's ports. The sweep scores every
+       swept half-word in all four lanes.
+     - test=mbist, test=reset_transfer, ``make check-proofs`` and
+       ``make check-proofs-fault``, run 012
+     - pass
+   * - C4
+     - The scan and BIST netlist simulations ran on an open simulator with no
+       failure of the team's simulator on record.
+     - minor
+     - Both run on the team's simulator, four-state from X with the kit's
+       cell and SRAM models, with two new bad inputs that hold X.
+     - ``make check-sims``, ``make check-sims-fault``, run 010
+     - pass
+   * - C5
+     - Flow library defects were worked around in the top's clock script, and
+       two scripts merged GDS files.
+     - minor
+     - Fixed in the library, the workaround and the second script removed.
+     - run 011, both levels rebuilt byte-equal
+     - pass
+   * - C6
+     - The top's own cells were 8,689 placed against an estimate of 13,000,
+       with no corrected plan.
+     - minor
+     - The specification, section 1.5, lists cells and registers per unit at
+       synthesis, placed totals and the reasons, with nothing padded or cut.
+     - ``make count-units``
+     - stated
+   * - H1
+     - No integration notes existed.
+     - serious
+     - The integration notes cover outline, pins, clocking, resets,
+       procedures, test, power, density and the hand-off set.
+     - ``doc/integration.rst``
+     - written
+   * - H2
+     - The hand-off constraints sourced a file of the sign-off installation.
+     - serious
+     - Each mode's constraints are written resolved from a timing session of
+       the flat block and read alone in a fresh session at every corner.
+     - ``make check-handoff``, ``make check-handoff-fault``, run 013
+     - pass
+   * - H3
+     - The top's timing model covered the functional mode only.
+     - moderate
+     - A model per mode and corner, written from the flat block with the
+       lanes as netlists.
+     - ``make compare-models``, run 013
+     - pass
+   * - H4
+     - The lane's views were not in the hand-off set.
+     - moderate
+     - The lane's netlist, abstract, GDS, timing views and sign-off
+       parasitics per corner are handed off with the top's.
+     - ``make handoff`` and its manifest, ``make check-handoff``
+     - pass
+   * - H5
+     - Density was not checked.
+     - moderate
+     - The kit's density check runs on both levels. The block ships unfilled
+       and the integration notes, section 7, give the chip what it must
+       fill.
+     - ``make check-density``, ``make check-density-faults``, run 014
+     - open: Activ and Metal1 to Metal5 under their minimum

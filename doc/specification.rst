@@ -125,38 +125,38 @@ across unit borders, and 929 combinational cells of the lane lost their unit
 in the name. Every register that the units' functions need is present, as the
 last column shows.
 
-==================== ====== ========= ============================================================
-Unit                 Cells  Registers Registers held
-==================== ====== ========= ============================================================
+====================== ====== ========= ============================================================
+Unit                   Cells  Registers Registers held
+====================== ====== ========= ============================================================
 lane
-``evp_correlator``   6,236  458       per correlator, operand word (64), 8 products (128), word
-                                      sum (19), pass control
-``evp_score``        3,824  322       per correlator, energy term in three parts, partial dot
-                                      product, cost (32 each)
-``evp_interpolator`` 3,041  358       window sums, numerators and denominators of both axes,
-                                      sequential divider, residual product, result
-``evp_argmin``       577    135       running minimum per correlator, best cost, winner, pass
-                                      pipeline
-``evp_patch_buffer`` 487    482       next and current patch (200 pixel bits, S, P each)
-``evp_sram_512x64``  456    176       per SRAM, read-data capture (64), BIST command and compare
-``evp_sequencer``    216    73        read addresses, pending template write (43 bits), state
-no unit in name      929    0         logic merged across unit borders
-lane total           15,766 2,004
+``evp_correlator``     6,236  458       per correlator, operand word (64), 8 products (128), word
+                                        sum (19), pass control
+``evp_score``          3,824  322       per correlator, energy term in three parts, partial dot
+                                        product, cost (32 each)
+``evp_interpolator``   3,041  358       window sums, numerators and denominators of both axes,
+                                        sequential divider, residual product, result
+``evp_argmin``         577    135       running minimum per correlator, best cost, winner, pass
+                                        pipeline
+``evp_patch_buffer``   487    482       next and current patch (200 pixel bits, S, P each)
+``evp_sram_512x64``    456    176       per SRAM, read-data capture (64), BIST command and compare
+``evp_sequencer``      216    73        read addresses, pending template write (43 bits), state
+no unit in name        929    0         logic merged across unit borders
+lane total             15,766 2,004
 top
-``evp_preprocessor`` 2,260  123       squarer pairs, patch sum and energy
-``evp_tag_fifo``     805    653       16 entries of 40 bits, pointers and count
-``evp_collector``    742    71        event register, lane turn, result ready
-``evp_input_stage``  313    258       three beats (192), coordinates and tag, framing
-``evp_dispatcher``   296    287       240-bit broadcast register, coordinates, lane loads
-``evp_sram_256x32_2p`` 223  44        per SRAM, BIST command, enable guard chain, compare
-``evp_mbist``        165    39        March C- element, address, background, result
-``evp_event_buffer`` 128    84        pointers, prefetch register (64)
-``evp_template_bus`` 121    101       held address and data, write to the lanes, handshake
-``evp_reg_port``     113    62        read data, status and error bits, synchronizers
-``evp_reset_sync``   4      4         two reset synchronizers
-``evp_top`` own      87     6         reset copies for the lanes, idle flag
-top total            5,257  1,732
-==================== ====== ========= ============================================================
+``evp_preprocessor``   2,260  123       squarer pairs, patch sum and energy
+``evp_tag_fifo``       805    653       16 entries of 40 bits, pointers and count
+``evp_collector``      742    71        event register, lane turn, result ready
+``evp_input_stage``    313    258       three beats (192), coordinates and tag, framing
+``evp_dispatcher``     296    287       240-bit broadcast register, coordinates, lane loads
+``evp_sram_256x32_2p`` 223    44        per SRAM, BIST command, enable guard chain, compare
+``evp_mbist``          165    39        March C- element, address, background, result
+``evp_event_buffer``   128    84        pointers, prefetch register (64)
+``evp_template_bus``   121    101       held address and data, write to the lanes, handshake
+``evp_reg_port``       113    62        read data, status and error bits, synchronizers
+``evp_reset_sync``     4      4         two reset synchronizers
+``evp_top`` own        87     6         reset copies for the lanes, idle flag
+top total              5,257  1,732
+====================== ====== ========= ============================================================
 
 The top is 5,743 cells under its estimate at placement. Its largest stores,
 the 256-entry event FIFO and the templates, are SRAMs, the preprocessor

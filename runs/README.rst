@@ -25,6 +25,7 @@ Run  Level and flow state     Stage         WNS (ns)  TNS (ns)   Hold (ns)   Ove
 012  bench, mutant survivors  bench         n/a       n/a        n/a         n/a                 n/a        n/a
 013  hand-off views           views         +0.610    0          +0.053      n/a                 n/a        layout of run 007
 014  layer density            density       n/a       n/a        n/a         n/a                 n/a        layout of run 007
+015  both, release 1.0        release       +0.922    0          +0.038      0                   0          as run 007
 ===  =======================  ============  ========  =========  ==========  ==================  =========  ======================
 
 The records are listed below.
@@ -55,6 +56,8 @@ The records are listed below.
   corner, and the lane's views in the hand-off set.
 * ``014-density.rst``: layer density of both levels and the decision to ship
   unfilled.
+* ``015-release-1.0.rst``: ``make signoff`` from a clean checkout, the
+  release runs of both levels and the hand-off set of release 1.0.
 
 ``signoff.csv`` holds the figures of the recorded sign-off runs, and
 ``reports/`` short excerpts of the reports.
