@@ -34,17 +34,17 @@ whole run at b535a45 gave ``SIGNOFF PASS evp_lane: 29 passed``. Its figures
 are recorded in ``runs/signoff.csv`` and its verdict lines are in
 ``runs/reports/evp_lane_signoff.txt``.
 
-=========================  =========  ===================================
-Figure                     Value      Limit
-=========================  =========  ===================================
-setup slack, slow          +1.069 ns  0
-hold slack, fast           +0.060 ns  0
-clock latency, slow        1.344 ns   (block insertion 5.1 ns)
-clock skew                 0.170 ns   (block skew 0.7 ns)
-clock-pin slew, typical    77 ps      150 ps
-IR drop                    0.138%     0.6%
+=========================  ===========  ===================================
+Figure                     Value        Limit
+=========================  ===========  ===================================
+setup slack, slow          +1.069 ns    0
+hold slack, fast           +0.060 ns    0
+clock latency, slow        1.344 ns     (block insertion 5.1 ns)
+clock skew                 0.170 ns     (block skew 0.7 ns)
+clock-pin slew, typical    77 ps        150 ps
+IR drop                    0.138%       0.6%
 power, workload            22.2 mW
-DRC, LVS, router           0, clean   0
-mutants, control           96.7%, 85% 85%, 70%
-lines, branches            100%, 100% 90%
-=========================  =========  ===================================
+DRC, LVS, router           0, clean     0
+mutants, control           96.7%, 85%   85%, 70%
+lines, branches            100%, 100%   90%
+=========================  ===========  ===================================

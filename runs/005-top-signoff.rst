@@ -1,6 +1,6 @@
-=================================
+==================================
 Run 005: whole sign-off of the top
-=================================
+==================================
 
 The first whole run of ``signoff run signoff/evp_top.toml`` on the routed top
 (04:06, before c59dff1) passed 28 checks and failed three.

@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Run 006: flat power-grid and layout checks
-=========================================
+==========================================
 
 The merged grids of the top and its four lanes (each lane transformed by its
 orientation) were solved as one resistive mesh fed only from the ten south
