@@ -75,7 +75,7 @@ check-density-faults:
 	@rm -rf $(DENSITY_CASES)/truncated && cp -r $(DENSITY_BUILD)/density_good/run $(DENSITY_CASES)/truncated
 	@sed -i '/Executing rule M2Fil.h/,$$d' $(DENSITY_CASES)/truncated/*_density.log
 	$(call expect_density_failure,truncated,python3 scripts/density_report.py --run-dir $(DENSITY_CASES)/truncated --runner-status 0 --level truncated --gds $(DENSITY_CASES)/density_good.gds --report $(DENSITY_CASES)/truncated.rpt,the deck did not finish)
-	$(call expect_density_failure,no_runner,$(MAKE) --no-print-directory check-density DENSITY_BUILD=$(DENSITY_CASES)/no_runner DENSITY_RUNNER=$(DENSITY_CASES)/absent/run_drc.py,the runner did not start)
+	$(call expect_density_failure,no_runner,$(MAKE) --no-print-directory check-density DENSITY_BUILD=$(DENSITY_CASES)/no_runner DENSITY_RUNNER=$(DENSITY_CASES)/absent/run_drc.py DENSITY_LANE_GDS=$(DENSITY_CASES)/density_good.gds,the runner did not start)
 	$(call expect_density_failure,no_gds,$(MAKE) --no-print-directory check-density DENSITY_BUILD=$(DENSITY_CASES)/no_gds DENSITY_LANE_GDS=$(DENSITY_CASES)/absent.gds,absent.gds is missing)
 
 # ------------------------------------------------------------------------------
