@@ -66,8 +66,8 @@ and transferred once ``cand_ready`` is 1, and it counts as beat index 0.
 
 ``cand_ready`` falls when the input stage is full. That happens under
 back-pressure from the event stream (section 3) and while ``CONTROL.LOAD``
-holds the dispatcher. From the start of a BIST run until the next ``clk_core``
-reset the stream is not defined (section 7.1).
+holds the dispatcher. It also falls at the start of a BIST run and stays 0
+until the next ``clk_core`` reset (section 7.1).
 
 3 Event stream
 ==============
@@ -76,8 +76,8 @@ An event is transferred at a rising ``clk_core`` edge at which ``evt_valid``
 and ``evt_ready`` are both 1. Once ``evt_valid`` is 1 it stays 1 and
 ``evt_data`` stays unchanged until the transfer. The exception is a
 ``clk_core`` reset, at which the event is lost. From the start of a BIST run
-until the next ``clk_core`` reset the stream carries no defined events
-(section 7.1).
+until the next ``clk_core`` reset no new event is offered (section 7.1).
+``evt_data`` is defined only while ``evt_valid`` is 1.
 ``evt_valid`` does not depend combinationally on ``evt_ready``.
 
 Events leave in the order in which their candidates were accepted, and a
@@ -180,8 +180,8 @@ The other half of the word is unchanged. A write goes to all four lanes in the
 same ``clk_core`` cycle.
 
 A template write is applied only if, at the moment the core side takes it, the
-core side sees ``LOAD`` = 1, the block is idle and no BIST run is in progress.
-Otherwise it is dropped and ``ERROR.TW_DROPPED`` is set. Either way the write is
+core side sees ``LOAD`` = 1, the block is idle and no BIST run has started
+since the last ``clk_core`` reset. Otherwise it is dropped and ``ERROR.TW_DROPPED`` is set. Either way the write is
 acknowledged, after the outcome has returned to the register side, so a read
 that follows the ``reg_ack`` of a dropped write sees the flag.
 
@@ -202,6 +202,10 @@ the rising edge of ``mbist_start`` as synchronized into ``clk_reg``. Only a host
 write clears it. When a host write of 0 and a BIST start fall in the same
 ``clk_reg`` cycle, ``LOAD`` becomes 1. A ``clk_core`` reset does not change
 ``LOAD``.
+
+From a BIST start until the ``clk_core`` reset that follows the run, ``LOAD``
+is locked at 1. A write of 0 in that time is acknowledged and leaves it at 1,
+and a read returns 1. Section 7.1 gives the bounds of the lock.
 
 While the core side sees ``LOAD`` = 1 the dispatcher hands no candidate to a
 lane. Candidates already handed to lanes finish and their events leave
@@ -332,7 +336,7 @@ H      No effect on the transfer.
 ====== ==================================================================================
 
 When a write is taken again after a ``clk_core`` reset, the block is idle and
-no BIST run is active, so the retake is applied if the core side sees
+no BIST run has started since it, so the retake is applied if the core side sees
 ``LOAD`` = 1. Writing one word twice has no other effect. When both resets
 assert together, each side behaves as under its own reset, and the crossing is
 at rest when both have ended.
@@ -355,30 +359,82 @@ at which the synchronizer takes the pin high, and the specification, section
 ==================================== ================================================
 Event                                Outcome at the ports
 ==================================== ================================================
-run starts, edge 3                   ``CONTROL.LOAD`` set, ``mbist_done`` 0, the
-                                     dispatcher stopped
-run in progress                      every candidate and event held in the block
-                                     lost, template writes dropped and flagged,
+cycle before edge 3                  ``cand_ready`` 0, no new event can be offered
+run starts, edge 3                   ``mbist_done`` 0, the dispatcher stopped
+``clk_reg`` edge R + 1               ``CONTROL.LOAD`` set and locked at 1
+run in progress                      no beat taken, no new event offered, every
+                                     candidate and event held in the block lost,
+                                     template writes dropped and flagged,
                                      ``mbist_fail`` not defined
 run ends, edge 10,267                ``mbist_done`` 1, ``mbist_fail`` 1 if any SRAM
                                      mismatched
-after the run                        ``mbist_done`` and ``mbist_fail`` held, the
-                                     candidate and event streams not defined until
-                                     the next ``clk_core`` reset
-``clk_core`` reset                   ``mbist_done`` and ``mbist_fail`` 0, normal
-                                     operation with ``LOAD`` still 1
+after the run                        ``mbist_done`` and ``mbist_fail`` held, both
+                                     streams still stopped, ``LOAD`` still locked,
+                                     template writes dropped and flagged
+``clk_core`` reset                   ``mbist_done`` and ``mbist_fail`` 0, both
+                                     streams resume, ``LOAD`` still 1 but no longer
+                                     locked
 new rising edge after the run        a new run starts, ``mbist_done`` falls at edge
                                      3 and ``mbist_fail`` is not defined until the
-                                     run ends
+                                     run ends, the window goes on
 ==================================== ================================================
 
-From the start of a run until the next ``clk_core`` reset, ``evt_valid`` and
-``evt_data`` carry no defined events and the receiver must ignore them. The
-input stage may still take beats, which are lost. The run overwrites every
-template and every buffered event, so a ``clk_core`` reset and a full template
-reload must follow it. A ``clk_core`` reset during a run ends it at once,
-leaves the SRAM contents undefined and clears both outputs. A ``clk_reg`` reset
-during a run does not affect it.
+The run overwrites every template and every buffered event, so a ``clk_core``
+reset must follow it, and the templates must be reloaded before ``LOAD`` is
+cleared. The reload may be made only after that reset, because template writes
+are dropped until then. A ``clk_core`` reset during a run ends the run and the
+window at once, leaves the SRAM contents undefined and clears both outputs.
+A ``clk_reg`` reset during a run does not affect it.
+
+The lock on ``LOAD`` is kept by the register side. Edge R is the ``clk_reg``
+edge at which the second stage of the register side's ``mbist_start``
+synchronizer takes the pin high. From edge R + 1 a write of 0 leaves ``LOAD``
+at 1, and the lock holds until the third or fourth ``clk_reg`` edge after
+``rst_core_n`` falls, from which a write of 0 takes effect. A write of 0 that
+lands between edge 3 and edge R + 1 clears ``LOAD`` until edge R + 1 sets it
+again, while the dispatcher is already stopped by the run. A ``clk_reg`` reset
+inside the window leaves the lock in place from the first cycle after it. After
+a run cut short by a ``clk_core`` reset, ``LOAD`` is 1, and the lock ends with
+that reset. If that reset came within about two ``clk_reg`` cycles of edge 3,
+the lock lasts while the synchronized pin stays high.
+
+The outcome for a candidate beat around the start is listed below, with the
+run starting at edge 3.
+
+============================================ ==================================================
+Beat                                         Outcome
+============================================ ==================================================
+transferred at edge 2 or earlier             stored. A framing error in it is counted by
+                                             edge 4, and a candidate it completes is lost at
+                                             the reset
+offered at edge 3 or later, held             not transferred before the reset. Taken after it
+                                             as beat index 0 (section 2), so a held non-last
+                                             beat begins a short candidate that is dropped and
+                                             counted in ``FRAMING`` after the reset
+offered at edge 3 or later, withdrawn        no effect
+last beat held at edge 3                     as any held beat. The candidate is incomplete and
+                                             lost, and ``FRAMING`` does not change before the
+                                             reset
+============================================ ==================================================
+
+The outcome for an event handshake around the start is listed below.
+
+============================================ ==================================================
+Case                                         Outcome
+============================================ ==================================================
+``evt_valid`` 1 before edge 3, ``evt_ready`` transferred at edge 3, then ``evt_valid`` stays 0
+1 at edge 3                                  until the reset
+``evt_valid`` 1 before edge 3, ``evt_ready`` offered with unchanged ``evt_data``, during and
+0                                            after the run, until the first edge with
+                                             ``evt_ready`` 1, then 0 until the reset, or lost
+                                             at the reset if never taken
+``evt_valid`` 1 before edge 3, ``evt_ready`` transferred at the first edge with ``evt_ready``
+toggling                                     1, then 0 until the reset
+``evt_valid`` 0 at edge 2                    never offered. The event that would have risen at
+                                             edge 3 or later stays in the block and is lost
+events in the buffer, ``evt_ready`` 1        none offered, also after the event SRAM wrappers
+during the run                               accept reads again at edge 10,264
+============================================ ==================================================
 
 7.2 Scan
 --------
@@ -499,13 +555,16 @@ listed below. Where the order is free, the table says so.
 Case                                       Outcome
 ========================================== ========================================================
 template write with ``LOAD`` = 0, with     acknowledged, dropped, ``ERROR.TW_DROPPED`` set
-the block busy, or during a BIST run
+the block busy, or from a BIST start to
+the next ``clk_core`` reset
 two writes to the same template half       applied in the order taken, the later one wins
 writes to the two halves of one word       independent, the order is free
 template write and candidate traffic       cannot meet, writes are applied only while the block
                                            is idle and the dispatcher is stopped
 ``CONTROL`` write 0 and a BIST start in    ``LOAD`` = 1
 the same ``clk_reg`` cycle
+``CONTROL`` write 0 from a BIST start to   acknowledged, ``LOAD`` stays 1, section 7.1
+the next ``clk_core`` reset
 ``ERROR`` clear and a new drop in the      ``TW_DROPPED`` = 1
 same ``clk_reg`` cycle
 ``CONTROL`` write 0 after the last         ordered, the template's ``reg_ack`` follows its
@@ -518,8 +577,9 @@ lanes finishing in another order than      free inside the block, events leave i
 they started                               order
 misplaced ``cand_last``                    candidate dropped, framing count + 1, specification
                                            section 3.3
-``mbist_start`` during traffic             section 7.1, every candidate and event in the block
-                                           lost
+``mbist_start`` during traffic             section 7.1, both streams stopped, every candidate
+                                           and event in the block lost, an event already
+                                           offered stays until taken
 ``mbist_start`` during a template write    dropped if the core side takes the write after the
                                            run started, applied otherwise, overwritten by the
                                            run in both cases

@@ -240,7 +240,10 @@ returns to 0. The BIST state and its outputs clear. The core side of the
 template crossing clears its request synchronizer and its acknowledge, and a
 request that the register side still holds is taken again after the reset.
 That retake writes the same word once more. The SRAM contents and
-``CONTROL.LOAD`` are unaffected.
+``CONTROL.LOAD`` are unaffected. A ``clk_core`` reset also ends the quiet
+window that a BIST run opens (section 10.2), and the register side then lifts
+its lock on ``LOAD`` within three ``clk_reg`` edges after ``rst_core_n``
+falls.
 
 A template write whose transfer a ``clk_core`` reset cuts therefore always
 ends with the host's word in every lane. A word that the lanes had not yet
@@ -257,7 +260,10 @@ and their events leave normally. An open register request is not acknowledged
 and the host must repeat it. The template crossing resets only its request
 and acknowledge state. A write that the core side had already taken completes,
 and the host's retry writes the same word again. After the reset the register
-side starts a new transfer only once its synchronized acknowledge is low.
+side starts a new transfer only once its synchronized acknowledge is low. A
+``clk_reg`` reset inside the quiet window of a BIST run leaves ``LOAD`` locked
+at 1 from the first ``clk_reg`` cycle after the reset, because the lock follows
+a ``clk_core`` flag that only a ``clk_core`` reset clears (section 10.2).
 Section 8.3 of this specification and section 6 of the interface specification
 give the outcome in each cycle of a transfer.
 
@@ -309,6 +315,7 @@ template request               ``clk_reg``  ``clk_core`` 0
 ``mbist_start``                pin          ``clk_core`` 1
 ``mbist_start``                pin          ``clk_reg``  1
 template acknowledge           ``clk_core`` ``clk_reg``  none
+BIST quiet flag                ``clk_core`` ``clk_reg``  none
 ``IDLE``, ``LOAD_ACTIVE``      ``clk_core`` ``clk_reg``  none
 ``mbist_done``, ``mbist_fail`` ``clk_core`` ``clk_reg``  none
 framing count, Gray code       ``clk_core`` ``clk_reg``  none
@@ -667,6 +674,11 @@ falls. Back-pressure never loses or reorders an event.
 The block is idle when the tag FIFO is empty and the collector holds nothing.
 Every lane is then empty, while the event buffer may still hold events.
 
+A BIST run stops both streams at its start. From the cycle before the run's
+first edge until the next ``clk_core`` reset the input stage takes no beat and
+the event buffer offers no new event, while an event already offered stays
+until it is taken. Section 10.2 gives the edges.
+
 8 Template loading
 ==================
 
@@ -679,8 +691,17 @@ the host has loaded the templates and cleared it. While the core side sees
 ``LOAD`` = 1 the dispatcher takes no candidate, though ``cand_ready`` may still
 take beats until the input stage is full.
 
+A BIST run locks ``LOAD`` at 1 until the ``clk_core`` reset that must follow
+it. A host write of 0 is then acknowledged and leaves ``LOAD`` at 1, so after
+that reset no candidate is scored before the host has reloaded the templates
+and cleared ``LOAD``. Section 10.2 gives the bounds of the lock in ``clk_reg``
+edges.
+
 A template write is applied only if, when the core side takes it, the core side
-sees ``LOAD`` = 1, the block is idle and no BIST run is in progress. Otherwise it is dropped and ``ERROR.TW_DROPPED`` is set. A
+sees ``LOAD`` = 1, the block is idle and no BIST run has started since the last
+``clk_core`` reset. Otherwise it is dropped and ``ERROR.TW_DROPPED`` is set.
+Every template write from the start of a run until the next ``clk_core`` reset
+is therefore dropped and flagged, including a write after the run has ended. A
 write that is applied reaches all four lanes in the same cycle. No candidate is
 therefore ever scored against a partly written template.
 
@@ -786,7 +807,8 @@ pin that is high at or after a reset.
 The controller passes through an entry, the march, an exit and a release, and
 entry, exit and release take eight cycles each. A run is in progress from the
 edge at which it starts until ``mbist_done`` rises. Meanwhile the dispatcher
-takes no candidate and template writes are dropped. Each SRAM macro requires
+takes no candidate. Template writes are dropped from the start until the next
+``clk_core`` reset. Each SRAM macro requires
 that neither its functional nor its BIST memory enable is active from one cycle
 before until one cycle after any change of its BIST enable. Each wrapper drives
 ``A_BIST_EN`` (and ``B_BIST_EN``) from its own flip-flop, two stages after
@@ -800,8 +822,9 @@ and an edge given for a signal is the edge at which its flip-flop changes.
 Edge      Action
 ========= ====================================================================
 1, 2      the two synchronizer stages take the pin high
-3         the run starts, entry begins, the dispatcher stops, ``mbist_done``
-          falls
+3         the run starts, entry begins, the dispatcher stops, the quiet flag
+          is set, ``mbist_done`` falls, and no beat or new event is transferred
+          (both held from the cycle before this edge)
 4         ``mbist_enable`` rises, the event SRAM wrappers stop functional
           accesses
 5         the wrappers take ``mbist_enable``, the lane wrappers stop
@@ -821,7 +844,8 @@ Edge      Action
 10,261    the wrappers take ``mbist_enable`` low, BIST memory enables end
 10,262    ``A_BIST_EN`` and ``B_BIST_EN`` fall
 10,263    functional accesses are allowed again in the lane wrappers, and from
-          edge 10,264 in the event SRAM wrappers
+          edge 10,264 in the event SRAM wrappers, whose reads are never
+          offered
 10,267    ``mbist_done`` rises, the run ends
 ========= ====================================================================
 
@@ -830,12 +854,59 @@ side of every change of its BIST enable. The SRAM clock and BIST clock pins of
 every macro are the same ``clk_core``. ``A_DLY`` and ``B_DLY`` are tied to 1.
 
 A run overwrites every template and every buffered event, and the lanes and the
-event buffer are not emptied when it starts. From the start of a run until the
-next ``clk_core`` reset the candidate and event streams therefore carry no
-defined data. An event already in the prefetch register stays valid until it
-is taken, but later events can be formed from undefined state, and the input
-stage may still take beats. A ``clk_core`` reset and a template reload must
-follow every run.
+event buffer are not emptied when it starts. Both streams are therefore held
+quiet from the run's start until the next ``clk_core`` reset with ``test_mode``
+at 0 ends. The stop is formed from the start synchronizer and the BIST state,
+which show the start in the cycle before edge 3, so it already holds at edge 3.
+From edge 3 a quiet flag set at the start holds it until a ``clk_core`` reset
+clears the flag. A second run inside the window keeps it. The outcome at the
+ports and registers is listed below.
+
+================= ==============================================================
+Item              Outcome from the cycle before edge 3 until the reset
+================= ==============================================================
+``cand_ready``    0. The ready register keeps its value, but neither the port
+                  nor the input stage sees it, so no beat is transferred at
+                  edge 3 or later, whatever the sender holds.
+input stage       stores no beat. Its slices, beat count and discard state
+                  hold. A candidate held complete is never dispatched and is
+                  lost at the reset.
+``FRAMING``       counts no beat of the window. A framing error of a beat
+                  transferred at edge 2 or earlier is counted by edge 4, and the
+                  count then holds until the reset clears it.
+``evt_valid``     rises at no edge from edge 3. An event offered before edge 3
+                  stays offered with unchanged ``evt_data`` until it is taken,
+                  and ``evt_valid`` then stays 0.
+event buffer      offers none of its events, which are lost at the reset. It
+                  reads its SRAMs again from edge 10,264, so ``evt_data`` may
+                  change while ``evt_valid`` is 0.
+``CONTROL.LOAD``  locked at 1, with the bounds given below.
+template writes   acknowledged, dropped and flagged in ``ERROR.TW_DROPPED``,
+                  also between the run's end and the reset (section 8.1).
+================= ==============================================================
+
+The register side keeps the lock on ``LOAD``. Let edge R be the ``clk_reg``
+edge at which the second stage of its ``mbist_start`` synchronizer takes the
+pin high. ``LOAD`` is set at edge R + 1, and from edge R + 1 a host write of 0
+is acknowledged and leaves ``LOAD`` at 1. A register flip-flop, set at edge
+R + 1, holds the lock while the synchronized pin stays high, until the quiet
+flag arrives through its own two-stage synchronizer, two or three ``clk_reg``
+edges after edge 3. Because the pin stays high for at least three ``clk_reg``
+cycles, the lock has no gap. The synchronized flag then holds the lock until
+a ``clk_core`` reset clears the flag, and a write of 0 takes effect again from
+the third or fourth ``clk_reg`` edge after ``rst_core_n`` falls. A write of 0
+that lands between edge 3 and edge R + 1 clears ``LOAD`` briefly. The run has
+then already stopped the dispatcher, and edge R + 1 sets ``LOAD`` again. A
+``clk_reg`` reset inside the window clears the flip-flop but not the flag, so
+the lock holds from the first cycle after the register logic leaves reset.
+
+A ``clk_core`` reset that cuts a run short also ends the window and the lock.
+``LOAD`` is then 1 after the reset, whether the reset came before or after edge
+R + 1, and the host must reload the templates and clear ``LOAD`` as after a
+whole run. If the reset came before the quiet flag reached the register side,
+the lock lasts only while the synchronized pin stays high. A host that clears
+``LOAD`` before reloading after the reset gets candidates scored against
+whatever the SRAMs hold, as at power-up.
 
 A ``clk_core`` reset during a run ends it at once. The BIST enables and the
 memory enables then fall together, the SRAM contents are undefined, and the
