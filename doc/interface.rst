@@ -180,10 +180,11 @@ The other half of the word is unchanged. A write goes to all four lanes in the
 same ``clk_core`` cycle.
 
 A template write is applied only if, at the moment the core side takes it, the
-core side sees ``LOAD`` = 1, the block is idle and no BIST run has started
-since the last ``clk_core`` reset. Otherwise it is dropped and ``ERROR.TW_DROPPED`` is set. Either way the write is
-acknowledged, after the outcome has returned to the register side, so a read
-that follows the ``reg_ack`` of a dropped write sees the flag.
+core side sees ``LOAD`` = 1, the block is idle and no BIST run has started since
+the last ``clk_core`` reset. Otherwise it is dropped and ``ERROR.TW_DROPPED`` is
+set. Either way the write is acknowledged, after the outcome has returned to the
+register side, so a read that follows the ``reg_ack`` of a dropped write sees
+the flag.
 
 5.3 CONTROL, 0x8000
 -------------------
@@ -391,12 +392,13 @@ edge at which the second stage of the register side's ``mbist_start``
 synchronizer takes the pin high. From edge R + 1 a write of 0 leaves ``LOAD``
 at 1, and the lock holds until the third or fourth ``clk_reg`` edge after
 ``rst_core_n`` falls, from which a write of 0 takes effect. A write of 0 that
-lands between edge 3 and edge R + 1 clears ``LOAD`` until edge R + 1 sets it
+lands between edge 3 and edge R + 1 may clear ``LOAD`` until edge R + 1 sets it
 again, while the dispatcher is already stopped by the run. A ``clk_reg`` reset
 inside the window leaves the lock in place from the first cycle after it. After
 a run cut short by a ``clk_core`` reset, ``LOAD`` is 1, and the lock ends with
-that reset. If that reset came within about two ``clk_reg`` cycles of edge 3,
-the lock lasts while the synchronized pin stays high.
+that reset, or after edge R + 2 if the reset came before the register side saw
+the run. A pin that rises while the ``clk_core`` logic is in reset starts no
+run and locks ``LOAD`` at edges R + 1 and R + 2 only.
 
 The outcome for a candidate beat around the start is listed below, with the
 run starting at edge 3.
@@ -404,17 +406,20 @@ run starting at edge 3.
 ============================================ ==================================================
 Beat                                         Outcome
 ============================================ ==================================================
-transferred at edge 2 or earlier             stored. A framing error in it is counted by
-                                             edge 4, and a candidate it completes is lost at
+transferred at edge 2 or earlier             stored. A framing error in it is counted at
+                                             edge 3, and a candidate it completes is lost at
                                              the reset
 offered at edge 3 or later, held             not transferred before the reset. Taken after it
-                                             as beat index 0 (section 2), so a held non-last
-                                             beat begins a short candidate that is dropped and
-                                             counted in ``FRAMING`` after the reset
+                                             as beat index 0 (section 2). A held first beat
+                                             of a candidate then begins a whole candidate,
+                                             and any other held beat begins a short one that
+                                             is dropped and counted in ``FRAMING`` after the
+                                             reset
 offered at edge 3 or later, withdrawn        no effect
 last beat held at edge 3                     as any held beat. The candidate is incomplete and
-                                             lost, and ``FRAMING`` does not change before the
-                                             reset
+                                             lost, ``FRAMING`` does not change before the
+                                             reset, and the held beat counts one framing
+                                             error after it
 ============================================ ==================================================
 
 The outcome for an event handshake around the start is listed below.
@@ -433,7 +438,8 @@ toggling                                     1, then 0 until the reset
 ``evt_valid`` 0 at edge 2                    never offered. The event that would have risen at
                                              edge 3 or later stays in the block and is lost
 events in the buffer, ``evt_ready`` 1        none offered, also after the event SRAM wrappers
-during the run                               accept reads again at edge 10,264
+during the run                               accept reads again at the run's end.
+                                             ``evt_data`` may change while ``evt_valid`` is 0
 ============================================ ==================================================
 
 7.2 Scan

@@ -700,8 +700,10 @@ edges.
 A template write is applied only if, when the core side takes it, the core side
 sees ``LOAD`` = 1, the block is idle and no BIST run has started since the last
 ``clk_core`` reset. Otherwise it is dropped and ``ERROR.TW_DROPPED`` is set.
-Every template write from the start of a run until the next ``clk_core`` reset
-is therefore dropped and flagged, including a write after the run has ended. A
+Every template write that the core side takes from the start of a run until
+the next ``clk_core`` reset is therefore dropped and flagged, including a write
+after the run has ended. A write still pending at that reset is taken again
+after it (section 2.4). A
 write that is applied reaches all four lanes in the same cycle. No candidate is
 therefore ever scored against a partly written template.
 
@@ -856,7 +858,8 @@ every macro are the same ``clk_core``. ``A_DLY`` and ``B_DLY`` are tied to 1.
 A run overwrites every template and every buffered event, and the lanes and the
 event buffer are not emptied when it starts. Both streams are therefore held
 quiet from the run's start until the next ``clk_core`` reset with ``test_mode``
-at 0 ends. The stop is formed from the start synchronizer and the BIST state,
+at 0, which clears the quiet flag at its assertion and holds both streams in
+reset until it ends. The stop is formed from the start synchronizer and the BIST state,
 which show the start in the cycle before edge 3, so it already holds at edge 3.
 From edge 3 a quiet flag set at the start holds it until a ``clk_core`` reset
 clears the flag. A second run inside the window keeps it. The outcome at the
@@ -865,21 +868,22 @@ ports and registers is listed below.
 ================= ==============================================================
 Item              Outcome from the cycle before edge 3 until the reset
 ================= ==============================================================
-``cand_ready``    0. The ready register keeps its value, but neither the port
-                  nor the input stage sees it, so no beat is transferred at
-                  edge 3 or later, whatever the sender holds.
+``cand_ready``    0. Both the port and the input stage see the ready register
+                  masked, so no beat is transferred at edge 3 or later,
+                  whatever the sender holds.
 input stage       stores no beat. Its slices, beat count and discard state
                   hold. A candidate held complete is never dispatched and is
                   lost at the reset.
 ``FRAMING``       counts no beat of the window. A framing error of a beat
-                  transferred at edge 2 or earlier is counted by edge 4, and the
+                  transferred at edge 2 or earlier is counted by edge 3, and the
                   count then holds until the reset clears it.
 ``evt_valid``     rises at no edge from edge 3. An event offered before edge 3
                   stays offered with unchanged ``evt_data`` until it is taken,
                   and ``evt_valid`` then stays 0.
 event buffer      offers none of its events, which are lost at the reset. It
-                  reads its SRAMs again from edge 10,264, so ``evt_data`` may
-                  change while ``evt_valid`` is 0.
+                  may still read its SRAMs, before entry and again after the
+                  run, so ``evt_data`` may change at any edge at which
+                  ``evt_valid`` is 0.
 ``CONTROL.LOAD``  locked at 1, with the bounds given below.
 template writes   acknowledged, dropped and flagged in ``ERROR.TW_DROPPED``,
                   also between the run's end and the reset (section 8.1).
@@ -887,26 +891,30 @@ template writes   acknowledged, dropped and flagged in ``ERROR.TW_DROPPED``,
 
 The register side keeps the lock on ``LOAD``. Let edge R be the ``clk_reg``
 edge at which the second stage of its ``mbist_start`` synchronizer takes the
-pin high. ``LOAD`` is set at edge R + 1, and from edge R + 1 a host write of 0
-is acknowledged and leaves ``LOAD`` at 1. A register flip-flop, set at edge
-R + 1, holds the lock while the synchronized pin stays high, until the quiet
-flag arrives through its own two-stage synchronizer, two or three ``clk_reg``
-edges after edge 3. Because the pin stays high for at least three ``clk_reg``
-cycles, the lock has no gap. The synchronized flag then holds the lock until
-a ``clk_core`` reset clears the flag, and a write of 0 takes effect again from
-the third or fourth ``clk_reg`` edge after ``rst_core_n`` falls. A write of 0
-that lands between edge 3 and edge R + 1 clears ``LOAD`` briefly. The run has
-then already stopped the dispatcher, and edge R + 1 sets ``LOAD`` again. A
-``clk_reg`` reset inside the window clears the flip-flop but not the flag, so
-the lock holds from the first cycle after the register logic leaves reset.
+pin high. ``LOAD`` is set by edge R + 1, and from edge R + 1 a host write of 0
+is acknowledged and leaves ``LOAD`` at 1. The lock is held at edge R + 1 by the
+start itself, at edge R + 2 by a register flip-flop that copies the start, and
+from then on by the quiet flag, which reaches the register side through its
+own two-stage synchronizer two or three ``clk_reg`` edges after edge 3. The
+flag is there in time because edge R + 1 comes at least 80 ns after the pin
+rises and edge 3 at most four ``clk_core`` periods (34 ns) after it, so the
+flag's first stage takes it by edge R + 1 and the second by edge R + 2. The
+synchronized flag holds the lock until a ``clk_core`` reset clears the flag,
+and a write of 0 takes effect again from the third or fourth ``clk_reg`` edge
+after ``rst_core_n`` falls. A write of 0 that lands between edge 3 and edge
+R + 1 may clear ``LOAD`` briefly. The run has then already stopped the
+dispatcher, and edge R + 1 sets ``LOAD`` again. A ``clk_reg`` reset inside the
+window clears the flip-flop but not the flag, so the lock holds from the first
+cycle after the register logic leaves reset.
 
 A ``clk_core`` reset that cuts a run short also ends the window and the lock.
 ``LOAD`` is then 1 after the reset, whether the reset came before or after edge
 R + 1, and the host must reload the templates and clear ``LOAD`` as after a
-whole run. If the reset came before the quiet flag reached the register side,
-the lock lasts only while the synchronized pin stays high. A host that clears
-``LOAD`` before reloading after the reset gets candidates scored against
-whatever the SRAMs hold, as at power-up.
+whole run. If the reset cleared the flag before the register side took it, the
+lock ends after edge R + 2. A pin that rises while the ``clk_core`` logic is
+in reset starts no run, and it sets ``LOAD`` and locks it at edges R + 1 and
+R + 2 only. A host that clears ``LOAD`` before reloading after the reset gets
+candidates scored against whatever the SRAMs hold, as at power-up.
 
 A ``clk_core`` reset during a run ends it at once. The BIST enables and the
 memory enables then fall together, the SRAM contents are undefined, and the
