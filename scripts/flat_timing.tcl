@@ -20,22 +20,7 @@ set limits {
     advance_max_ns   {1.0 max slow}
 }
 
-proc emit {key args} {
-    puts $::figures [join [concat $key $args] \t]
-}
-
-proc fault {text} {
-    if {$::step eq "time"} {
-        emit fault $text
-        puts "fault: $text"
-    }
-    lappend ::fault_lines $text
-    incr ::faults
-}
-
-proc figure {time} {
-    format %.3f $time
-}
+source [file join [file dirname [info script]] flat_session.tcl]
 
 # ==============================================================================
 # Timing of one mode at one corner
@@ -64,108 +49,20 @@ proc time_run {} {
         [lmap file $liberty {list liberty $file}] \
         [list [list netlist $top_netlist] [list netlist $lane_netlist]] \
         [list [list parasitics $top_spef] [list parasitics $lane_spef] [list constraints $sdc]]]
-    foreach input $inputs {
-        lassign $input kind file
-        if {![file isfile $file] || [file size $file] == 0} {
-            fault "$kind file missing or empty: $file"
-            continue
-        }
-        emit input $kind $file [clock format [file mtime $file] -format {%Y-%m-%d %H:%M} -gmt 1]
-    }
-    if {$::faults} return
+    if {![check_inputs $inputs]} return
 
     # --------------------------------------------------------------------------
-    # Libraries and netlists
+    # Libraries, netlists and parasitics
     # --------------------------------------------------------------------------
 
-    foreach file $liberty {
-        if {[catch {read_liberty $file} message]} {
-            fault "Liberty not read: $file: $message"
-        }
-    }
+    set blocks [read_design $liberty $lane_netlist $top_netlist $::env(FLAT_TOP) $lanes]
     if {![llength [get_libs -quiet "*_$corner"]]} {
         fault "no library of the $corner corner among the Liberty files"
     }
-
-    if {[catch {
-        read_verilog $lane_netlist
-        read_verilog $top_netlist
-        link_design $::env(FLAT_TOP)
-    } message]} {
-        fault "netlists not linked: $message"
-        return
-    }
-
-    # A lane that links to anything but its netlist, or a leaf without a
-    # Liberty cell, would time as a box.
-    set blocks {}
-    foreach cell [get_cells *] {
-        if {[get_property $cell is_hierarchical]} {
-            lappend blocks [get_full_name $cell]
-        }
-    }
-    set blocks [lsort -dictionary $blocks]
-    foreach lane $lanes {
-        if {$lane ni $blocks} {
-            fault "$lane is not an instance of the lane netlist"
-        }
-    }
-    set boxes {}
-    foreach cell [get_cells -hierarchical *] {
-        if {![get_property $cell is_hierarchical] && [get_property $cell liberty_cell] in {"" NULL}} {
-            lappend boxes [get_full_name $cell]
-        }
-    }
-    if {[llength $boxes]} {
-        fault "[llength $boxes] instances without a Liberty cell, e.g. [lrange $boxes 0 4]"
-    }
     if {$::faults} return
 
-    # --------------------------------------------------------------------------
-    # Parasitics
-    # --------------------------------------------------------------------------
-
-    set reads [list [list {} $top_spef]]
-    foreach lane $lanes {
-        lappend reads [list $lane $lane_spef]
-    }
-    foreach read $reads {
-        lassign $read path file
-        set options [expr {$path eq "" ? {} : [list -path $path]}]
-        # A flat layout's names may hold a slash, and its parasitics then name
-        # another divider, which the reader takes from the network.
-        set stream [open $file]
-        set header [read $stream 4096]
-        close $stream
-        set divider /
-        regexp -line {^\*DIVIDER\s+(\S)} $header -> divider
-        sta::set_path_divider $divider
-        set status [catch {read_spef {*}$options $file} message]
-        sta::set_path_divider /
-        if {$status} {
-            fault "parasitics not read for [expr {$path eq "" ? "the top" : $path}]: $message"
-        }
-    }
-
-    # Outputs that drive no load, such as an SRAM's unused read port, carry
-    # no wire and are passed over.
-    with_output_to_variable text { report_parasitic_annotation -report_unannotated }
-    set missing {}
-    foreach line [split $text \n] {
-        set name [string trim $line]
-        if {$name eq "" || [string match Found* $name]} continue
-        set pin [get_pins -quiet $name]
-        if {[llength $pin]} {
-            set net [get_nets -quiet -of_objects $pin]
-            if {$net in {"" NULL}} continue
-            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-            set ports [get_ports -quiet -of_objects $net]
-            if {![llength $loads] && ![llength $ports]} continue
-        }
-        set level [lindex [split $name /] 0]
-        dict incr missing [expr {$level in $blocks ? $level : "top"}]
-    }
-    dict for {level count} $missing {
+    read_parasitics $top_spef $lanes $lane_spef 0
+    dict for {level count} [unannotated_drivers $blocks] {
         fault "$level: $count drivers without parasitics"
     }
     if {$::faults} return

@@ -9,41 +9,7 @@
 
 set step $::env(CHECK_STEP)
 
-proc emit {key args} {
-    puts $::figures [join [concat $key $args] \t]
-}
-
-proc fault {text} {
-    if {$::step eq "time"} {
-        emit fault $text
-        puts "fault: $text"
-    }
-    lappend ::fault_lines $text
-    incr ::faults
-}
-
-proc figure {time} {
-    format %.3f $time
-}
-
-# The printed output of one command, which stops with the command's error
-proc captured {command} {
-    sta::redirect_string_begin
-    set status [catch {uplevel 1 $command} message]
-    set text [sta::redirect_string_end]
-    if {$status} {
-        error $message
-    }
-    return $text
-}
-
-# Warnings of the timer, one a line, with blank lines dropped
-proc warnings {text} {
-    lmap line [split [string trim $text] \n] {
-        if {[string trim $line] eq ""} continue
-        string trim $line
-    }
-}
+source [file join [file dirname [info script]] flat_session.tcl]
 
 # ==============================================================================
 # Constraints alone
@@ -140,96 +106,20 @@ proc time_run {} {
         [lmap file $liberty {list liberty $file}] \
         [list [list netlist $top_netlist] [list netlist $lane_netlist] [list parasitics $top_spef] \
               [list parasitics $lane_spef] [list constraints $sdc] [list flat $flat]]]
-    foreach input $inputs {
-        lassign $input kind file
-        if {![file isfile $file] || [file size $file] == 0} {
-            fault "$kind file missing or empty: $file"
-            continue
-        }
-        emit input $kind $file
-    }
-    if {$::faults} return
+    if {![check_inputs $inputs]} return
 
     check_alone $sdc
     set base $::faults
 
     # --------------------------------------------------------------------------
-    # Libraries and netlists
+    # Libraries, netlists and parasitics
     # --------------------------------------------------------------------------
 
-    foreach file $liberty {
-        if {[catch {read_liberty $file} message]} {
-            fault "Liberty not read: $file: $message"
-        }
-    }
-    if {[catch {
-        read_verilog $lane_netlist
-        read_verilog $top_netlist
-        link_design $::env(CHECK_TOP)
-    } message]} {
-        fault "netlists not linked: $message"
-        return
-    }
-
-    set blocks {}
-    foreach cell [get_cells *] {
-        if {[get_property $cell is_hierarchical]} {
-            lappend blocks [get_full_name $cell]
-        }
-    }
-    foreach lane $lanes {
-        if {$lane ni $blocks} {
-            fault "$lane is not an instance of the lane netlist"
-        }
-    }
-    set boxes 0
-    foreach cell [get_cells -hierarchical *] {
-        if {![get_property $cell is_hierarchical] && [get_property $cell liberty_cell] in {"" NULL}} {
-            incr boxes
-        }
-    }
-    if {$boxes} {
-        fault "$boxes instances without a Liberty cell"
-    }
+    set blocks [read_design $liberty $lane_netlist $top_netlist $::env(CHECK_TOP) $lanes]
     if {$::faults > $base} return
 
-    # --------------------------------------------------------------------------
-    # Parasitics
-    # --------------------------------------------------------------------------
-
-    set reads [list [list {} $top_spef]]
-    foreach lane $lanes {
-        lappend reads [list $lane $lane_spef]
-    }
-    foreach read $reads {
-        lassign $read path file
-        set options [expr {$path eq "" ? {} : [list -path $path]}]
-        if {[catch {captured [list read_spef {*}$options $file]} message]} {
-            fault "parasitics not read for [expr {$path eq "" ? "the top" : $path}]: $message"
-            continue
-        }
-        foreach line [warnings $message] {
-            fault "parasitics of [expr {$path eq "" ? "the top" : $path}]: $line"
-        }
-    }
-
-    # Outputs that drive no load, such as an SRAM's unused read port, carry
-    # no wire and are passed over.
-    set text [captured {report_parasitic_annotation -report_unannotated}]
-    set missing 0
-    foreach line [split $text \n] {
-        set name [string trim $line]
-        if {$name eq "" || [string match Found* $name]} continue
-        set pin [get_pins -quiet $name]
-        if {[llength $pin]} {
-            set net [get_nets -quiet -of_objects $pin]
-            if {$net in {"" NULL}} continue
-            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-            set ports [get_ports -quiet -of_objects $net]
-            if {![llength $loads] && ![llength $ports]} continue
-        }
-        incr missing
-    }
+    read_parasitics $top_spef $lanes $lane_spef 1
+    set missing [tcl::mathop::+ 0 {*}[dict values [unannotated_drivers $blocks]]]
     emit unannotated_drivers $missing
     if {$missing} {
         fault "$missing loaded drivers without parasitics"
