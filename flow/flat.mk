@@ -95,3 +95,54 @@ flat-timing-fault: $(FLAT_FAULT_RUN) $(FLAT_RUNS)
 .PHONY: flat-timing-report
 flat-timing-report:
 	$(call flat_report,$(FLAT_RUNS),$(FLAT_REPORT))
+
+# ------------------------------------------------------------------------------
+# Lane path against the flat timing
+# ------------------------------------------------------------------------------
+
+# The flat block's worst setup path inside a lane, timed three ways: the lane
+# alone as its release 1.0 sign-off read it with the flow platform's cells,
+# the lane alone on the kit's cells, and the flat block.
+COMPARE        ?= build/path_compare
+COMPARE_TIMER  ?= sta -no_init -no_splash -exit
+COMPARE_CORNER ?= slow_1p08V_125C
+COMPARE_LANE   ?= u_lane2
+COMPARE_RUNS   := $(COMPARE)/signoff.tsv $(COMPARE)/lane_kit.tsv $(COMPARE)/flat.tsv
+
+COMPARE_ENV = COMPARE_CLOCK=clk_core \
+    COMPARE_FROM='u_patch_buffer.patch_sum[6]$$_DFF_PN0_' \
+    COMPARE_TO='u_correlator1.u_score.energy_part0[23]$$_DFF_PN0_'
+
+COMPARE_LANE_ENV = $(COMPARE_ENV) COMPARE_TOP=evp_lane COMPARE_PREFIX= \
+    COMPARE_NETLISTS=$(FLAT_LANE_NETLIST) COMPARE_SDC=constraints/evp_lane/func.sdc \
+    COMPARE_SPEF="top:$(call FLAT_LANE_SPEF,$(COMPARE_CORNER))"
+COMPARE_LANE_SRAM = $(call SRAM_LIB,$(LANE_SRAM),$(FLAT_SRAM_CORNER_$(COMPARE_CORNER)))
+
+.PHONY: path-compare
+
+$(COMPARE)/signoff.tsv: FORCE
+	@mkdir -p $(@D)
+	COMPARE_STEP=time COMPARE_NAME=signoff COMPARE_OUT=$@ $(COMPARE_LANE_ENV) \
+	COMPARE_LIBERTY="$(PLATFORM)/lib/sg13g2_stdcell_$(COMPARE_CORNER).lib $(COMPARE_LANE_SRAM)" \
+	$(COMPARE_TIMER) scripts/path_compare.tcl > $(@:.tsv=.log) 2>&1
+
+$(COMPARE)/lane_kit.tsv: FORCE
+	@mkdir -p $(@D)
+	COMPARE_STEP=time COMPARE_NAME=lane_kit COMPARE_OUT=$@ $(COMPARE_LANE_ENV) \
+	COMPARE_LIBERTY="$(call CELL_LIB,$(COMPARE_CORNER)) $(COMPARE_LANE_SRAM)" \
+	$(COMPARE_TIMER) scripts/path_compare.tcl > $(@:.tsv=.log) 2>&1
+
+$(COMPARE)/flat.tsv: FORCE
+	@mkdir -p $(@D)
+	COMPARE_STEP=time COMPARE_NAME=flat COMPARE_OUT=$@ $(COMPARE_ENV) \
+	COMPARE_TOP=evp_top COMPARE_PREFIX=$(COMPARE_LANE)/ \
+	COMPARE_LIBERTY="$(call FLAT_LIBERTY,$(COMPARE_CORNER))" \
+	COMPARE_NETLISTS="$(FLAT_LANE_NETLIST) $(FLAT_TOP_NETLIST)" \
+	COMPARE_SPEF="top:$(call FLAT_TOP_SPEF,$(COMPARE_CORNER)) $(foreach lane,$(FLAT_LANES),$(lane):$(call FLAT_LANE_SPEF,$(COMPARE_CORNER)))" \
+	COMPARE_SDC=constraints/evp_top/func.sdc \
+	$(COMPARE_TIMER) scripts/path_compare.tcl > $(@:.tsv=.log) 2>&1
+
+path-compare: $(COMPARE_RUNS)
+	COMPARE_STEP=table COMPARE_RUNS="$^" COMPARE_REPORT=$(COMPARE)/path_compare.rpt $(COMPARE_ENV) \
+	$(COMPARE_TIMER) scripts/path_compare.tcl
+	@cat $(COMPARE)/path_compare.rpt

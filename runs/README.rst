@@ -26,6 +26,7 @@ Run  Level and flow state     Stage         WNS (ns)  TNS (ns)   Hold (ns)   Ove
 013  hand-off views           views         +0.610    0          +0.053      n/a                 n/a        layout of run 007
 014  layer density            density       n/a       n/a        n/a         n/a                 n/a        layout of run 007
 015  both, release 1.0        release       +0.922    0          +0.038      0                   0          as run 007
+016  lane, kit Liberty        sign-off      +0.610    0          +0.010      0                   0          as run 007
 ===  =======================  ============  ========  =========  ==========  ==================  =========  ======================
 
 The records are listed below.
@@ -58,6 +59,9 @@ The records are listed below.
   unfilled.
 * ``015-release-1.0.rst``: ``make signoff`` from a clean checkout, the
   release runs of both levels and the hand-off set of release 1.0.
+* ``016-lane-flat-timing.rst``: the lane's worst path 0.31 ns better in its
+  sign-off than in the flat timing, traced to the older cell Liberty, and the
+  lane signed off again on the kit's.
 
 ``signoff.csv`` holds the figures of the recorded sign-off runs, and
 ``reports/`` short excerpts of the reports.

@@ -9,10 +9,10 @@ evp_lane,core_area_um2,832592
 evp_lane,die_area_um2,843057
 evp_lane,excepted_endpoints,0
 evp_lane,exceptions,6
-evp_lane,hold_slack_ns,0.038064
+evp_lane,hold_slack_ns,0.010463
 evp_lane,period_ns,8.51
-evp_lane,power_mw,22.2496
-evp_lane,setup_slack_ns,0.922084
+evp_lane,power_mw,22.4196
+evp_lane,setup_slack_ns,0.609711
 evp_lane,synth_cells,15766
 evp_lane,timed_endpoints,19512
 evp_lane,wire_length_um,1.15759e+06

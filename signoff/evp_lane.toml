@@ -11,6 +11,35 @@ synth = "build/evp_lane/synth/synth.v"
 def   = "build/evp_lane/final/evp_lane.def"
 gds   = "build/evp_lane/final/evp_lane.gds"
 
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+
+# The kit's cell Liberty, which the top's flat timing reads too. The flow
+# platform's older copy has no input capacitance ranges and read the lane's
+# worst setup path 0.31 ns better than the block does.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc   = "max"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc   = "nom"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc   = "min"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
 # The kit's own Liberty, since the flow platform's copy gives A_DOUT a
 # capacitance limit of 6.4e-14 pF. The bench's own SRAM models follow the
 # kit's function and can hold a fault chosen by a plusarg, for the BIST runs
