@@ -73,3 +73,28 @@ check-sims-fault:
 	$(call expect_failure,mbist_stuck,mbist_fail = 1 in the fault-free run,mbist --fault-stuck u_lane1.u_sram0:300:17)
 	$(call expect_failure,mbist_unknown,mbist_fail = x in the fault-free run,mbist --fault-stuck u_lane1.u_sram0:300:17:x)
 	$(call expect_failure,mbist_guard,GUARD ERROR,mbist --fault-guard)
+
+# ------------------------------------------------------------------------------
+# BIST across held streams
+# ------------------------------------------------------------------------------
+
+# The bench is a test patch, applied by the script to a copy of tb/netlist.
+# NETLIST_TOP selects the top, and the bad input is the release 1.0 top,
+# which has no quiet window.
+NETLIST_TOP     ?= $(SIM_TOP_NETLIST)
+STREAMS_PATCH   ?= eco/netlist_bench.patch
+STREAMS_BAD_TOP ?= build/evp_top/final/evp_top.v
+
+STREAMS_SIM = python3 scripts/netlist_sim.py --work $(NETSIM) --timeout $(SIM_TIMEOUT) \
+              --four-state '$(FOUR_STATE_SIM)' --lane-netlist $(SIM_LANE_NETLIST) \
+              --top-netlist '$(NETLIST_TOP)' --lane-views $(SIM_LANE_BUILD)/views \
+              --bench-patch $(STREAMS_PATCH)
+
+.PHONY: check-mbist-streams check-mbist-streams-fault
+
+check-mbist-streams:
+	$(STREAMS_SIM) mbist-streams
+
+check-mbist-streams-fault:
+	$(call expect_failure,streams_release_1_0,edge 3: beat transferred,mbist-streams --top-netlist $(STREAMS_BAD_TOP) --bench-patch $(STREAMS_PATCH) --work $(NETSIM)/release_1_0)
+	$(call expect_failure,streams_stuck,run 2: mbist_fail 1,mbist-streams --top-netlist '$(NETLIST_TOP)' --bench-patch $(STREAMS_PATCH) --fault-stuck u_lane1.u_sram0:300:17)
