@@ -760,12 +760,96 @@ def bist_problems(result):
 
 
 # ==============================================================================
+# BIST across held streams
+# ==============================================================================
+
+STREAMS_RUNS = 2
+
+
+def patched_bench(patch, work):
+    """Copy of the netlist benches with a test patch applied."""
+    patch = require(patch).resolve()
+    if shutil.which("patch") is None:
+        raise CheckFailure("patch not found")
+    tree = (work / "bench").resolve()
+    if tree.exists():
+        shutil.rmtree(tree)
+    shutil.copytree(BENCH, tree / "tb" / "netlist")
+    run(f"patch -p1 --batch --forward -d {shlex.quote(str(tree))} -i {shlex.quote(str(patch))}",
+        work / "bench_patch.log", 60)
+    return tree / "tb" / "netlist"
+
+
+def check_mbist_streams(options, work):
+    if not options.top_netlist:
+        raise CheckFailure("no top netlist given")
+    lane_path = require(options.lane_netlist)
+    top_path = top_netlist(options.top_netlist, options.lane_views, work)
+    bench = patched_bench(options.bench_patch, work) if options.bench_patch else BENCH
+    kit_cells = [require(f) for f in CELL_MODELS]
+    if options.fault_stuck:
+        models, plusargs = stuck_models(work), stuck_arguments(options.fault_stuck)
+    else:
+        models, plusargs = [require(f) for f in SRAM_MODELS], ""
+    files = kit_cells + models + [lane_path, top_path, require(bench / "evp_bist_guard.sv"),
+                                  require(bench / "evp_mbist_streams_tb.sv")]
+
+    # The bench ends with $error on a failed check, so a failing exit with its
+    # own verdict in the log is read like a passing one
+    tag = "evp_mbist_streams"
+    try:
+        text, run_time = simulate(options.four_state, files, "evp_mbist_streams_tb", work, tag,
+                                  plusargs=plusargs, timeout=options.timeout)
+    except CheckFailure:
+        log_path = work / f"{tag}.log"
+        text = log_path.read_text(errors="replace") if log_path.is_file() else ""
+        if not re.search(r"^STREAMS FAIL", text, re.M):
+            raise
+        run_time = None
+
+    log(f"BIST across held streams on {lane_path}, {top_path}")
+    for line in re.findall(r"^STREAMS (?!ERROR|PASS|FAIL).*$", text, re.M):
+        log(line[len("STREAMS "):])
+    result = bist_result(text)
+    log(f"{'macro':<44} {'BIST_EN changes':>15} {'writes':>7} {'reads':>7}")
+    for path, ports, changes, writes, reads in result["macros"]:
+        path = path.replace("evp_mbist_streams_tb.u_dut.", "").replace(".u_guard", "")
+        log(f"{path:<44} {changes:>15} {writes:>7} {reads:>7}")
+    if run_time is not None:
+        log(f"simulation {run_time:.1f} s")
+
+    problems = re.findall(r"^STREAMS (ERROR .*)$", text, re.M)
+    match = re.search(r"^STREAMS start mbist_done (\w) mbist_fail (\w)", text, re.M)
+    if not match or "x" not in (match.group(1) + match.group(2)).lower():
+        problems.append("mbist_done and mbist_fail known before reset: the run does not start from X")
+    if result["guard_errors"]:
+        problems.append(f"{result['guard_errors']} guard violations on the macro pins:\n  "
+                        + "\n  ".join(result["guard_lines"]))
+    if len(result["macros"]) != 10:
+        problems.append(f"{len(result['macros'])} macros report, not 10")
+    for path, ports, changes, writes, reads in result["macros"]:
+        words = 512 if ports == 1 else 256
+        expected = STREAMS_RUNS * 10 * words
+        if writes != expected or reads != expected:
+            problems.append(f"{path}: {writes} writes and {reads} reads, expected {expected} each")
+        if changes != STREAMS_RUNS * 2 * ports:
+            problems.append(f"{path}: BIST_EN changed {changes} times in {STREAMS_RUNS} runs")
+    verdict = re.search(r"^STREAMS (PASS|FAIL.*)$", text, re.M)
+    if not verdict:
+        problems.append("the bench gave no verdict")
+    elif verdict.group(1) != "PASS" and not problems:
+        problems.append(f"bench verdict {verdict.group(1)}")
+    if problems:
+        raise CheckFailure("\n".join(problems))
+
+
+# ==============================================================================
 # Command line
 # ==============================================================================
 
 def main():
     parser = argparse.ArgumentParser(description="Netlist simulations of scan, reset and BIST")
-    parser.add_argument("check", choices=["scan", "reset-x", "mbist"])
+    parser.add_argument("check", choices=["scan", "reset-x", "mbist", "mbist-streams"])
     parser.add_argument("--lane-netlist", help="lane netlist (Verilog)")
     parser.add_argument("--top-netlist", help="top netlist (Verilog or DEF); the lanes' come from --lane-netlist")
     parser.add_argument("--lane-views", default=str(ROOT / "build" / "evp_lane" / "views"),
@@ -785,6 +869,8 @@ def main():
                         help="hold one lane macro's functional memory enable high")
     parser.add_argument("--detect", default="u_lane2.u_sram1:37:5",
                         help="stuck cell PATH:ADDRESS:BIT that BIST must find")
+    parser.add_argument("--bench-patch",
+                        help="test patch applied to a copy of the netlist benches before the run")
     options = parser.parse_args()
 
     work = Path(options.work) / options.check
@@ -792,7 +878,8 @@ def main():
             or options.fault_guard or options.rtl_case:
         work = work.with_name(options.check + "_fault")
     work.mkdir(parents=True, exist_ok=True)
-    checks = {"scan": check_scan, "reset-x": check_reset_x, "mbist": check_mbist}
+    checks = {"scan": check_scan, "reset-x": check_reset_x, "mbist": check_mbist,
+              "mbist-streams": check_mbist_streams}
     start = time.monotonic()
     try:
         checks[options.check](options, work)
