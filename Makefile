@@ -240,12 +240,14 @@ include tb/proofs/proofs.mk
 
 .PHONY: signoff handoff
 
-# Every level from a clean checkout to GDS, the sign-off command at each level
-# (the lane first, since the top's levels check reads its run), then the
-# project's own checks of what the command does not measure.
-signoff: gds-lane lane-abstract gds-top
+# Every level from a clean checkout to GDS, the functional ECO on the routed
+# top, the sign-off command at each level and on the ECO (the lane first,
+# since the top's levels check reads its run), then the project's own checks
+# of what the command does not measure.
+signoff: gds-lane lane-abstract gds-top eco eco-synth
 	signoff run signoff/evp_lane.toml
 	signoff run signoff/evp_top.toml
+	signoff run signoff/evp_top_eco.toml
 	$(MAKE) check-sims check-sims-fault
 	$(MAKE) flat-timing flat-timing-fault
 	$(MAKE) check-ir-flat check-tm2-spacing check-channels check-grid-faults
@@ -253,3 +255,4 @@ signoff: gds-lane lane-abstract gds-top
 
 include flow/handoff.mk
 include flow/density.mk
+include flow/eco.mk
