@@ -268,13 +268,15 @@ event. The input stage counts beats from 0 again, the framing count returns to
 0, and the BIST state and ``mbist_done`` and ``mbist_fail`` clear. A template
 write that the register side still holds is taken again after the reset and
 writes the same word once more. The SRAM contents and ``CONTROL.LOAD`` are
-unchanged.
+unchanged. The reset also ends the quiet window of a BIST run (section 4.2)
+and lifts the lock on ``LOAD`` within three ``clk_reg`` edges.
 
 A ``clk_reg`` reset alone sets ``CONTROL.LOAD`` to 1, so the dispatcher stops
 taking candidates, and clears ``ERROR``. Candidates already dispatched finish
 and their events leave normally. An open register request is not acknowledged
 and the host must repeat it. A template write that the core side had already
-taken completes, and the host's retry writes the same word again.
+taken completes, and the host's retry writes the same word again. Inside the
+quiet window of a BIST run, ``LOAD`` stays locked after the reset.
 
 The outcome of either reset in each phase of a template transfer is given in
 the Farnham-EVP Interface Specification, section 6.
@@ -288,8 +290,8 @@ the Farnham-EVP Interface Specification, section 6.
 ``CONTROL.LOAD`` is 1 after power-up, after a ``clk_reg`` reset and after a
 BIST run starts, and while the core side sees it at 1 the dispatcher hands no
 candidate to a lane. A template write is applied only if the core side sees
-``LOAD`` = 1, the block is idle and no BIST run is in progress. Otherwise it
-is dropped and ``ERROR.TW_DROPPED`` is set. An applied write reaches all four
+``LOAD`` = 1, the block is idle and no BIST run has started since the last
+``clk_core`` reset. Otherwise it is dropped and ``ERROR.TW_DROPPED`` is set. An applied write reaches all four
 lanes in the same cycle.
 
 The host loads the templates as follows:
@@ -327,19 +329,25 @@ with ``clk_core`` at 8.51 ns. The tester runs it as follows:
    mismatched. Both are also readable as ``STATUS.MBIST_DONE`` and
    ``STATUS.MBIST_FAIL``.
 5. Assert ``rst_core_n`` for at least 16 ``clk_core`` cycles. This clears
-   ``mbist_done`` and ``mbist_fail``.
+   ``mbist_done`` and ``mbist_fail``, ends the quiet window and lifts the lock
+   on ``CONTROL.LOAD``.
 6. Reload every template by the sequence of section 4.1. The run has set
    ``CONTROL.LOAD``, so the dispatcher stays stopped until the host clears it
    at the end of the reload.
 
-A run overwrites every template and every buffered event. From the start of a
-run until the next ``clk_core`` reset the candidate and event streams carry no
-defined data, and the receiver must ignore ``evt_valid`` and ``evt_data``. An
-event already in the prefetch register stays valid until it is taken. The
-input stage may still take beats, which are lost. Template writes during a run
-are dropped and flagged. After a run, and before the core reset of step 5, a
-template write is applied because ``LOAD`` is set, so the reload must wait
-for that reset.
+A run overwrites every template and every buffered event, so from its start
+until the core reset of step 5 the block holds both streams quiet.
+``cand_ready`` is 0 from the cycle before the run's first edge, so the input
+stage takes no beat, and ``FRAMING`` counts none. ``evt_valid`` rises at no
+edge of the window. An event already offered before the start stays offered
+with unchanged data until it is taken, and the chip's event formatter may take
+it as a valid event, because it was formed before the run. ``CONTROL.LOAD`` is
+locked at 1, so a write of 0 is acknowledged and has no effect, and every
+template write is dropped and flagged. The reload of step 6 therefore works
+only after the reset. The edges of the window and the bounds of the lock are
+given in the Farnham-EVP Specification, section 10.2, and the outcome for a
+start at each edge of a beat or an event handshake in the Farnham-EVP
+Interface Specification, section 7.1.
 
 A ``clk_core`` reset during a run ends it at once, leaves the SRAM contents
 undefined and clears both outputs, and the templates must then be reloaded. A

@@ -96,11 +96,17 @@ GDS and a whole sign-off run in every mode. A later change to the RTL must
 give its reason from a report, a review finding or a failing test, and is
 listed in the table below.
 
-====== ================================================= ==================================
-Commit Change                                            Reason
-====== ================================================= ==================================
-(none)
-====== ================================================= ==================================
+Release 1.1 changes the top only, as an ECO. Its RTL is the frozen RTL with
+the patch in ``eco/`` applied to a copy, and ``rtl/`` itself is unchanged, so
+that release 1.0 still rebuilds.
+
+======= ================================================= ==================================
+Commit  Change                                            Reason
+======= ================================================= ==================================
+2e1d3a9 quiet window after a BIST start and the lock on   streams undefined after a BIST run
+        ``LOAD`` (section 10.2), patch ``eco/rtl.patch``  until the core reset, review
+                                                          findings Q1 to Q3
+======= ================================================= ==================================
 
 1.5 Size
 --------
