@@ -186,7 +186,16 @@ diff -ruN a/rtl/top/evp_template_bus.sv b/rtl/top/evp_template_bus.sv
 diff -ruN a/rtl/top/evp_top.sv b/rtl/top/evp_top.sv
 --- a/rtl/top/evp_top.sv
 +++ b/rtl/top/evp_top.sv
-@@ -96,6 +96,7 @@
+@@ -87,6 +87,8 @@
+   logic         sums_valid;
+   logic [15:0]  patch_sum;
+   logic [23:0]  patch_energy;
++  logic         streams_stop;
++  logic         streams_quiet;
+ 
+   evp_input_stage u_input_stage (
+     .clk                (clk_core),
+@@ -96,6 +98,7 @@
      .cand_last          (cand_last),
      .cand_data          (cand_data),
      .cand_ready         (cand_ready),
@@ -194,15 +203,6 @@ diff -ruN a/rtl/top/evp_top.sv b/rtl/top/evp_top.sv
      .beat_valid         (beat_valid),
      .beat_index         (beat_index),
      .beat_last          (beat_last),
-@@ -127,6 +128,8 @@
- 
-   logic         core_run;
-   logic         bist_active;
-+  logic         streams_stop;
-+  logic         streams_quiet;
-   logic [3:0]   cand_free;
-   logic [3:0]   cand_load;
-   logic [199:0] cand_pixels;
 @@ -357,6 +360,7 @@
      .evt_valid        (evt_valid),
      .evt_data         (evt_data),
