@@ -248,6 +248,7 @@ signoff: gds-lane lane-abstract gds-top eco eco-synth
 	signoff run signoff/evp_lane.toml
 	signoff run signoff/evp_top.toml
 	signoff run signoff/evp_top_eco.toml
+	$(MAKE) eco-checks eco-mutants eco-mutants-fault
 	$(MAKE) check-sims check-sims-fault
 	$(MAKE) flat-timing flat-timing-fault
 	$(MAKE) check-ir-flat check-tm2-spacing check-channels check-grid-faults

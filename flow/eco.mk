@@ -121,7 +121,7 @@ ECO_CHECK = $(MAKE) --no-print-directory \
     FLAT=$(ECO_FLAT) FLAT_TOP_OUT=$(ECO_SIGNOFF) \
     GRID_BUILD=$(ECO_GRID) GRID_TOP_DEF=$(ECO)/final/evp_top.def \
     GRID_TOP_POWER=$(ECO_SIGNOFF)/power/instances.tsv \
-    NETSIM=$(ECO_NETSIM) SIM_TOP_BUILD=$(ECO) SIM_TOP_NETLIST=$(ECO)/final/evp_top.v \
+    NETSIM=$(ECO_NETSIM) SIM_TOP_NETLIST=$(ECO)/final/evp_top.v \
     SIM_RTL_CASES="$(sort $(wildcard $(ECO)/src/rtl/top/*.sv))" \
     PROOF_ROOT=$(ECO)/src PROOF_BUILD=$(ECO_PROOFS) \
     DENSITY_BUILD=$(ECO_DENSITY) DENSITY_TOP_GDS=$(ECO)/final/evp_top.gds \
@@ -212,3 +212,23 @@ $(call ECO_MODE_LIBS,$(1)): $(ECO)/views/evp_top_$(1)_%.lib: $(ECO)/views/evp_to
 	@grep '^handoff_model:' $(ECO)/logs/views_$(1)_$$*.log
 endef
 $(foreach mode,$(TOP_MODES),$(eval $(call eco_mode_model,$(mode))))
+
+# ------------------------------------------------------------------------------
+# Mutants of the new logic
+# ------------------------------------------------------------------------------
+
+# Every mutant of each line that the RTL patch adds must fail a new bench run.
+# The bad input keeps only one run, under which a mutant of the lock's
+# flip-flop survives, so the script must end with status 1.
+ECO_MUTANTS      ?= build/eco_mutants
+ECO_MUTANT_JOBS  ?= 8
+
+.PHONY: eco-mutants eco-mutants-fault
+
+eco-mutants:
+	python3 eco/mutants.py --work $(ECO_MUTANTS) --jobs $(ECO_MUTANT_JOBS)
+
+eco-mutants-fault:
+	! python3 eco/mutants.py --work $(ECO_MUTANTS)_fault --jobs 2 \
+	    --cases quiet_candidates --only rp_hold_0,is_ready_no_stop > $(ECO_MUTANTS)_fault.log 2>&1
+	grep -q '1 of 2 mutants caught, 1 survived' $(ECO_MUTANTS)_fault.log

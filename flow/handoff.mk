@@ -5,8 +5,8 @@
 
 .PHONY: handoff check-handoff check-handoff-fault compare-models
 
-HANDOFF         := build/handoff
-HANDOFF_CHECK   := build/handoff_check
+HANDOFF         ?= build/handoff
+HANDOFF_CHECK   ?= build/handoff_check
 HANDOFF_THREADS ?= 4
 HANDOFF_RC_CORNERS := $(foreach corner,$(TOP_CORNERS),$(corner):$(TOP_RC_CORNER_$(corner)))
 
@@ -18,9 +18,12 @@ HANDOFF_RC_CORNERS := $(foreach corner,$(TOP_CORNERS),$(corner):$(TOP_RC_CORNER_
 # are up to date, so that a changed flow script cannot start a new layout
 # under the hand-off. A missing one stops the target. The top's abstract,
 # which sign-off does not need, is written here from the final database.
-HANDOFF_BUILT := $(TOP)/6_final.odb $(TOP)/final/evp_top.gds $(TOP)/final/evp_top.v \
+# The ECO's hand-off sets the top folder, built files and view targets.
+HANDOFF_TOP   ?= $(TOP)
+HANDOFF_BUILT ?= $(TOP)/6_final.odb $(TOP)/final/evp_top.gds $(TOP)/final/evp_top.v \
                  $(LANE)/final/evp_lane.gds $(LANE)/final/evp_lane.v $(LANE)/views/evp_lane.lef \
                  $(foreach corner,$(TOP_CORNERS),$(LANE)/views/evp_lane_$(corner).lib)
+HANDOFF_VIEWS ?= mode-views-top $(TOP)/views/evp_top.lef
 HANDOFF_SPEF  := $(TOP_VIEW_SPEF)
 
 # Layout, abstract and netlist of both levels, the sign-off parasitics of
@@ -30,11 +33,11 @@ HANDOFF_SPEF  := $(TOP_VIEW_SPEF)
 # equal the functional ones.
 handoff: check-ir-flat check-density
 	$(MAKE) --no-print-directory THREADS=$(HANDOFF_THREADS) $(addprefix -o ,$(HANDOFF_BUILT)) \
-	    mode-views-top $(TOP)/views/evp_top.lef
+	    $(HANDOFF_VIEWS)
 	@for file in $(HANDOFF_BUILT) $(HANDOFF_SPEF); do \
 	    test -s $$file || { echo "handoff: $$file is missing"; exit 1; }; done
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/reports
-	cp $(TOP)/final/evp_top.gds $(TOP)/final/evp_top.v $(TOP)/views/evp_top.lef $(HANDOFF)/
+	cp $(HANDOFF_TOP)/final/evp_top.gds $(HANDOFF_TOP)/final/evp_top.v $(HANDOFF_TOP)/views/evp_top.lef $(HANDOFF)/
 	cp $(LANE)/final/evp_lane.gds $(LANE)/final/evp_lane.v $(LANE)/views/evp_lane.lef $(HANDOFF)/
 	for pair in $(HANDOFF_RC_CORNERS); do \
 	    corner=$${pair%%:*}; rc=$${pair#*:}; \
@@ -42,21 +45,22 @@ handoff: check-ir-flat check-density
 	    cp $(LANE_SIGNOFF)/parasitics/$$rc.spef $(HANDOFF)/evp_lane_$$corner.spef; \
 	    cp $(LANE)/views/evp_lane_$$corner.lib $(HANDOFF)/; \
 	done
-	for mode in $(TOP_MODES); do cp $(TOP)/views/evp_top_$$mode.sdc $(HANDOFF)/; done
+	for mode in $(TOP_MODES); do cp $(HANDOFF_TOP)/views/evp_top_$$mode.sdc $(HANDOFF)/; done
 	for mode in $(TOP_MODES); do for corner in $(TOP_CORNERS); do \
-	    if [ $$mode = mbist ] && sed 's/evp_top_mbist_/evp_top_func_/' $(TOP)/views/evp_top_mbist_$$corner.lib \
-	        | cmp -s - $(TOP)/views/evp_top_func_$$corner.lib; then continue; fi; \
-	    cp $(TOP)/views/evp_top_$${mode}_$$corner.lib $(HANDOFF)/; \
+	    if [ $$mode = mbist ] && sed 's/evp_top_mbist_/evp_top_func_/' $(HANDOFF_TOP)/views/evp_top_mbist_$$corner.lib \
+	        | cmp -s - $(HANDOFF_TOP)/views/evp_top_func_$$corner.lib; then continue; fi; \
+	    cp $(HANDOFF_TOP)/views/evp_top_$${mode}_$$corner.lib $(HANDOFF)/; \
 	done; done
 	cp $(GRID_BUILD)/tap_map.csv $(HANDOFF)/evp_top_taps.csv
 	cp $(GRID_BUILD)/ir_flat.rpt $(GRID_BUILD)/ir_drop.png $(HANDOFF)/reports/
-	for level in evp_lane evp_top; do cp build/signoff/$$level/report.json $(HANDOFF)/reports/$$level.signoff.json; done
+	cp $(LANE_SIGNOFF)/report.json $(HANDOFF)/reports/evp_lane.signoff.json
+	cp $(TOP_SIGNOFF)/report.json $(HANDOFF)/reports/evp_top.signoff.json
 	cp $(FLAT_REPORT) $(GRID_BUILD)/tm2_spacing.rpt $(GRID_BUILD)/channels.rpt $(HANDOFF)/reports/
 	cp $(DENSITY_BUILD)/evp_lane.rpt $(HANDOFF)/reports/evp_lane.density.rpt
 	cp $(DENSITY_BUILD)/evp_top.rpt $(HANDOFF)/reports/evp_top.density.rpt
-	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --views $(TOP)/views --modes $(TOP_MODES) \
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --views $(HANDOFF_TOP)/views --modes $(TOP_MODES) \
 	    --corners $(HANDOFF_RC_CORNERS) --top-signoff $(TOP_SIGNOFF) --lane-signoff $(LANE_SIGNOFF) \
-	    --top $(TOP) --lane $(LANE) --grid $(GRID_BUILD)
+	    --top $(HANDOFF_TOP) --lane $(LANE) --grid $(GRID_BUILD)
 
 # ------------------------------------------------------------------------------
 # Check of the hand-off set
@@ -140,7 +144,7 @@ endef
 # The third bad input takes the flow's own nominal parasitics, which the
 # top's slow view step writes from the final database.
 check-handoff-fault: $(HANDOFF_FAULTS)/helper.sdc $(HANDOFF_FAULTS)/missing_port.sdc
-	$(MAKE) --no-print-directory -o $(TOP)/6_final.odb $(TOP)/views/evp_top_slow.lib
+	$(MAKE) --no-print-directory $(addprefix -o ,$(HANDOFF_BUILT)) $(HANDOFF_TOP)/views/evp_top_slow.lib
 	$(call handoff_time,$(HANDOFF_FAULTS)/helper/$(HANDOFF_SLOW)/figures.tsv,func,slow_1p08V_125C,\
 	    $(HANDOFF_FAULTS)/helper.sdc,$(HANDOFF)/evp_top_slow.spef,$(HANDOFF)/evp_lane_slow.spef)
 	$(call expect_handoff_failure,helper,does not read alone)
@@ -148,7 +152,7 @@ check-handoff-fault: $(HANDOFF_FAULTS)/helper.sdc $(HANDOFF_FAULTS)/missing_port
 	    $(HANDOFF_FAULTS)/missing_port.sdc,$(HANDOFF)/evp_top_slow.spef,$(HANDOFF)/evp_lane_slow.spef)
 	$(call expect_handoff_failure,missing_port,not found)
 	$(call handoff_time,$(HANDOFF_FAULTS)/nominal/$(HANDOFF_SLOW)/figures.tsv,func,slow_1p08V_125C,\
-	    $(HANDOFF)/evp_top_func.sdc,$(TOP)/views/evp_top_slow.spef,$(LANE)/views_slow.spef)
+	    $(HANDOFF)/evp_top_func.sdc,$(HANDOFF_TOP)/views/evp_top_slow.spef,$(LANE)/views_slow.spef)
 	$(call expect_handoff_failure,nominal,against the flat timing's)
 
 # ------------------------------------------------------------------------------

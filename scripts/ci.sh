@@ -28,9 +28,11 @@ step() {
     fi
 }
 
-# Function and lock at both levels
+# Function and lock at both levels and of the ECO's patched top
 step lane-function signoff run signoff/evp_lane.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff-lane
 step top-function  signoff run signoff/evp_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff-top
+step eco-source    make eco-src
+step eco-function  signoff run signoff/evp_top_eco.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff-eco
 
 # Lane flow through global placement, equivalence of its netlist
 step lane-flow     make ci-lane

@@ -9,6 +9,10 @@ PROOF_THREADS   ?= 2
 PROOF_WORK      := $(abspath $(PROOF_BUILD))
 PROOF_GENERATED := $(PROOF_WORK)/generated
 
+# Every proof reads its RTL and bench from this tree, the checkout unless a
+# patched copy is named.
+PROOF_ROOT      ?= .
+
 LANE_PROOF_RTL  := rtl/common/evp_clock_gate.sv rtl/lane/evp_lane_pkg.sv
 
 .PHONY: check-proofs check-proofs-fault proof-sources \
@@ -27,8 +31,8 @@ check-proofs: proof-interpolator-product proof-template-bus-reset proof-top-rese
 # Mutant copies and register lists
 # ------------------------------------------------------------------------------
 
-PROOF_MUTATE    := python3 tb/proofs/mutate.py
-PROOF_REGISTERS := python3 tb/proofs/equal_registers.py --original u_original --mutant u_mutant
+PROOF_MUTATE    := cd $(PROOF_ROOT) && python3 tb/proofs/mutate.py
+PROOF_REGISTERS := cd $(PROOF_ROOT) && python3 tb/proofs/equal_registers.py --original u_original --mutant u_mutant
 
 proof-sources:
 	@rm -rf $(PROOF_GENERATED) && mkdir -p $(PROOF_GENERATED)
@@ -68,7 +72,7 @@ proof-sources:
 # $(call sby_proof,NAME,TASK,EXPECT) with EXPECT pass or fail
 define sby_proof
 	@mkdir -p $(PROOF_WORK)
-	@cd tb/proofs && PROOF_GENERATED=$(PROOF_GENERATED) timeout $(PROOF_TIMEOUT) \
+	@cd $(PROOF_ROOT)/tb/proofs && PROOF_GENERATED=$(PROOF_GENERATED) timeout $(PROOF_TIMEOUT) \
 	    sby -f -d $(PROOF_WORK)/$(1)$(if $(2),_$(2)) $(1).sby $(2) > $(PROOF_WORK)/$(1)$(if $(2),_$(2)).log 2>&1; \
 	status=$$?; \
 	if [ "$(3)" = pass ] && [ $$status -eq 0 ]; then \
@@ -94,7 +98,7 @@ proof-sequencer-write-reset: proof-sources
 
 proof-lane-write-fanout:
 	@mkdir -p $(PROOF_WORK)
-	@yosys -q -l $(PROOF_WORK)/lane_write_fanout.log -s tb/proofs/lane_write_fanout.ys \
+	@cd $(PROOF_ROOT) && yosys -q -l $(PROOF_WORK)/lane_write_fanout.log -s tb/proofs/lane_write_fanout.ys \
 	    && echo "lane_write_fanout: PASS" || { tail -5 $(PROOF_WORK)/lane_write_fanout.log; exit 1; }
 
 proof-lane-decision: proof-sources
@@ -113,7 +117,7 @@ CORRELATOR_PROOF_RTL := rtl/common/evp_clock_gate.sv rtl/lane/evp_score.sv rtl/l
                         tb/proofs/correlator_read_data.sv
 
 proof-correlator-read-data:
-	@PROOF_THREADS=$(PROOF_THREADS) bash tools/equivalence_proof.sh $(PROOF_WORK)/correlator_read_data \
+	@cd $(PROOF_ROOT) && PROOF_THREADS=$(PROOF_THREADS) bash $(CURDIR)/tools/equivalence_proof.sh $(PROOF_WORK)/correlator_read_data \
 	    correlator_read_data_golden correlator_read_data_candidate clk_core rst_n $(CORRELATOR_PROOF_RTL) \
 	    > $(PROOF_WORK)/correlator_read_data.log 2>&1 \
 	    && { echo "correlator_read_data: PASS"; tail -1 $(PROOF_WORK)/correlator_read_data.log; } \
@@ -130,7 +134,7 @@ proof-correlator-read-data:
 check-proofs-fault: proof-sources
 	$(call sby_proof,template_bus_reset,fault,fail)
 	$(call sby_proof,lane_decision,fault,fail)
-	@PROOF_THREADS=$(PROOF_THREADS) bash tools/equivalence_proof.sh $(PROOF_WORK)/correlator_read_data_fault \
+	@cd $(PROOF_ROOT) && PROOF_THREADS=$(PROOF_THREADS) bash $(CURDIR)/tools/equivalence_proof.sh $(PROOF_WORK)/correlator_read_data_fault \
 	    correlator_read_data_early correlator_read_data_candidate clk_core rst_n $(CORRELATOR_PROOF_RTL) \
 	    > $(PROOF_WORK)/correlator_read_data_fault.log 2>&1; \
 	status=$$?; \
