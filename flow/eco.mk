@@ -18,7 +18,7 @@ export ECO_START := $(abspath $(TOP)/6_final.odb)
 
 eco-src: $(ECO)/src/patched
 eco-synth: $(ECO)/synth/synth.v
-eco: $(ECO)/final/evp_top.gds $(ECO)/views/evp_top.lef $(foreach corner,$(TOP_CORNERS),$(ECO)/views/evp_top_$(corner).lib)
+eco: $(ECO)/final/evp_top.gds $(ECO)/evp_top_routed.png $(ECO)/views/evp_top.lef $(foreach corner,$(TOP_CORNERS),$(ECO)/views/evp_top_$(corner).lib)
 
 # ------------------------------------------------------------------------------
 # Stamps
@@ -70,6 +70,11 @@ $(ECO)/7_eco.odb $(ECO)/final/evp_top.def $(ECO)/final/evp_top.v &: $(TOP)/6_fin
 # The lane's GDS is merged as it stands, exactly as in the release top.
 $(ECO)/final/evp_top.gds: $(ECO)/final/evp_top.def $(ECO)/stamps/gds $(LANE_GDS)
 	$(call stream_gds,evp_top,$<,$(TOP_LEF),$(TOP_GDS_KIT),$(STREAM_TECH),$(STREAM_MAP),$@,evp_lane=$(LANE_GDS),$(SRAM_BITKIT))
+
+# The picture is drawn as the release top's and scaled to 800 px.
+$(ECO)/evp_top_routed.png: $(ECO)/final/evp_top.def
+	$(call layout_picture,$(TOP_LEF),$<,$(@:.png=_full.png))
+	convert $(@:.png=_full.png) -resize 800x800 $@
 
 # ------------------------------------------------------------------------------
 # Views
