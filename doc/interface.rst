@@ -396,8 +396,8 @@ lands between edge 3 and edge R + 1 may clear ``LOAD`` until edge R + 1 sets it
 again, while the dispatcher is already stopped by the run. A ``clk_reg`` reset
 inside the window leaves the lock in place from the first cycle after it. After
 a run cut short by a ``clk_core`` reset, ``LOAD`` is 1, and the lock ends with
-that reset, or after edge R + 2 if the reset came before the register side saw
-the run. A pin that rises while the ``clk_core`` logic is in reset starts no
+that reset, or after edge R + 2 if the reset came before the register side's
+synchronizer had taken the quiet flag (specification, section 10.2). A pin that rises while the ``clk_core`` logic is in reset starts no
 run and locks ``LOAD`` at edges R + 1 and R + 2 only.
 
 The outcome for a candidate beat around the start is listed below, with the

@@ -249,7 +249,7 @@ That retake writes the same word once more. The SRAM contents and
 ``CONTROL.LOAD`` are unaffected. A ``clk_core`` reset also ends the quiet
 window that a BIST run opens (section 10.2), and the register side then lifts
 its lock on ``LOAD`` within three ``clk_reg`` edges after ``rst_core_n``
-falls.
+falls, or after edge R + 2 of section 10.2 where that comes later.
 
 A template write whose transfer a ``clk_core`` reset cuts therefore always
 ends with the host's word in every lane. A word that the lanes had not yet
@@ -916,8 +916,9 @@ cycle after the register logic leaves reset.
 A ``clk_core`` reset that cuts a run short also ends the window and the lock.
 ``LOAD`` is then 1 after the reset, whether the reset came before or after edge
 R + 1, and the host must reload the templates and clear ``LOAD`` as after a
-whole run. If the reset cleared the flag before the register side took it, the
-lock ends after edge R + 2. A pin that rises while the ``clk_core`` logic is
+whole run. If the reset cleared the flag before the second stage of its
+synchronizer took it, the lock ends after edge R + 2, and if the first stage
+had taken it, one edge later at most. A pin that rises while the ``clk_core`` logic is
 in reset starts no run, and it sets ``LOAD`` and locks it at edges R + 1 and
 R + 2 only. A host that clears ``LOAD`` before reloading after the reset gets
 candidates scored against whatever the SRAMs hold, as at power-up.
