@@ -302,3 +302,149 @@ clean rebuild and release run 015 unless another run is named.
        fill.
      - ``make check-density``, ``make check-density-faults``, run 014
      - open: Activ and Metal1 to Metal5 under their minimum
+
+5 Review of release 1.0 and of its first ECO
+============================================
+
+Release 1.0 was reviewed from what had landed and from one clean
+``make signoff`` of its last commit (findings E1 to E3). The order for its
+first functional ECO, a quiet candidate and event stream from a BIST start to
+the next core reset, was read against the specification and the RTL before it
+was issued (Q1 to Q5). The specification change was then read against the RTL
+and the intended logic at the limits, before the patch was written, by a
+reviewer who had no part in it (V1 to V6). The results are those of the
+release 1.1 run 018 unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 28 17 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - E1
+     - The flat block's worst setup path lies inside a lane at +0.610 ns,
+       while the lane's own sign-off gave +0.922 ns on the same netlist.
+     - serious
+     - The lane's sign-off read the flow platform's cell Liberty (0.1.3),
+       which has no input capacitance ranges, and the flat timing the kit's
+       (0.1.4). The lane's sign-off configuration now names the kit's
+       Liberty at each corner, with layout and constraints unchanged, and
+       so does the ECO's.
+     - ``make path-compare``, run 016, lane sign-off
+     - pass, lane +0.610 ns setup, +0.010 ns hold
+   * - E2
+     - The committed flat-timing and grid excerpts came from run 007 while
+       the README cited run 015.
+     - minor
+     - Each release commits the excerpts of its own run, each naming it.
+     - ``runs/reports/``
+     - done for run 018
+   * - E3
+     - The hand-off check repeated about 37 lines of the flat timing script.
+     - minor
+     - Both source one shared file for inputs, libraries, link and
+       parasitics.
+     - ``make flat-timing``, ``make check-handoff`` and their bad inputs
+     - pass, figures of run 015 unchanged
+   * - Q1
+     - A stop taken from the BIST state or done flag acts one edge late, so
+       a beat is taken and an event can rise at the run's start edge.
+     - serious
+     - The stop is formed from the start synchronizer and the BIST state in
+       the cycle before edge 3, then held by a quiet flag until the core
+       reset.
+     - ``quiet_candidates``, ``quiet_events``
+     - pass, fail on 1.0
+   * - Q2
+     - A gate on the ``cand_ready`` port alone lets the input stage take a
+       held beat from its own ready register and count framing errors.
+     - serious
+     - The ready register is masked for the port and the input stage alike.
+     - ``quiet_candidates`` (``FRAMING`` read before the reset)
+     - pass, fail on 1.0
+   * - Q3
+     - The host can clear ``LOAD`` during a run, so candidates are scored
+       against March data after the core reset.
+     - serious
+     - ``LOAD`` is locked at 1 from the start until the core reset.
+     - ``load_lock``, ``bist_core_reset``, ``bist_reg_reset``
+     - pass, fail on 1.0
+   * - Q4
+     - The netlist BIST run ties off both streams and ends without a reset.
+     - moderate
+     - A netlist run with traffic, back-pressure across the start and a
+       closing reset.
+     - ``make check-mbist-streams``
+     - pass on the ECO, fails on 1.0 at edge 3
+   * - Q5
+     - An ECO that edits the top's RTL and configuration in place loses the
+       rebuild of release 1.0.
+     - serious
+     - RTL and bench changes are patches in ``eco/`` applied to a copy, the
+       layout change is a script on the rebuilt release database, and the
+       ECO has its own configuration with a frozen table. The lane fix of E1
+       goes into its sign-off configuration only.
+     - ``make signoff`` (both releases), ``frozen``
+     - pass
+   * - V1
+     - The intended lock flip-flop followed the pin level, so a pin raised
+       while the core was in reset locked ``LOAD`` with no run, and a run cut
+       early held the lock while the pin stayed high.
+     - serious
+     - The flip-flop copies the start for one ``clk_reg`` edge, and the
+       quiet flag, which reaches the register side by the edge after,
+       holds the lock from then on. The specification derives the bound.
+     - ``load_lock``, ``bist_early_reset``
+     - pass
+   * - V2
+     - A framing error of a beat taken at edge 2 is counted at edge 3, not
+       by edge 4 as written.
+     - minor
+     - Corrected in the specification and the interface.
+     - ``quiet_candidates``
+     - pass
+   * - V3
+     - The ready register can change in the window, since a complete
+       candidate still moves to the dispatcher's broadcast register.
+     - minor
+     - The specification states that the register is masked, not held.
+     - ``quiet_candidates``
+     - pass
+   * - V4
+     - A held first beat forms a whole candidate after the reset, and a held
+       last beat counts one framing error, where the interface said
+       otherwise.
+     - minor
+     - The interface table gives both outcomes.
+     - ``quiet_candidates``
+     - pass
+   * - V5
+     - The event buffer reads its SRAMs at edges 2, 4 and from 10,265, so
+       ``evt_data`` changes while ``evt_valid`` is 0 at other edges than
+       stated.
+     - minor
+     - The specification says only that ``evt_data`` may change while
+       ``evt_valid`` is 0.
+     - ``quiet_events``, ``quiet_end``
+     - pass
+   * - V6
+     - A template write pending at the closing reset is taken again after
+       it and applied, against "every write until the reset is dropped".
+     - minor
+     - The specification and the interface say so.
+     - ``reset_transfer`` (the retake after a core reset, without a BIST
+       run); a write pending at the closing reset of a run is not tested
+     - stated
+   * - V7
+     - ``cand_ready`` is no longer driven straight from a register but
+       through the stop, from the BIST start synchronizer across the arm,
+       under the 3.8 ns output budget. Release 1.0 never timed this path.
+     - moderate, not shown to fail
+     - Kept, since a registered port would let a beat in at edge 3. The
+       path is timed in the ECO's sign-off and flat timing.
+     - ``slack`` (output setup), ``make flat-timing`` on the ECO
+     - pass, +0.522 ns at func/slow
