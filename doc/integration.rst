@@ -14,10 +14,15 @@ on the east edge, and the clocks, resets, register port, test pins and supply
 taps are on the south edge. The function, ports and registers are given in the
 Farnham-EVP Specification and the Farnham-EVP Interface Specification.
 
-Every figure below names the run it comes from. Run 015 is release 1.0: a
-clean rebuild of commit c31a4f6, its sign-off and release runs and the
-hand-off set. It gave the same layouts, byte for byte, as the earlier
-signed-off build of run 015, and every figure of that run unchanged.
+This issue of the notes covers release 1.1, which is release 1.0 with one
+functional ECO of the top (the quiet window after a BIST start, section 4.2).
+Every figure below names the run it comes from. Run 018 is release 1.1: a
+clean rebuild of release 1.0, the ECO on its routed top, the sign-off and
+release runs and the hand-off set. Run 015 is release 1.0. The ECO added 16
+cells to the top and moved none, and the lane is byte-equal to release 1.0,
+so the figures of run 015 that this issue keeps (outline, pins, layers, clock
+tree, density) hold for release 1.1. The timing, power and grid figures are
+those of run 018.
 
 1.1 Outline and orientation
 ---------------------------
@@ -205,23 +210,25 @@ at the slow corner, and the 80 ``clk_reg`` registers within 0.010 ns (run
 2.5 Timing results
 ------------------
 
-The worst slack of the flat timing of run 015, with the lanes as netlists, is
-listed below for each mode and corner.
+The worst slack of the flat timing of run 018, with the lanes as netlists, is
+listed below for each mode and corner. The worst setup path in func and
+mbist runs from the BIST start synchronizer through the stream stop to
+``cand_ready``, a path that the ECO added.
 
 ====== ============ ============ ============
 Mode   Corner       Setup        Hold
 ====== ============ ============ ============
-func   slow         +0.610 ns    +0.202 ns
-func   fast         +3.579 ns    +0.053 ns
-mbist  slow         +0.610 ns    +0.202 ns
-mbist  fast         +3.579 ns    +0.053 ns
-shift  slow         +3.509 ns    +0.202 ns
-shift  fast         +6.553 ns    +0.068 ns
+func   slow         +0.570 ns    +0.202 ns
+func   fast         +2.868 ns    +0.051 ns
+mbist  slow         +0.570 ns    +0.202 ns
+mbist  fast         +2.868 ns    +0.051 ns
+shift  slow         +3.475 ns    +0.202 ns
+shift  fast         +6.535 ns    +0.068 ns
 ====== ============ ============ ============
 
-The typical corner was timed only in the top's sign-off run of run 015, with
-the lanes as timing models, where func gives +2.893 ns of setup and +0.157 ns
-of hold slack and shift +5.547 ns and +0.211 ns. Timing is closed at the slow
+The typical corner was timed only in the ECO's sign-off run of run 018, with
+the lanes as timing models, where func gives +1.979 ns of setup and +0.112 ns
+of hold slack and shift +5.476 ns and +0.181 ns. Timing is closed at the slow
 corner, and hold also at the fast corner.
 
 3 Resets
@@ -352,7 +359,7 @@ Interface Specification, section 7.1.
 A ``clk_core`` reset during a run ends it at once, leaves the SRAM contents
 undefined and clears both outputs, and the templates must then be reloaded. A
 ``clk_reg`` reset during a run does not affect it. A pin held high through a
-reset starts no run. The check of the final netlists of run 015 ran the BIST
+reset starts no run. The check of the final netlists of run 018 ran the BIST
 in 10,267 cycles, and all ten SRAMs passed.
 
 5 Test
@@ -388,8 +395,10 @@ Every flip-flop is on a chain, and no chain mixes clocks. Chain i runs from
 four to a lane, so that chain i is chain i mod 4 of lane i div 4 (``u_lane0``
 to ``u_lane3``). The chains are listed below with their lengths and with the
 flip-flops next to their input and output pins, as traced in the final
-netlists of run 015. The scan
-simulation of run 015 shifted every chain with exactly these lengths and no
+netlists of release 1.1 (run 018). The ECO put its four new flip-flops inside
+chains 18 and 19, between two neighbours, so that the ends are those of
+release 1.0. The scan
+simulation of run 018 shifted every chain with exactly these lengths and no
 inversion.
 
 ===== ============ ====== ======================================================= =======================================================
@@ -413,12 +422,12 @@ Chain Clock        Length First flip-flop (from ``scan_in``)                    
 15    ``clk_core`` 501    ``u_lane3/u_interpolator.numerator_y[34]$_DFF_PN0_``    ``u_lane3/u_interpolator.divisor[0]$_DFF_PN0_``
 16    ``clk_core`` 539    ``u_dispatcher.coords_q[23]$_DFF_PP0_``                 ``u_dispatcher.pixels_q[95]$_DFF_PP0_``
 17    ``clk_core`` 539    ``u_tag_fifo.g_entry[9].entry_q[30]$_DFF_PP0_``         ``u_tag_fifo.g_entry[8].entry_q[37]$_DFF_PP0_``
-18    ``clk_core`` 539    ``u_tag_fifo.g_entry[8].entry_q[28]$_DFF_PP0_``         ``u_tag_fifo.g_entry[6].entry_q[17]$_DFF_PP0_``
-19    ``clk_reg``  115    ``u_reg_port.rdata_q[5]$_DFF_PP0_``                     ``u_template_bus.hold_addr_q[5]$_DFF_P_``
+18    ``clk_core`` 540    ``u_tag_fifo.g_entry[8].entry_q[28]$_DFF_PP0_``         ``u_tag_fifo.g_entry[6].entry_q[17]$_DFF_PP0_``
+19    ``clk_reg``  118    ``u_reg_port.rdata_q[5]$_DFF_PP0_``                     ``u_template_bus.hold_addr_q[5]$_DFF_P_``
 ===== ============ ====== ======================================================= =======================================================
 
-The chains hold 9,748 flip-flops, 2,004 in each lane and 1,732 in the top. A
-full load takes 539 shift cycles, 21.56 us at 40 ns. The pin position of every
+The chains hold 9,752 flip-flops, 2,004 in each lane and 1,736 in the top. A
+full load takes 540 shift cycles, 21.60 us at 40 ns. The pin position of every
 ``scan_in`` and ``scan_out`` bit is in the abstract, within the test group of
 section 1.2.
 
@@ -436,7 +445,7 @@ gate follows its functional enable, and so it would in a capture cycle with
 
 Func, mbist and shift are timed, in the sign-off run of each level at the
 slow, typical and fast corners and in the flat timing at the slow and fast
-corners (run 015). The scan simulation shifts every chain on the final
+corners (run 018). The scan simulation shifts every chain on the final
 netlists. Scan capture was not timed and has no constraint set, and no ATPG
 patterns were generated, so no fault coverage exists.
 
@@ -449,26 +458,26 @@ patterns were generated, so no fault coverage exists.
 The supply enters only through five ``VDD`` and five ``VSS`` taps on
 TopMetal2 at the south edge, each 29 um wide. The chip's core ring must join
 every tap. The taps are listed below with the current that each carries at
-1.25 times the workload's power, from the flat grid analysis of run 015. The
+1.25 times the workload's power, from the flat grid analysis of run 018. The
 hand-off carries it as ``evp_top_taps.csv``.
 
 ====== ====== ========== ========== ======= ========== ======= =========
 Tap    Net    Layer      x0 (um)    y0      x1 (um)    y1      Current
 ====== ====== ========== ========== ======= ========== ======= =========
-VDD_0  VDD    TopMetal2  127.98     0.00    156.98     12.00   19.62 mA
-VDD_1  VDD    TopMetal2  527.98     0.00    556.98     12.00   23.57 mA
-VDD_2  VDD    TopMetal2  927.98     0.00    956.98     12.00   15.71 mA
-VDD_3  VDD    TopMetal2  1,283.18   0.00    1,312.18   12.00   22.21 mA
-VDD_4  VDD    TopMetal2  1,683.18   0.00    1,712.18   12.00   25.12 mA
-VSS_0  VSS    TopMetal2  202.98     0.00    231.98     9.90    23.49 mA
-VSS_1  VSS    TopMetal2  602.98     0.00    631.98     9.90    22.87 mA
-VSS_2  VSS    TopMetal2  1,008.18   0.00    1,037.18   9.90    17.07 mA
-VSS_3  VSS    TopMetal2  1,358.18   0.00    1,387.18   9.90    22.09 mA
-VSS_4  VSS    TopMetal2  1,758.18   0.00    1,787.18   9.90    20.71 mA
+VDD_0  VDD    TopMetal2  127.98     0.00    156.98     12.00   19.78 mA
+VDD_1  VDD    TopMetal2  527.98     0.00    556.98     12.00   23.75 mA
+VDD_2  VDD    TopMetal2  927.98     0.00    956.98     12.00   15.84 mA
+VDD_3  VDD    TopMetal2  1,283.18   0.00    1,312.18   12.00   22.38 mA
+VDD_4  VDD    TopMetal2  1,683.18   0.00    1,712.18   12.00   25.31 mA
+VSS_0  VSS    TopMetal2  202.98     0.00    231.98     9.90    23.68 mA
+VSS_1  VSS    TopMetal2  602.98     0.00    631.98     9.90    23.05 mA
+VSS_2  VSS    TopMetal2  1,008.18   0.00    1,037.18   9.90    17.21 mA
+VSS_3  VSS    TopMetal2  1,358.18   0.00    1,387.18   9.90    22.25 mA
+VSS_4  VSS    TopMetal2  1,758.18   0.00    1,787.18   9.90    20.87 mA
 ====== ====== ========== ========== ======= ========== ======= =========
 
-The block draws 91.8 mW at the workload in its sign-off run of run 015, which
-at 1.25 times and 1.08 V is 106.2 mA per rail. The grid was designed for the
+The block draws 92.5 mW at the workload in the ECO's sign-off run of run 018,
+which at 1.25 times and 1.08 V is 107.1 mA per rail. The grid was designed for the
 estimate of 250 mW, which at 1.25 times is 290 mA per rail and 58 mA per tap.
 
 6.2 Drop budget and the ring
@@ -476,14 +485,14 @@ estimate of 250 mW, which at 1.25 times is 290 mA per rail and 58 mA per tap.
 
 The static drop limit is 2% of 1.08 V per rail at 1.25 times the power,
 21.6 mV, and it belongs to the block as a whole. The specification splits it
-into 0.75% for the lane and 1.25% for the top. The flat analysis of run 015,
+into 0.75% for the lane and 1.25% for the top. The flat analysis of run 018,
 at 1.25 times the workload's power, gives the drops below.
 
 ======= ================= ================= ================= ============
 Net     Block, worst      Top's own cells   Worst lane        Limit
 ======= ================= ================= ================= ============
-VDD     4.13 mV (0.38%)   2.86 mV           4.13 mV           21.6 mV
-VSS     4.71 mV (0.44%)   3.48 mV           4.71 mV           21.6 mV
+VDD     4.16 mV (0.39%)   2.88 mV           4.16 mV           21.6 mV
+VSS     4.76 mV (0.44%)   3.51 mV           4.76 mV           21.6 mV
 ======= ================= ================= ================= ============
 
 The analysis holds all five taps of a net at one ideal potential, and every
@@ -493,13 +502,13 @@ one potential and carry the tap currents of section 6.1. The drop of the ring
 up to the taps, and any difference between the taps of one net, falls in the
 chip's own budget and adds to the figures above.
 
-The top's own sign-off run of run 015 reads 0.608% at the workload power on
-VSS (6.56 mV) and 0.549% on VDD, within the top's share of 1.0% at the
+The ECO's sign-off run of run 018 reads 0.612% at the workload power on VSS
+(6.61 mV) and 0.553% on VDD, within the top's share of 1.0% at the
 workload. About 4.7 mV of that reading comes from the sign-off solver's mesh,
 which feeds each TopMetal2 strap from its north end only, and not from the
 grid (run 009, and the Farnham-EVP Specification, section 15.8). The sum of
-the two levels' sign-off readings at 1.25 times the workload, 8.18 mV on VDD
-and 8.92 mV on VSS, lies above the flat figures and within the limit.
+the two levels' sign-off readings at 1.25 times the workload, 8.23 mV on VDD
+and 8.98 mV on VSS, lies above the flat figures and within the limit.
 
 6.3 Current density
 -------------------
@@ -507,26 +516,26 @@ and 8.92 mV on VSS, lies above the flat figures and within the limit.
 The current density limit is 70% of each layer's DCCURRENTDENSITY in the
 kit's technology LEF, with the cut limits read per um^2 of cut. The worst
 density on each layer and via at 1.25 times the workload's power, from the
-flat analysis of run 015, is listed below. The last column gives the share of
+flat analysis of run 018, is listed below. The last column gives the share of
 the 70% limit.
 
 =========== ===== ================= ================= ====== ========================
 Layer       Net   Worst density     70% limit         Share  Where
 =========== ===== ================= ================= ====== ========================
-Metal1      VDD   0.1955 mA/um      0.7000 mA/um      27.9%  ``u_lane3``
-Via1        VSS   0.0073 mA/cut     0.0101 mA/cut     71.9%  ``u_lane3``
-Via2        VSS   0.0073 mA/cut     0.0101 mA/cut     71.9%  ``u_lane3``
-Via3        VSS   0.0073 mA/cut     0.0101 mA/cut     71.9%  ``u_lane3``
-Metal4      VSS   0.0241 mA/um      1.4000 mA/um      1.7%   ``u_lane3``, SRAM pin
-Via4        VSS   0.0073 mA/cut     0.0101 mA/cut     71.9%  ``u_lane3``
-Metal5      VDD   0.0918 mA/um      1.4000 mA/um      6.6%   ``u_lane3``
-TopVia1     VDD   0.0230 mA/cut     0.1729 mA/cut     13.3%  ``u_lane3``
-TopMetal1   VSS   0.6488 mA/um      10.5000 mA/um     6.2%   top, south band
-TopVia2     VSS   0.3407 mA/cut     5.6700 mA/cut     6.0%   top, south band
-TopMetal2   VSS   1.6843 mA/um      11.2000 mA/um     15.0%  top, VSS tap
+Metal1      VDD   0.1978 mA/um      0.7000 mA/um      28.3%  ``u_lane3``
+Via1        VSS   0.0074 mA/cut     0.0101 mA/cut     72.8%  ``u_lane3``
+Via2        VSS   0.0074 mA/cut     0.0101 mA/cut     72.8%  ``u_lane3``
+Via3        VSS   0.0074 mA/cut     0.0101 mA/cut     72.8%  ``u_lane3``
+Metal4      VSS   0.0243 mA/um      1.4000 mA/um      1.7%   ``u_lane3``, SRAM pin
+Via4        VSS   0.0074 mA/cut     0.0101 mA/cut     72.8%  ``u_lane3``
+Metal5      VDD   0.0924 mA/um      1.4000 mA/um      6.6%   ``u_lane3``
+TopVia1     VDD   0.0232 mA/cut     0.1729 mA/cut     13.4%  ``u_lane3``
+TopMetal1   VSS   0.6540 mA/um      10.5000 mA/um     6.2%   top, south band
+TopVia2     VSS   0.3434 mA/cut     5.6700 mA/cut     6.1%   top, south band
+TopMetal2   VSS   1.6978 mA/um      11.2000 mA/um     15.2%  top, VSS tap
 =========== ===== ================= ================= ====== ========================
 
-No segment or via array is over its limit. The highest share, 71.9% on Via1
+No segment or via array is over its limit. The highest share, 72.8% on Via1
 to Via4, lies in the via stacks from the Metal1 rails of a lane.
 
 6.4 Decoupling
@@ -602,8 +611,10 @@ The SRAMs' fast view is characterized at -55 C.
 8.2 Files
 ---------
 
-``make handoff`` writes the hand-off set into one folder with a manifest. Its
-files are listed below.
+``make eco-handoff`` writes the hand-off set of release 1.1 into one folder
+(``build/handoff_eco``) with a manifest, from the ECO's layout and sign-off
+run. ``make handoff`` still writes the set of release 1.0. The files are
+listed below.
 
 ==================================================== ============================================ ================
 File                                                 Content                                      Corner, mode
@@ -645,7 +656,7 @@ so the insertion delay of the block is inside them.
 The chip's floorplan, routing and timing need the abstract, the constraints
 and the models of the top, and its layout merge needs ``evp_top.gds``. The
 lane's files serve a timing run of the block with its lanes as netlists, as
-the flat timing of run 015 did. That run reads
+the flat timing of run 018 did. That run reads
 ``evp_top.v`` and ``evp_lane.v``, the top's parasitics for the top, and the
 lane's parasitics once for each lane by its instance path (``read_spef -path
 u_lane0`` to ``u_lane3``), with the constraints of the mode and the kit's cell
@@ -654,7 +665,7 @@ and SRAM Liberty of the corner.
 8.3 Open items
 --------------
 
-The following were not checked or stay open at run 015.
+The following were not checked or stay open at run 018.
 
 * The block ships unfilled and is under the kit's minimum density on Activ
   and Metal1 to Metal5 (section 7).
@@ -666,13 +677,19 @@ The following were not checked or stay open at run 015.
 * The lane's timing views (``evp_lane_*.lib``) are written on the flow's own
   extraction at nominal RC for every corner. The top's models and the flat
   timing use the sign-off parasitics of each corner.
-* The candidate and event streams are undefined after a BIST run until the
-  required ``clk_core`` reset, and a template write made after a run and
-  before that reset is applied, because ``LOAD`` is still set (section 4.2).
+* An event offered before a BIST start stays offered through the run until
+  it is taken, as the stream rule requires. It was formed before the run, but
+  the chip's event formatter should know that it may arrive during a BIST
+  run (section 4.2).
+* The bench does not test a template write taken at the run's first edge, a
+  write pending at the closing core reset, or a core reset that falls after
+  the first stage of the quiet synchronizer has taken the flag.
 * Five mutants of the RTL that no test at the block's ports can show are
   answered by proofs, and the sign-off still counts them as survivors. Two of
   them change the lane only after a BIST run that no core reset has followed,
-  where no stream data is defined (section 4.2).
+  while both streams are held quiet (section 4.2).
+* The lane's worst hold at the fast corner is +0.010 ns on the kit's cell
+  Liberty (run 016).
 * The testbench lifts ``test_mode`` for 1 ns inside the power-up reset,
   because the simulator applies an asynchronous reset only on a falling edge
   (run 007). A gate-level simulation of the chip that starts from a random

@@ -27,6 +27,8 @@ Run  Level and flow state     Stage         WNS (ns)  TNS (ns)   Hold (ns)   Ove
 014  layer density            density       n/a       n/a        n/a         n/a                 n/a        layout of run 007
 015  both, release 1.0        release       +0.922    0          +0.038      0                   0          as run 007
 016  lane, kit Liberty        sign-off      +0.610    0          +0.010      0                   0          as run 007
+017  top, functional ECO      sign-off      +0.522    0          +0.030      0                   0          16 cells added
+018  all, release 1.1        release       +0.522    0          +0.030      0                   0          as run 017
 ===  =======================  ============  ========  =========  ==========  ==================  =========  ======================
 
 The records are listed below.
@@ -62,6 +64,10 @@ The records are listed below.
 * ``016-lane-flat-timing.rst``: the lane's worst path 0.31 ns better in its
   sign-off than in the flat timing, traced to the older cell Liberty, and the
   lane signed off again on the kit's.
+* ``017-eco-quiet-window.rst``: the quiet window after a BIST start, made
+  as an ECO on the routed release top, and its sign-off.
+* ``018-release-1.1.rst``: ``make signoff`` from a clean checkout with both
+  releases, the release runs and the hand-off set of release 1.1.
 
 ``signoff.csv`` holds the figures of the recorded sign-off runs, and
 ``reports/`` short excerpts of the reports.

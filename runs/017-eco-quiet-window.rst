@@ -1,0 +1,127 @@
+=====================================
+Run 017: functional ECO, quiet window
+=====================================
+
+Release 1.0 left both streams undefined from the start of a BIST run until
+the next ``clk_core`` reset, and let the host clear ``LOAD`` during a run.
+Release 1.1 holds both streams quiet and locks ``LOAD`` in that window
+(specification, section 10.2). The change was made as an ECO on the routed
+release top, with the lanes untouched.
+
+1. Logic
+========
+
+The RTL patch ``eco/rtl.patch`` touches five top units. The BIST controller
+gets a quiet flag, set by every start and cleared only by the core reset,
+and a stop that is the start itself or the flag, so that it holds already in
+the cycle before the run's first edge. The input stage masks its ready
+register with the stop for the port and for its own accept. The event buffer
+offers no new event while stopped. The template crossing drops writes while
+the flag is set. The register port synchronizes the flag into ``clk_reg`` and
+locks ``LOAD`` with it, and a flip-flop that copies the synchronized start
+covers the edge before the flag arrives.
+
+A first version of the lock's flip-flop followed the pin level. The review
+of the specification change (review table, V1) showed that a pin raised
+during a core reset then locked ``LOAD`` with no run, and the flip-flop was
+made a one-edge copy of the start before the patch was written.
+
+2. ECO stage
+============
+
+``flow/evp_top/eco_streams.tcl`` reads the release database ``6_final.odb``
+as make rebuilds it. The block has no spare cells, so this is a cell-level
+change, not a metal-only one. Each edit finds its registers by their RTL
+names. The pin of the template crossing's apply logic that reads the BIST
+state is found as the one input of that cone whose own fan-in is the three
+state flip-flops. Each new cell starts on the register beside which it is
+placed, fillers within 15 um and two rows are lifted, every release cell is
+locked, and only the new cells are legalized. The four new flip-flops are
+scan flops stitched into the chain of their clock between two neighbours.
+Every clock leaf near them already drove eight flops, the Liberty fanout
+limit, and a first try on a leaf 310 um away missed the clock slew limit
+(258 ps against 150), so each clock got one new leaf buffer from the branch
+above the nearest leaf. Repair reaches only the new nets, and routing is
+incremental.
+
+The added cells are listed below, from ``reports/7_eco.changes.rpt``.
+
+===================================  ================  ================
+Cell                                 Master            Place (um)
+===================================  ================  ================
+``u_mbist.start_idle_nor``           sg13g2_nor4_1     961.44, 625.59
+``u_mbist.streams_stop_or``          sg13g2_a21o_2     968.64, 633.15
+``u_mbist.quiet_q``                  sg13g2_sdfrbpq_1  970.32, 618.03
+``u_input_stage.ready_gate``         sg13g2_nor2b_1    291.60, 980.91
+``u_event_buffer.valid_keep_nand``   sg13g2_nand2b_1   1759.92, 1139.67
+``u_event_buffer.valid_next_and``    sg13g2_and2_1     1762.32, 1139.67
+``u_reg_port.u_quiet_sync`` stage 1  sg13g2_sdfrbpq_1  8.40, 383.67
+``u_reg_port.u_quiet_sync`` stage 2  sg13g2_sdfrbpq_1  12.24, 379.89
+``u_reg_port.start_rise_nor``        sg13g2_nor2b_1    2.16, 364.77
+``u_reg_port.start_hold_q``          sg13g2_sdfrbpq_1  8.88, 349.65
+``u_reg_port.unlocked_nor``          sg13g2_nor2_1     1.44, 360.99
+``u_reg_port.run_next_and``          sg13g2_and2_1     1.20, 353.43
+``u_template_bus.quiet_inv``         sg13g2_inv_1      91.92, 977.13
+clock leaf buffer, ``clk_core``      sg13g2_buf_4      969.60, 625.59
+clock leaf buffer, ``clk_reg``       sg13g2_buf_8      3.12, 395.01
+repair buffer                        sg13g2_buf_4      964.80, 625.59
+===================================  ================  ================
+
+The top's chains went from 539, 539, 539 and 115 flops to 539, 539, 540 and
+118. The release records gave 539, 540 and 538 for the ``clk_core`` chains,
+which the database does not show, and the integration notes now give the
+traced lengths. The stage takes about 11 s on 8 threads.
+
+3. Sign-off
+===========
+
+``signoff/evp_top_eco.toml`` includes the locked limits of the top, freezes
+ports, pins, pin order, outline, clock tree and placement against the release
+DEF, and lists the four new flops and the two new leaf buffers under
+``except``. Its goals are at most 20 cells added and 200 nets rerouted, and
+none removed, moved or resized. It names the kit's cell Liberty at each
+corner (run 016). The first whole run failed on the bench alone: 20 runs
+against the limit of 12, and the early-reset case written from the first
+text of the specification. The cases were then run in one run,
+``bist_window``, and the early-reset case rewritten from the corrected text.
+The recording run then gave the lines below.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 52 s
+   PASS  equiv        6 of 6 items passed, 74 s
+   PASS  slack        69 of 69 items passed, 98 s
+   PASS  mutants      2 of 2 items passed, 571 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS evp_top_eco: 31 passed; not applicable: rebuilt, faults, record
+
+The main figures are listed below against the release top.
+
+=============================================  ==================  ==================
+Figure                                         Release 1.0 top     ECO
+=============================================  ==================  ==================
+setup, func/slow (ns)                          +0.931              +0.522
+worst setup path                               inside the arm      start synchronizer
+                                                                   to ``cand_ready``
+hold, fast (ns)                                +0.066              +0.030
+cells added / removed / moved / resized        n/a                 16 / 0 / 0 / 0
+nets rerouted                                  n/a                 199
+power at the workload (mW)                     91.8                92.5
+drop at the workload, VSS                      0.608%              0.612%
+mutants, all / control                         93.3% / 100%        93.3% / 100%
+DRC, LVS                                       clean               clean
+=============================================  ==================  ==================
+
+The ECO's setup and hold are read on the kit's cell Liberty, which the
+release top's configuration did not name, so part of the fall in slack comes
+from the library (run 016). Of the 199 rerouted nets, 38 are nets that the
+edits touched. The rest were rewired by the router around them, and the goal
+of 200, set when a trial with a smaller edit rerouted 132 nets, is met by one
+net.
+
+4. Not checked
+==============
+
+The hand-off models and constraints of the ECO were written and checked in
+the release run (run 018). The clock tree's frozen check was met only with
+the six excepted cells listed. No metal-only variant was tried.
