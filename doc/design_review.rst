@@ -11,7 +11,9 @@ against the floorplan, timing budgets across boundaries and corners, the clock
 and power structure, and the design's own hazards. Only faults shown by a
 failing case are recorded. A second review, of the revised design, added the
 cases S1 to S4, and a review of the signed-off design added the cases C1 to
-C6 and, for the hand-off, H1 to H5. Every fix is part of the specification.
+C6 and, for the hand-off, H1 to H5. The review of release 1.0 and of its
+first ECO added E1 to E3, Q1 to Q5 and V1 to V7 (section 5). Every fix is
+part of the specification.
 
 The column "Covered by" names the bench runs by their test and the physical
 items by the sign-off check that covers them. The column "Result" gives what
