@@ -84,15 +84,17 @@ endef
 # The checker refuses paths through a symbolic link and inputs in its working
 # folder, so it runs in the real folder with its inputs one folder below. The
 # scan outputs leave both designs, and scan_en is held low.
-# $(call equivalence,TOP,RTL,PARAMETERS,DATABASE,STAGES,WORK,LIBERTY,REMOVED,CONSTANTS,CLOCKS)
-# CONSTANTS are NAME=VALUE words.
+# $(call equivalence,TOP,RTL,PARAMETERS,DESIGN,STAGES,WORK,LIBERTY,REMOVED,CONSTANTS,CLOCKS,LEF,SWAP)
+# DESIGN is a database, or a Verilog netlist read over LEF. CONSTANTS are
+# NAME=VALUE words. SWAP, for a bad input, is a register and the cell that its
+# data pin's driver takes.
 define equivalence
 	@rm -rf $(6) && mkdir -p $(6)/in
 	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(7)) $(addprefix --remove-port ,$(8)) \
 	    $(addprefix -G ,$(3)) --findings $(6)/in/findings.txt -o $(6)/in/ref.v $(2) > $(6)/ref.log 2>&1 \
 	    || { tail -20 $(6)/ref.log; exit 1; }
-	EQ_DATABASE=$(4) EQ_NETLIST=$(6)/in/net.v EQ_REMOVED="$(8)" FLOW_THREADS=$(THREADS) \
-	FLOW_LIBERTY="$(7)" $(PNR) -exit $(CURDIR)/tools/eqcheck_netlist.tcl > $(6)/netlist.log 2>&1 \
+	EQ_DESIGN=$(4) EQ_TOP=$(1) EQ_LEF="$(11)" EQ_SWAP="$(12)" EQ_NETLIST=$(6)/in/net.v EQ_REMOVED="$(8)" \
+	FLOW_THREADS=$(THREADS) FLOW_LIBERTY="$(7)" $(PNR) -exit $(CURDIR)/tools/eqcheck_netlist.tcl > $(6)/netlist.log 2>&1 \
 	    || { tail -20 $(6)/netlist.log; exit 1; }
 	cp -r $(5) $(6)/in/stages
 	cd $$(readlink -f $(6)) && { \
@@ -120,3 +122,37 @@ space := $(empty) $(empty)
 comma := ,
 yaml_list = $(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))
 yaml_map  = $(subst =,: ,$(subst $(space),$(comma)$(space),$(strip $(1))))
+
+# ------------------------------------------------------------------------------
+# Equivalence of the final lane netlist
+# ------------------------------------------------------------------------------
+
+# The sign-off proves the final netlist equal to the synthesized one and CI
+# proves the stitched netlist equal to the RTL, so only this proof joins the
+# RTL to the netlist that is handed off. Only exit code 0 passes, and the bad
+# input must end not equivalent (exit code 1).
+LANE_FINAL_EQUIV ?= $(LANE)/equivalence_final
+LANE_FINAL_LEF    = $(TECH_LEF) $(CELL_LEF) $(call SRAM_LEF,$(LANE_SRAM))
+LANE_FINAL_BAD   := u_correlator0.product[100] sg13g2_nand2_1
+
+# $(call lane_final_equivalence,WORK,SWAP)
+lane_final_equivalence = $(call equivalence,evp_lane,$(LANE_RTL),MULTIPLIERS=$(MULTIPLIERS),$(LANE)/final/evp_lane.v,$(LANE)/synth/stages,$(1),$(LANE_LIBERTY),scan_out,scan_en=0,clk_core,$(LANE_FINAL_LEF),$(2))
+
+.PHONY: equiv-lane-final equiv-lane-final-fault lane-final-bad-proof
+
+equiv-lane-final: final-lane
+	$(call lane_final_equivalence,$(LANE_FINAL_EQUIV)/final)
+
+equiv-lane-final-fault: final-lane
+	@if $(MAKE) --no-print-directory lane-final-bad-proof; then \
+	    echo "equiv-lane-final-fault: the proof passed on the bad input"; exit 1; fi
+	@grep -q '"exit_code":1,' $(LANE_FINAL_EQUIV)/bad/report.json \
+	    || { echo "equiv-lane-final-fault: no verdict of not equivalent"; exit 1; }
+	@echo "equiv-lane-final-fault: not equivalent, as it must be"
+
+lane-final-bad-proof:
+	$(call lane_final_equivalence,$(LANE_FINAL_EQUIV)/bad,$(LANE_FINAL_BAD))
+
+# These are the first rules that make reads, so the Makefile's own first
+# target is given back the default goal.
+.DEFAULT_GOAL :=
