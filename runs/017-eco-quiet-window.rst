@@ -114,12 +114,52 @@ DRC, LVS                                       clean               clean
 
 The ECO's setup and hold are read on the kit's cell Liberty, which the
 release top's configuration did not name, so part of the fall in slack comes
-from the library (run 016). Of the 199 rerouted nets, 38 are nets that the
-edits touched. The rest were rewired by the router around them, and the goal
-of 200, set when a trial with a smaller edit rerouted 132 nets, is met by one
-net.
+from the library (run 016). The goal of at most 200 rerouted nets was set
+when a trial with a smaller edit rerouted 132, and is met by one net. Section
+4 splits the 199.
 
-4. Not checked
+4. Rerouted nets
+================
+
+A net counts as rerouted when its routed wiring differs from the release DEF.
+The edits changed the pins of 38 nets, listed under "nets edited" in
+``reports/7_eco.changes.rpt``. The stage created 16 of them, one for the
+output of each new cell, and reconnected the other 22, whose wires it
+destroyed before routing. The router rewired 161 more nets, whose pins did
+not change, as listed below.
+
+=====================================================  =====
+Nets                                                   Count
+=====================================================  =====
+created by the edits                                   16
+reconnected by the edits, wires destroyed              22
+rewired by the router, pins unchanged                  161
+rerouted in all, the sign-off's ``nets_rerouted``      199
+=====================================================  =====
+
+The rewired nets lie beside the edits. For 156 of them the changed wiring
+comes within 10 um of the new wiring of an edited net, and for the other five
+within 165 um. Of the 161, 115 lie around the BIST controller, where two
+gates, a flip-flop, a leaf buffer and the repair buffer were added, 44 around
+the register port and 2 at the input stage, and none at the event buffer or
+the template crossing. The stage log gives the cause. The incremental global
+route of the changed nets left an overflow of 71, so the router routed
+them again together with the nets around the congestion. The detailed router
+then began with 271 shorts and spacing violations, most of them on Metal2 and
+Metal4, and cleared them in its next iteration by ripping up and rerouting the
+nets in each violation's region. One antenna violation was repaired with a
+jumper on one net. The goal of 200 therefore bounds the router's rewiring of
+neighbours more than the edit itself, which changed 38 nets.
+
+The split was counted once with a short script, which is not kept, that
+compares the pins and wire pieces of every net between
+``build/evp_top/final/evp_top.def`` and ``build/evp_top_eco/final/evp_top.def``.
+It finds 16 new nets and 183 release nets with other wiring, 199 as the
+sign-off reports, and the 22 release nets whose pins changed are exactly the
+reconnected ones. DEF files written from ``6_final.odb`` and ``7_eco.odb``
+give the same wiring for every net.
+
+5. Not checked
 ==============
 
 The hand-off models and constraints of the ECO were written and checked in
