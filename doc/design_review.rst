@@ -450,3 +450,50 @@ release 1.1 run 018 unless another run is named.
        path is timed in the ECO's sign-off and flat timing.
      - ``slack`` (output setup), ``make flat-timing`` on the ECO
      - pass, +0.522 ns at func/slow
+
+6 Release 1.2 findings
+======================
+
+The findings below were made on release 1.1 and are answered for release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 28 17 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - F2
+     - The ECO's goal of at most 200 rerouted nets was set from a trial that
+       rerouted 132, and the release met it by one net, with no count of the
+       nets that the edits changed and of those that the router rewired.
+     - minor
+     - The record of the ECO splits the 199: 16 nets created and 22
+       reconnected by the edits, whose wires the stage destroyed, and 161
+       rewired by the router beside them to clear the overflow of its
+       incremental global route and 271 violations of its first detailed
+       pass. The goal is unchanged.
+     - the ECO's sign-off ``goals``, a count of the wiring of every net
+       between the release and ECO DEFs (run 017)
+     - stated, 199 = 38 + 161
+   * - F3
+     - The lane's sign-off compares its final netlist with the RTL by proof
+       except at 338 of 6,608 compare points, registers of the correlators'
+       products, word sums and energy parts, which rest on 64 random runs of
+       20,000 cycles, and no document said so. CI proves only the stitched
+       netlist, before port buffers, clock tree, routing and repair, equal to
+       the RTL, and the sign-off proves the final netlist equal to the
+       synthesized one, so no complete proof joined the RTL to the final
+       netlist.
+     - moderate
+     - The equivalence checker proves the final lane netlist as handed off
+       equal to the RTL, with ``scan_en`` held at 0, the scan outputs
+       removed and the settings of the CI proof: registers free, every
+       output and SRAM input pin compared. A copy in which the gate that
+       drives ``u_correlator0.product[100]`` is a NAND2 is its bad input.
+     - ``make equiv-lane-final``, ``make equiv-lane-final-fault``
+     - pass on the lane of release 1.1 in 3 s, and the bad input not
+       equivalent at ``res_x[0]``. Run by hand, not yet by ``make signoff``
