@@ -108,6 +108,12 @@ Commit  Change                                            Reason
                                                           findings Q1 to Q3
 ======= ================================================= ==================================
 
+The lane's sign-off proves its final netlist equal to the RTL at all but 338
+of 6,608 compare points, registers of the correlators' products, word sums
+and energy parts, which rest on 64 random runs of 20,000 cycles. The
+equivalence checker proves the same netlist equal to the RTL at every output
+and SRAM input, with ``scan_en`` at 0 (review finding F3).
+
 1.5 Size
 --------
 
