@@ -87,7 +87,7 @@ diff -ruN a/tb/evp_tb.sv b/tb/evp_tb.sv
      if (clear_load) begin
        reg_wr(CONTROL, 32'h0);
        poll_status(STATUS_LOAD_ACTIVE, 0, "LOAD cleared");
-@@ -1053,9 +1069,771 @@
+@@ -1053,9 +1069,1006 @@
    endtask
  
    // ===========================================================================
@@ -802,31 +802,264 @@ diff -ruN a/tb/evp_tb.sv b/tb/evp_tb.sv
 +    drain("set B after BIST");
 +  endtask
 +
++  // ---------------------------------------------------------------------------
++  // Template writes around the window
++  // ---------------------------------------------------------------------------
++
++  // Time of clk_reg edge e
++  function automatic realtime reg_edge_at(input longint e);
++    return reg_rise_at + real'(e - reg_cycle) * 40.0;
++  endfunction
++
++  function automatic realtime reg_edge_after(input realtime t);
++    realtime next = reg_rise_at;
++    while (next <= t) next += 40.0;
++    return next;
++  endfunction
++
++  function automatic longint core_edge_after(input realtime t);
++    longint c = cycle + 1;
++    while (core_edge_time(c) <= t) c++;
++    return c;
++  endfunction
++
++  // The core side takes a template write at the third clk_core edge after
++  // the clk_reg edge that takes the request: two synchronizer stages, then
++  // the acknowledge. The pin is placed so that this is edge n of the run. A
++  // write taken at edge 1 or 2 is applied, and one taken from edge 3 on is
++  // dropped and flagged. LOAD stays 1 and the block idle throughout.
++  task automatic template_start_point(input int n, input int addr, inout int misses, inout string seen);
++    longint      take_reg;
++    longint      take_core;
++    realtime     lag;
++    logic [31:0] data;
++
++    take_reg  = reg_cycle + 4;
++    take_core = core_edge_after(reg_edge_at(take_reg)) + 2;
++    lag       = core_edge_time(take_core - 2) - reg_edge_at(take_reg);
++    fork
++      quiet_start_at(take_core - n, 1'b0);
++      begin
++        reg_until(take_reg - 2);
++        write_template_word(1'b1, addr);
++      end
++    join
++    reg_rd(ERROR, data);
++    $display("INFO template write taken at edge %0d of the run, first clk_core edge %0.2f ns after clk_reg: %s",
++             n, lag, data[0] ? "dropped" : "applied");
++    if (data[0] !== 1'(n >= 3)) begin
++      seen = {seen, (misses > 0) ? ", " : "", $sformatf("edge %0d %s", n, data[0] ? "dropped" : "applied")};
++      misses++;
++    end
++
++    reg_wr(ERROR, 32'h1);
++    core_reset(16);
++    mbist_start = 1'b0;
++    reg_idle(4);
++  endtask
++
++  // Every miss is collected first, so that the record shows each point
++  task automatic run_template_at_start();
++    string seen   = "";
++    int    misses = 0;
++    int    points = 0;
++    evt_forbidden = 1'b1;
++    expect_load(1'b1, "LOAD before the template write sweep");
++    for (int round = 0; round < 4; round++)
++      for (int n = 1; n <= 5; n++) begin
++        template_start_point(n, 8 * points + round, misses, seen);
++        points++;
++      end
++    if (misses > 0)
++      fail($sformatf("template writes taken around the start: %0d of %0d points with the wrong outcome (%s)",
++                     misses, points, seen));
++    $display("INFO %0d template write points", points);
++  endtask
++
++  // The register side takes a template write at clk_reg edge E in the
++  // window, and the closing core reset falls k clk_core edges after E. Up
++  // to the fourth edge the acknowledge cannot have reached the register
++  // side, so the write is taken again after the reset and applied, and
++  // reg_ack carries that outcome. From the sixth edge the register side has
++  // captured the acknowledge, and the write ends dropped and flagged.
++  task automatic retake_point(input bit run_ends, input int k, input int addr, input bit score);
++    longint      length;
++    longint      take_reg;
++    longint      reset_edge;
++    logic [31:0] data;
++    string       where;
++
++    where = $sformatf("template write pending at a core reset %0d clk_core edges after clk_reg took it, %s",
++                      k, run_ends ? "after the run's end" : "in the run");
++    quiet_start_at(cycle + 4, 1'b1);
++    if (run_ends) wait_mbist_done(1'b0, length);
++    else core_until(mbist_rise_cycle + 300);
++
++    take_reg   = reg_cycle + 3;
++    reset_edge = core_edge_after(reg_edge_at(take_reg)) + k - 1;
++    if ((core_edge_time(reset_edge) + 1.5 < reg_edge_at(take_reg + 1)) != (k <= 4))
++      fail({"bench: the reset misses its place, ", where});
++    fork
++      begin
++        core_until(reset_edge);
++        core_reset_now(16);
++      end
++      begin
++        reg_until(take_reg - 2);
++        write_template_word(1'b1, addr);
++      end
++    join
++    reg_rd(ERROR, data);
++    if (data[0] !== 1'(k > 4)) fail($sformatf("%s: ERROR.TW_DROPPED %b after its reg_ack", where, data[0]));
++    reg_wr(ERROR, 32'h1);
++    mbist_start = 1'b0;
++    reg_idle(4);
++    expect_load(1'b1, {"LOAD after the closing reset, ", where});
++    if (score) retake_score(addr, where);
++  endtask
++
++  // Every other half-word loaded, set B where the reset sweep writes it, and
++  // the sweep candidates scored in four rounds, so that the half-word taken
++  // again is checked in every lane
++  task automatic retake_score(input int addr, input string where);
++    bit swept[2048];
++    for (int i = 0; i < int'(sweep_list[0]); i++) swept[sweep_list[1 + i]] = 1'b1;
++    if (!swept[addr]) fail("bench: the scored half-word is not in the sweep list");
++    poll_status(STATUS_IDLE | STATUS_LOAD_ACTIVE, STATUS_IDLE | STATUS_LOAD_ACTIVE, {"load state, ", where});
++    for (int a = 0; a < 2048; a++)
++      if (a != addr) write_template_word(swept[a], a);
++    reg_expect(ERROR, 32'h1, 32'h0, {"ERROR after the reload, ", where});
++    scores_known  = 1'b1;
++    evt_forbidden = 1'b0;
++    reg_wr(CONTROL, 32'h0);
++    ready_mode = READY_HIGH;
++    push_group(G_SWEEP, 0, 4 * case_count(G_SWEEP));
++    drain({"sweep candidates, ", where});
++    evt_forbidden = 1'b1;
++    reg_wr(CONTROL, 32'h1);
++    poll_status(STATUS_IDLE | STATUS_LOAD_ACTIVE, STATUS_IDLE | STATUS_LOAD_ACTIVE, {"load state again, ", where});
++  endtask
++
++  // The scored half-words are the sweep's first two, which change some sweep
++  // event whatever value a whole run leaves in them
++  task automatic run_template_retake();
++    int steps[5] = '{1, 2, 3, 4, 6};
++    int points = 0;
++    evt_forbidden = 1'b1;
++    foreach (steps[i]) begin
++      retake_point(1'b0, steps[i], 600 + i, 1'b0);
++      retake_point(1'b1, steps[i], (steps[i] == 1) ? int'(sweep_list[1]) :
++                                   (steps[i] == 4) ? int'(sweep_list[2]) : 700 + i,
++                   steps[i] == 1 || steps[i] == 4);
++      points += 2;
++    end
++    $display("INFO %0d closing reset points, %0d events checked, %0d quiet edges checked",
++             points, events_checked, quiet_edges);
++  endtask
++
++  // ---------------------------------------------------------------------------
++  // Core reset inside the quiet flag's synchronizer
++  // ---------------------------------------------------------------------------
++
++  // The first clk_reg edge after edge 3, F, takes the quiet flag into the
++  // first stage of its synchronizer, and the core reset falls in the first
++  // clk_core cycle after F, before the second stage takes it. F is edge
++  // R - 1 when no clk_reg edge falls between the pin's rise and edge 3, and
++  // edge R otherwise. A write of 0 at R + 1 or R + 2 is refused and one from
++  // R + 4 on takes effect. R + 3 is only recorded.
++  task automatic flag_reset_point(input bit early_flag, input int j, inout int refused, inout int taken);
++    longint      rise_edge;
++    longint      reset_edge;
++    realtime     rise;
++    realtime     edge3;
++    realtime     flag_at;
++    logic [31:0] data;
++    string       where;
++
++    where = $sformatf("core reset after the flag's first stage took it at clk_reg edge %s, write of 0 at %s",
++                      r_edge(early_flag ? -1 : 0), r_edge(j));
++    reg_wr(CONTROL, 32'h0);
++    expect_load(1'b0, {"LOAD cleared before the pin rises, ", where});
++
++    rise_edge = cycle + 3;
++    forever begin
++      rise    = core_edge_time(rise_edge) + 3.1;
++      edge3   = core_edge_time(rise_edge + 3);
++      flag_at = reg_edge_after(rise);
++      if (early_flag && flag_at > edge3 + 1.0) break;
++      if (!early_flag && flag_at > rise + 0.5 && flag_at < edge3 - 1.0) begin
++        flag_at += 40.0;
++        break;
++      end
++      rise_edge++;
++    end
++    reset_edge = core_edge_after(flag_at + 0.5);
++
++    fork
++      begin
++        core_until(reset_edge);
++        core_reset_now(16);
++      end
++      begin
++        quiet_start_at(rise_edge, 1'b0);
++        reg_wr_at(CONTROL, 32'h0, quiet_reg_r + j);
++        reg_idle(1);
++        reg_rd(CONTROL, data);
++        if (j <= 2 && data[0] !== 1'b1) fail($sformatf("%s: LOAD %b", where, data[0]));
++        if (j >= 4 && data[0] !== 1'b0) fail($sformatf("%s: LOAD %b", where, data[0]));
++        if (j == 3) begin
++          if (data[0]) refused++;
++          else taken++;
++        end
++      end
++    join
++    mbist_start = 1'b0;
++    reg_idle(4);
++  endtask
++
++  task automatic run_bist_flag_reset();
++    int points  = 0;
++    int refused = 0;
++    int taken   = 0;
++    evt_forbidden = 1'b1;
++    for (int round = 0; round < 2; round++)
++      for (int early_flag = 0; early_flag < 2; early_flag++)
++        for (int j = 1; j <= 5; j++) begin
++          flag_reset_point(early_flag != 0, j, refused, taken);
++          points++;
++        end
++    $display("INFO %0d lock points; a write of 0 at R + 3 refused %0d times, taken %0d times",
++             points, refused, taken);
++  endtask
++
 +  // ===========================================================================
    // Sequence
    // ===========================================================================
  
 +  task automatic run_case(input string name);
 +    case (name)
-+      "workload":         run_workload();
-+      "exact_sweep":      run_exact_sweep();
-+      "edges":            run_edges();
-+      "framing":          run_framing();
-+      "template_writes":  run_template_writes();
-+      "reset_transfer":   run_reset_transfer();
-+      "reset_traffic":    run_reset_traffic();
-+      "backpressure":     run_backpressure();
-+      "mbist":            run_mbist();
-+      "mbist_fault":      run_mbist_fault();
-+      "quiet_candidates": run_quiet_candidates();
-+      "quiet_events":     run_quiet_events();
-+      "quiet_end":        run_quiet_end();
-+      "load_lock":        run_load_lock();
-+      "bist_core_reset":  run_bist_core_reset();
-+      "bist_early_reset": run_bist_early_reset();
-+      "bist_reg_reset":   run_bist_reg_reset();
-+      "bist_reload":      run_bist_reload();
-+      default:            fail($sformatf("unknown test %s", name));
++      "workload":          run_workload();
++      "exact_sweep":       run_exact_sweep();
++      "edges":             run_edges();
++      "framing":           run_framing();
++      "template_writes":   run_template_writes();
++      "reset_transfer":    run_reset_transfer();
++      "reset_traffic":     run_reset_traffic();
++      "backpressure":      run_backpressure();
++      "mbist":             run_mbist();
++      "mbist_fault":       run_mbist_fault();
++      "quiet_candidates":  run_quiet_candidates();
++      "quiet_events":      run_quiet_events();
++      "quiet_end":         run_quiet_end();
++      "load_lock":         run_load_lock();
++      "bist_core_reset":   run_bist_core_reset();
++      "bist_early_reset":  run_bist_early_reset();
++      "bist_reg_reset":    run_bist_reg_reset();
++      "bist_reload":       run_bist_reload();
++      "template_retake":   run_template_retake();
++      "bist_flag_reset":   run_bist_flag_reset();
++      "template_at_start": run_template_at_start();
++      default:             fail($sformatf("unknown test %s", name));
 +    endcase
 +  endtask
 +
@@ -850,21 +1083,23 @@ diff -ruN a/tb/evp_tb.sv b/tb/evp_tb.sv
 +
 +  // Test bist_window runs the release's BIST test, then every case of the
 +  // quiet window in order, and names the case in a failure. Each case has a
-+  // single call, so that Verilator inlines each test once.
++  // single call, so that Verilator inlines each test once. A failure ends
++  // the run, so template_at_start, which fails on release 1.1, comes last.
 +  string  window_cases[$] = '{"mbist", "quiet_candidates", "quiet_events", "quiet_end", "load_lock",
-+                              "bist_core_reset", "bist_early_reset", "bist_reg_reset", "bist_reload"};
++                              "bist_core_reset", "bist_early_reset", "bist_reg_reset", "bist_reload",
++                              "template_retake", "bist_flag_reset", "template_at_start"};
 +  bit     window          = 1'b0;
 +  longint case_start      = 0;
 +
    longint watchdog_cycles = 3000000;
  
    initial begin
-@@ -1097,23 +1875,19 @@
+@@ -1097,23 +2110,19 @@
          #3 rst_reg_n = 1'b1;
        end
      join
 -    check_reset_registers();
- 
+-
 -    case (test_name)
 -      "workload":       run_workload();
 -      "exact_sweep":    run_exact_sweep();
@@ -878,7 +1113,7 @@ diff -ruN a/tb/evp_tb.sv b/tb/evp_tb.sv
 -      "mbist_fault":    run_mbist_fault();
 -      default:          fail($sformatf("unknown test %s", test_name));
 -    endcase
--
+ 
 -    if (expected.size() != 0) fail($sformatf("%0d events never seen", expected.size()));
 +    window = (test_name == "bist_window");
 +    if (!window) window_cases = '{test_name};
