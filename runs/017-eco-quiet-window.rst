@@ -159,8 +159,72 @@ sign-off reports, and the 22 release nets whose pins changed are exactly the
 reconnected ones. DEF files written from ``6_final.odb`` and ``7_eco.odb``
 give the same wiring for every net.
 
-5. Not checked
+5. Cases added after sign-off
+=============================
+
+Three cases were added to ``bist_window`` with the bench of commit 1362384:
+a template write pending at the closing core reset (``template_retake``), a
+core reset between the two stages of the quiet flag's ``clk_reg``
+synchronizer (``bist_flag_reset``), and a template write that the core side
+takes at edges 1 to 5 of the run (``template_at_start``). They were run on
+the patched RTL and on release 1.0 with the same bench, in Verilator from
+all zeros, all ones and random starts 3 and 4, and in the simulator from X.
+Every start gave the same result.
+
+The first two pass on release 1.1 and fail on release 1.0.
+``template_at_start`` fails on both releases at each of its four edge 3
+points, where the crossing applies the write and reports it applied, while
+the specification drops every write that the core side takes from the run's
+start. The crossing of release 1.1 drops on the quiet flag, which is set at
+edge 3, so its decision for a take at that edge still sees the flag low.
+Release 1.0 drops on the BIST state, which also changes at edge 3. A
+diagnostic run that printed the crossing's acknowledge, which the bench
+itself may not read, showed every take at the intended edge. The case stays
+in as a miss, listed in ``tb/pending``, and runs last in ``bist_window`` so
+that every other case runs before it.
+
+.. code-block:: text
+
+   INFO template write taken at edge 3 of the run, first clk_core edge 4.69 ns after clk_reg: applied
+   INFO template write taken at edge 4 of the run, first clk_core edge 7.18 ns after clk_reg: dropped
+   BENCH FAIL: test=bist_window case=template_at_start at cycle 1092826: template writes taken
+   around the start: 4 of 20 points with the wrong outcome (edge 3 applied, edge 3 applied,
+   edge 3 applied, edge 3 applied)
+
+The proof's assertion that no template write reaches the lanes from a BIST
+start until the core reset now has a standing bad input, ``make
+eco-proofs-fault`` (commits c537127 and 3ae52d4). The top's proof walks one
+trace from reset, a whole run and then a template write, on the patched top,
+where it passes in 4 s, and on a copy whose crossing drops writes on the
+BIST state, where it fails in 23 s.
+
+.. code-block:: text
+
+   top_lane_inputs trace: PASS
+   top_lane_inputs fault: failed as expected
+   summary:   failed assertion top_write_after_run.u_proof.no_write_after_bist at top_lane_inputs.sv:131.7-131.65 step 21011
+
+The bench figures are listed below against the recording run. The wall
+times come from different builds and loads and compare only roughly.
+
+==========================================  ======================  ==========================
+Item                                        Recording run           With the added cases
+==========================================  ======================  ==========================
+cases in ``bist_window``, with ``mbist``    9                       12
+``bist_window`` on release 1.1              pass, 856,342 cycles    fails in its last case,
+                                                                    1,092,826 cycles
+twelve runs, Verilator wall time            21.2 s                  15.3 s
+mutants of the new logic caught             55 of 55, 7 cases       55 of 55, 10 cases
+bad input of the new proof assertion        none standing           fails at step 21,011
+``make eco-proofs``                         not recorded            pass, 13 min 6 s
+==========================================  ======================  ==========================
+
+6. Not checked
 ==============
+
+The sign-off configuration of the ECO was not run again with the added
+cases. Its bench, gate simulation and mutant checks repeat ``bist_window``
+and fail on ``template_at_start``, and ``tb/pending`` lists all three.
 
 The hand-off models and constraints of the ECO were written and checked in
 the release run (run 018). The clock tree's frozen check was met only with
