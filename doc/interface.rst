@@ -180,11 +180,13 @@ The other half of the word is unchanged. A write goes to all four lanes in the
 same ``clk_core`` cycle.
 
 A template write is applied only if, at the moment the core side takes it, the
-core side sees ``LOAD`` = 1, the block is idle and no BIST run has started since
-the last ``clk_core`` reset. Otherwise it is dropped and ``ERROR.TW_DROPPED`` is
-set. Either way the write is acknowledged, after the outcome has returned to the
-register side, so a read that follows the ``reg_ack`` of a dropped write sees
-the flag.
+core side sees ``LOAD`` = 1, the block is idle and no BIST run has set its quiet
+flag since the last ``clk_core`` reset. Otherwise it is dropped and
+``ERROR.TW_DROPPED`` is set. The flag is set at the run's first edge, so a write
+taken at that edge is still applied and one taken from the next edge is dropped
+(section 7.1). Either way the write is acknowledged, after the outcome has
+returned to the register side, so a read that follows the ``reg_ack`` of a
+dropped write sees the flag.
 
 5.3 CONTROL, 0x8000
 -------------------
@@ -326,21 +328,29 @@ A, B   After the reset the core side sees the held request and takes it. The
        transfer completes normally, later.
 C      The acknowledge falls before the register side has seen it. After the reset
        the core side takes the request again and writes the same word a second
-       time. ``reg_ack`` follows, with the outcome of the second take.
-D      If the register side captured the acknowledge before it fell, as in phase E.
-       Otherwise as in phase C.
-E      The register side has given ``reg_ack`` and lowered the request. If the core
-       side still sees the request high after its reset, it writes the same word
-       once more and then completes phases F to H.
+       time, or a first time if the first take dropped it. ``reg_ack`` follows,
+       with the outcome of the second take.
+D      If the first stage of the register side's acknowledge synchronizer took the
+       acknowledge before it fell, the register side records the outcome of the
+       first take, gives ``reg_ack`` and lowers the request within two ``clk_reg``
+       edges, inside the reset. The core side leaves reset with the request low
+       and does not take the write again. An applied word that the lanes had
+       not yet written is lost, although ``reg_ack`` reports it applied
+       (specification, section 2.4). Otherwise as in phase C.
+E      The register side has given ``reg_ack`` and lowered the request. The core
+       side leaves reset with the request low, does not take the write again and
+       completes phases F to H.
 F, G   The acknowledge falls early, and the register side comes to rest.
 H      No effect on the transfer.
 ====== ==================================================================================
 
 When a write is taken again after a ``clk_core`` reset, the block is idle and
 no BIST run has started since it, so the retake is applied if the core side sees
-``LOAD`` = 1. Writing one word twice has no other effect. When both resets
-assert together, each side behaves as under its own reset, and the crossing is
-at rest when both have ended.
+``LOAD`` = 1. Writing one word twice has no other effect. A write that the quiet
+window of a BIST run dropped before a captured acknowledge stays dropped and
+flagged, and the host writes it again in the reload after the reset. When both
+resets assert together, each side behaves as under its own reset, and the
+crossing is at rest when both have ended.
 
 7 Test pins
 ===========
@@ -361,12 +371,13 @@ at which the synchronizer takes the pin high, and the specification, section
 Event                                Outcome at the ports
 ==================================== ================================================
 cycle before edge 3                  ``cand_ready`` 0, no new event can be offered
-run starts, edge 3                   ``mbist_done`` 0, the dispatcher stopped
+run starts, edge 3                   ``mbist_done`` 0, the dispatcher stopped, a
+                                     template write taken at this edge applied
 ``clk_reg`` edge R + 1               ``CONTROL.LOAD`` set and locked at 1
 run in progress                      no beat taken, no new event offered, every
                                      candidate and event held in the block lost,
-                                     template writes dropped and flagged,
-                                     ``mbist_fail`` not defined
+                                     template writes taken from edge 4 dropped
+                                     and flagged, ``mbist_fail`` not defined
 run ends, edge 10,267                ``mbist_done`` 1, ``mbist_fail`` 1 if any SRAM
                                      mismatched
 after the run                        ``mbist_done`` and ``mbist_fail`` held, both
@@ -383,22 +394,28 @@ new rising edge after the run        a new run starts, ``mbist_done`` falls at e
 The run overwrites every template and every buffered event, so a ``clk_core``
 reset must follow it, and the templates must be reloaded before ``LOAD`` is
 cleared. The reload may be made only after that reset, because template writes
-are dropped until then. A ``clk_core`` reset during a run ends the run and the
-window at once, leaves the SRAM contents undefined and clears both outputs.
-A ``clk_reg`` reset during a run does not affect it.
+are dropped until then. A template write that the core side takes at edge 3 is
+still applied, as in release 1.0, because the quiet flag that drops writes is
+set at that same edge and the core side decides on the state before it. The
+lanes write it into their SRAMs at edge 5, before the BIST takes them, and the
+run then overwrites it. It does no harm, since ``LOAD`` stays locked until the
+reset and the host reloads every template after it. A ``clk_core`` reset during
+a run ends the run and the window at once, leaves the SRAM contents undefined
+and clears both outputs. A ``clk_reg`` reset during a run does not affect it.
 
 The lock on ``LOAD`` is kept by the register side. Edge R is the ``clk_reg``
 edge at which the second stage of the register side's ``mbist_start``
 synchronizer takes the pin high. From edge R + 1 a write of 0 leaves ``LOAD``
-at 1, and the lock holds until the third or fourth ``clk_reg`` edge after
-``rst_core_n`` falls, from which a write of 0 takes effect. A write of 0 that
-lands between edge 3 and edge R + 1 may clear ``LOAD`` until edge R + 1 sets it
-again, while the dispatcher is already stopped by the run. A ``clk_reg`` reset
-inside the window leaves the lock in place from the first cycle after it. After
-a run cut short by a ``clk_core`` reset, ``LOAD`` is 1, and the lock ends with
-that reset, or after edge R + 2 if the reset came before the register side's
-synchronizer had taken the quiet flag (specification, section 10.2). A pin that rises while the ``clk_core`` logic is in reset starts no
-run and locks ``LOAD`` at edges R + 1 and R + 2 only.
+at 1. After the ``clk_core`` reset a write of 0 takes effect from the third
+``clk_reg`` edge after ``rst_core_n`` falls, or from the fourth when it falls
+close to a ``clk_reg`` edge, and from edge R + 3 at the earliest. A write of 0
+that lands between edge 3 and edge R + 1 may clear ``LOAD`` until edge R + 1
+sets it again, while the dispatcher is already stopped by the run. A
+``clk_reg`` reset inside the window leaves the lock in place from the first
+cycle after it. After a run cut short by a ``clk_core`` reset, ``LOAD`` is 1
+and the lock ends by the same rule (specification, section 10.2). A pin that
+rises while the ``clk_core`` logic is in reset starts no run and locks ``LOAD``
+at edges R + 1 and R + 2 only.
 
 The outcome for a candidate beat around the start is listed below, with the
 run starting at edge 3.
@@ -561,8 +578,8 @@ listed below. Where the order is free, the table says so.
 Case                                       Outcome
 ========================================== ========================================================
 template write with ``LOAD`` = 0, with     acknowledged, dropped, ``ERROR.TW_DROPPED`` set
-the block busy, or from a BIST start to
-the next ``clk_core`` reset
+the block busy, or taken from edge 4 of a
+BIST run to the next ``clk_core`` reset
 two writes to the same template half       applied in the order taken, the later one wins
 writes to the two halves of one word       independent, the order is free
 template write and candidate traffic       cannot meet, writes are applied only while the block
@@ -586,8 +603,8 @@ misplaced ``cand_last``                    candidate dropped, framing count + 1,
 ``mbist_start`` during traffic             section 7.1, both streams stopped, every candidate
                                            and event in the block lost, an event already
                                            offered stays until taken
-``mbist_start`` during a template write    dropped if the core side takes the write after the
-                                           run started, applied otherwise, overwritten by the
+``mbist_start`` during a template write    applied if the core side takes the write at edge 3
+                                           or earlier, dropped from edge 4, overwritten by the
                                            run in both cases
 ``mbist_start`` edge during a run          ignored
 either reset during a template transfer    section 6, each phase

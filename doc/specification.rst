@@ -248,19 +248,37 @@ reset, and ``reg_ack`` is 0 while the ``clk_reg`` logic is in reset.
 
 A ``clk_core`` reset alone loses every candidate in flight and every buffered
 event. The input stage counts beats from 0 again. The framing error count
-returns to 0. The BIST state and its outputs clear. The core side of the
-template crossing clears its request synchronizer and its acknowledge, and a
-request that the register side still holds is taken again after the reset.
-That retake writes the same word once more. The SRAM contents and
+returns to 0. The BIST state and its outputs clear. The SRAM contents and
 ``CONTROL.LOAD`` are unaffected. A ``clk_core`` reset also ends the quiet
-window that a BIST run opens (section 10.2), and the register side then lifts
-its lock on ``LOAD`` within three ``clk_reg`` edges after ``rst_core_n``
-falls, or after edge R + 2 of section 10.2 where that comes later.
+window that a BIST run opens (section 10.2). A host write of 0 to ``LOAD``
+then takes effect again from the third ``clk_reg`` edge after ``rst_core_n``
+falls, or from the fourth when it falls close to a ``clk_reg`` edge, and
+from edge R + 3 of section 10.2 at the earliest.
 
-A template write whose transfer a ``clk_core`` reset cuts therefore always
-ends with the host's word in every lane. A word that the lanes had not yet
-written is written when the request is taken again, and a word already
-written is written once more. From the assertion of a ``clk_core`` reset to
+The core side of the template crossing clears its request synchronizer and
+its acknowledge. Whether a template write in progress is taken again depends
+on whether the register side had captured the acknowledge, that is, whether
+the first stage of its acknowledge synchronizer had taken it before the
+reset asserted.
+
+* Not captured. The register side still holds the request, and the core side
+  takes it again after the reset. The retake writes the same word once more,
+  or writes it for the first time if the reset cut the first write, and
+  ``reg_ack`` carries the outcome of the retake.
+* Captured. The register side records the outcome of the first take, gives
+  ``reg_ack`` and lowers the request within two ``clk_reg`` edges. A reset
+  lasts longer than that, so the core side leaves reset with the request low
+  and does not take the write again. The lanes write an applied word at the
+  second ``clk_core`` edge after the take, and the register side can capture
+  the acknowledge up to 2.6 ns before that edge at the nominal periods. A
+  reset that asserts in between loses the word although ``reg_ack`` reports it
+  applied, so a host that resets the core during a load must load every
+  template again.
+
+A write that a reset inside the quiet window of a BIST run cuts is therefore
+applied by its retake when the acknowledge had not been captured, and stays
+dropped and flagged when it had, and the host writes it again in the reload
+that follows the reset. From the assertion of a ``clk_core`` reset to
 the first ``clk_core`` edge within it, the crossing's write strobe to the
 lanes has no defined value. The lanes are held in the same reset and ignore
 it, because the crossing and every lane take copies of the one core reset,
@@ -710,14 +728,21 @@ and cleared ``LOAD``. Section 10.2 gives the bounds of the lock in ``clk_reg``
 edges.
 
 A template write is applied only if, when the core side takes it, the core side
-sees ``LOAD`` = 1, the block is idle and no BIST run has started since the last
-``clk_core`` reset. Otherwise it is dropped and ``ERROR.TW_DROPPED`` is set.
-Every template write that the core side takes from the start of a run until
-the next ``clk_core`` reset is therefore dropped and flagged, including a write
-after the run has ended. A write still pending at that reset is taken again
-after it (section 2.4). A
+sees ``LOAD`` = 1, the block is idle and the quiet flag of a BIST run (section
+10.2) is clear. Otherwise it is dropped and ``ERROR.TW_DROPPED`` is set. A
 write that is applied reaches all four lanes in the same cycle. No candidate is
 therefore ever scored against a partly written template.
+
+The core side decides on the state before the edge at which it takes the
+write, and the quiet flag is set at the run's first edge, edge 3 of section
+10.2. A write taken at edge 3 is therefore applied, as in release 1.0, and the
+lanes write it into their SRAMs at edge 5, before the BIST takes them. This
+does no harm, because the run overwrites every template and ``LOAD`` stays
+locked until the next ``clk_core`` reset, so the host reloads the templates
+after that reset. Every template write that the core side takes from edge 4
+until the reset is dropped and flagged, including a write after the run has
+ended. Section 2.4 gives the outcome of a write still in progress at that
+reset.
 
 8.2 Host sequence
 -----------------
@@ -748,8 +773,9 @@ and the register side starts no new transfer until it sees the acknowledge low.
 With this structure a ``clk_reg`` reset during a transfer can neither write a
 cleared word nor leave a stale acknowledge. A word that the core side has taken
 is written with the held address and data. A request still pending at a
-``clk_core`` reset is taken again after it, and writing the same word twice has
-no other effect.
+``clk_core`` reset is taken again after it, unless the register side had
+already captured the acknowledge (section 2.4), and writing the same word twice
+has no other effect.
 
 9 Register map
 ==============
@@ -821,8 +847,8 @@ pin that is high at or after a reset.
 The controller passes through an entry, the march, an exit and a release, and
 entry, exit and release take eight cycles each. A run is in progress from the
 edge at which it starts until ``mbist_done`` rises. Meanwhile the dispatcher
-takes no candidate. Template writes are dropped from the start until the next
-``clk_core`` reset. Each SRAM macro requires
+takes no candidate. Template writes that the core side takes from edge 4
+until the next ``clk_core`` reset are dropped. Each SRAM macro requires
 that neither its functional nor its BIST memory enable is active from one cycle
 before until one cycle after any change of its BIST enable. Each wrapper drives
 ``A_BIST_EN`` (and ``B_BIST_EN``) from its own flip-flop, two stages after
@@ -897,8 +923,11 @@ event buffer      offers none of its events, which are lost at the reset. It
                   run, so ``evt_data`` may change at any edge at which
                   ``evt_valid`` is 0.
 ``CONTROL.LOAD``  locked at 1, with the bounds given below.
-template writes   acknowledged, dropped and flagged in ``ERROR.TW_DROPPED``,
-                  also between the run's end and the reset (section 8.1).
+template writes   applied when taken at edge 3, as in release 1.0, and written
+                  into the SRAMs before the BIST takes them (section 8.1).
+                  From edge 4 acknowledged, dropped and flagged in
+                  ``ERROR.TW_DROPPED``, also between the run's end and the
+                  reset.
 ================= ==============================================================
 
 The register side keeps the lock on ``LOAD``. Let edge R be the ``clk_reg``
@@ -912,8 +941,9 @@ flag is there in time because edge R + 1 comes at least 80 ns after the pin
 rises and edge 3 at most four ``clk_core`` periods (34 ns) after it, so the
 flag's first stage takes it by edge R + 1 and the second by edge R + 2. The
 synchronized flag holds the lock until a ``clk_core`` reset clears the flag,
-and a write of 0 takes effect again from the third or fourth ``clk_reg`` edge
-after ``rst_core_n`` falls. A write of 0 that lands between edge 3 and edge
+and a write of 0 takes effect again from the third ``clk_reg`` edge after
+``rst_core_n`` falls, or from the fourth when the flag falls close to a
+``clk_reg`` edge. A write of 0 that lands between edge 3 and edge
 R + 1 may clear ``LOAD`` briefly. The run has then already stopped the
 dispatcher, and edge R + 1 sets ``LOAD`` again. A ``clk_reg`` reset inside the
 window clears the flip-flop but not the flag, so the lock holds from the first
@@ -922,12 +952,16 @@ cycle after the register logic leaves reset.
 A ``clk_core`` reset that cuts a run short also ends the window and the lock.
 ``LOAD`` is then 1 after the reset, whether the reset came before or after edge
 R + 1, and the host must reload the templates and clear ``LOAD`` as after a
-whole run. If the reset cleared the flag before the second stage of its
-synchronizer took it, the lock ends after edge R + 2, and if the first stage
-had taken it, one edge later at most. A pin that rises while the ``clk_core`` logic is
-in reset starts no run, and it sets ``LOAD`` and locks it at edges R + 1 and
-R + 2 only. A host that clears ``LOAD`` before reloading after the reset gets
-candidates scored against whatever the SRAMs hold, as at power-up.
+whole run. The lock then ends by the same rule, but not before edge R + 2,
+at which the flip-flop that copies the start still holds it. A write of 0
+takes effect from the later of edge R + 3 and the third (or fourth)
+``clk_reg`` edge after ``rst_core_n`` falls. A reset in the first
+``clk_core`` cycle after the flag's first stage has taken it, at edge R - 1 or
+R, therefore ends the lock after edge R + 2. A pin that rises while the
+``clk_core`` logic is in reset starts no run, and it sets ``LOAD`` and locks it
+at edges R + 1 and R + 2 only. A host that clears ``LOAD`` before reloading
+after the reset gets candidates scored against whatever the SRAMs hold, as at
+power-up.
 
 A ``clk_core`` reset during a run ends it at once. The BIST enables and the
 memory enables then fall together, the SRAM contents are undefined, and the
