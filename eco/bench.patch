@@ -87,7 +87,7 @@ diff -ruN a/tb/evp_tb.sv b/tb/evp_tb.sv
      if (clear_load) begin
        reg_wr(CONTROL, 32'h0);
        poll_status(STATUS_LOAD_ACTIVE, 0, "LOAD cleared");
-@@ -1053,9 +1069,1006 @@
+@@ -1053,9 +1069,1000 @@
    endtask
  
    // ===========================================================================
@@ -826,8 +826,9 @@ diff -ruN a/tb/evp_tb.sv b/tb/evp_tb.sv
 +  // The core side takes a template write at the third clk_core edge after
 +  // the clk_reg edge that takes the request: two synchronizer stages, then
 +  // the acknowledge. The pin is placed so that this is edge n of the run. A
-+  // write taken at edge 1 or 2 is applied, and one taken from edge 3 on is
-+  // dropped and flagged. LOAD stays 1 and the block idle throughout.
++  // write taken at edge 1, 2 or 3 is applied, because the crossing decides
++  // on the quiet flag as it stands before the edge, and one taken from edge
++  // 4 on is dropped and flagged. LOAD stays 1 and the block idle throughout.
 +  task automatic template_start_point(input int n, input int addr, inout int misses, inout string seen);
 +    longint      take_reg;
 +    longint      take_core;
@@ -847,7 +848,7 @@ diff -ruN a/tb/evp_tb.sv b/tb/evp_tb.sv
 +    reg_rd(ERROR, data);
 +    $display("INFO template write taken at edge %0d of the run, first clk_core edge %0.2f ns after clk_reg: %s",
 +             n, lag, data[0] ? "dropped" : "applied");
-+    if (data[0] !== 1'(n >= 3)) begin
++    if (data[0] !== 1'(n >= 4)) begin
 +      seen = {seen, (misses > 0) ? ", " : "", $sformatf("edge %0d %s", n, data[0] ? "dropped" : "applied")};
 +      misses++;
 +    end
@@ -965,9 +966,10 @@ diff -ruN a/tb/evp_tb.sv b/tb/evp_tb.sv
 +  // first stage of its synchronizer, and the core reset falls in the first
 +  // clk_core cycle after F, before the second stage takes it. F is edge
 +  // R - 1 when no clk_reg edge falls between the pin's rise and edge 3, and
-+  // edge R otherwise. A write of 0 at R + 1 or R + 2 is refused and one from
-+  // R + 4 on takes effect. R + 3 is only recorded.
-+  task automatic flag_reset_point(input bit early_flag, input int j, inout int refused, inout int taken);
++  // edge R otherwise. The synchronized flag falls at F + 2, and the start's
++  // copy holds the lock at R + 2, so a write of 0 at R + 1 or R + 2 is
++  // refused and one from R + 3 on takes effect, for either F.
++  task automatic flag_reset_point(input bit early_flag, input int j);
 +    longint      rise_edge;
 +    longint      reset_edge;
 +    realtime     rise;
@@ -1005,12 +1007,7 @@ diff -ruN a/tb/evp_tb.sv b/tb/evp_tb.sv
 +        reg_wr_at(CONTROL, 32'h0, quiet_reg_r + j);
 +        reg_idle(1);
 +        reg_rd(CONTROL, data);
-+        if (j <= 2 && data[0] !== 1'b1) fail($sformatf("%s: LOAD %b", where, data[0]));
-+        if (j >= 4 && data[0] !== 1'b0) fail($sformatf("%s: LOAD %b", where, data[0]));
-+        if (j == 3) begin
-+          if (data[0]) refused++;
-+          else taken++;
-+        end
++        if (data[0] !== 1'(j <= 2)) fail($sformatf("%s: LOAD %b", where, data[0]));
 +      end
 +    join
 +    mbist_start = 1'b0;
@@ -1018,18 +1015,15 @@ diff -ruN a/tb/evp_tb.sv b/tb/evp_tb.sv
 +  endtask
 +
 +  task automatic run_bist_flag_reset();
-+    int points  = 0;
-+    int refused = 0;
-+    int taken   = 0;
++    int points = 0;
 +    evt_forbidden = 1'b1;
 +    for (int round = 0; round < 2; round++)
 +      for (int early_flag = 0; early_flag < 2; early_flag++)
 +        for (int j = 1; j <= 5; j++) begin
-+          flag_reset_point(early_flag != 0, j, refused, taken);
++          flag_reset_point(early_flag != 0, j);
 +          points++;
 +        end
-+    $display("INFO %0d lock points; a write of 0 at R + 3 refused %0d times, taken %0d times",
-+             points, refused, taken);
++    $display("INFO %0d lock points", points);
 +  endtask
 +
 +  // ===========================================================================
@@ -1082,9 +1076,9 @@ diff -ruN a/tb/evp_tb.sv b/tb/evp_tb.sv
 +  endtask
 +
 +  // Test bist_window runs the release's BIST test, then every case of the
-+  // quiet window in order, and names the case in a failure. Each case has a
-+  // single call, so that Verilator inlines each test once. A failure ends
-+  // the run, so template_at_start, which fails on release 1.1, comes last.
++  // quiet window in order, and names the case in a failure, which ends the
++  // run. Each case has a single call, so that Verilator inlines each test
++  // once.
 +  string  window_cases[$] = '{"mbist", "quiet_candidates", "quiet_events", "quiet_end", "load_lock",
 +                              "bist_core_reset", "bist_early_reset", "bist_reg_reset", "bist_reload",
 +                              "template_retake", "bist_flag_reset", "template_at_start"};
@@ -1094,7 +1088,7 @@ diff -ruN a/tb/evp_tb.sv b/tb/evp_tb.sv
    longint watchdog_cycles = 3000000;
  
    initial begin
-@@ -1097,23 +2110,19 @@
+@@ -1097,23 +2104,19 @@
          #3 rst_reg_n = 1'b1;
        end
      join
