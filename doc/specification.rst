@@ -1616,3 +1616,185 @@ input is bounded by a maximum delay of 8.5 ns. ``mbist_start`` is synchronized,
 and ``mbist_done``, ``mbist_fail``, ``test_mode`` and ``scan_en`` are
 quasi-static. Timing is closed at the slow corner (1.08 V, 125 C) and hold
 also at the fast corner.
+
+17 Fill
+=======
+
+Both levels are filled to the kit's density rules before hand-off, so that
+the chip draws no fill inside the block's outline. The fill is a stage of its
+own on the release databases: the lane's of release 1.0 and the top's after
+the ECO of release 1.1. It adds shapes only, on the kit's filler datatype
+(22), and moves or changes no cell, wire or via.
+
+17.1 Density rules and targets
+------------------------------
+
+The kit judges each layer over the whole chip (global) and over every window
+of 800 um by 800 um, stepped by 400 um. The lane is filled once, in its own
+cell, and the block's figures include the four placements of that cell. The
+rules and the targets of this plan are listed below in percent. Each block
+target lies at least 2 points inside its rule. The lane's targets are set
+from what it can reach and what the block needs from it.
+
+=========  ==============  ==============  ======================  ======================
+Layer      Global rule     Window rule     Lane target             Block target
+=========  ==============  ==============  ======================  ======================
+Activ      35 to 55        25 to 65        37 to 50, window 35     37 to 50, window 33
+GatPoly    15 minimum      none            18 minimum, no fill     18 minimum, no fill
+Metal1     35 to 60        25 to 75        40 to 55, window 35     40 to 55, window 35
+Metal2     35 to 60        25 to 75        35.5 to 55, window 30   37 to 55, window 27
+Metal3     35 to 60        25 to 75        35.5 to 55, window 30   37 to 55, window 27
+Metal4     35 to 60        25 to 75        39 to 55, window 35     40 to 55, window 30
+Metal5     35 to 60        25 to 75        45 to 56, window 35     45 to 56, window 30
+TopMetal1  25 to 70        none            28 to 65, no fill       28 to 65, no fill
+TopMetal2  25 to 70        none            none drawn              28 to 65, no fill
+=========  ==============  ==============  ======================  ======================
+
+Windows of a target stay at or below 70% on every metal and 60% on Activ.
+
+Unfilled, the block's Activ reads 32.95%, Metal2 18.98% and Metal5 14.34%
+(run 014). The SRAMs own Metal1 to Metal4 over 36% of the lane's area, where
+no fill may go, and the kit's SRAM layouts leave the bit cells empty, so that
+area reads low on those layers. The lane's Metal2 and Metal3 therefore reach
+their global rule by only half a point, and the block's margin on these
+layers comes from the top's own area, which has no SRAM array over most of
+it. GatPoly reads 21.1% from the cells alone and is not filled.
+TopMetal1 reads 30.8% from the straps and TopMetal2 59.5% from the top's
+grid, and neither is filled. TopMetal2 leaves no room, and TopMetal1 fill
+would lie within the extractor's reach of the TopMetal1 clock trunks.
+
+The Activ figure comes from two sources. The cells' own diffusion gives 34.0%
+of the lane and 33.0% of the block. Activ fill goes only where no cell lies,
+which is the halo of each SRAM, the gaps between the lane's rows and its
+edges, and the top's channels and edges. No device layer is drawn over any
+cell.
+
+17.2 Shapes
+-----------
+
+The kit's fill rules that shape the fill are listed below.
+
+============  ===================================================  ==========
+Rule          Item                                                 Value
+============  ===================================================  ==========
+AFil.a1, a    Activ fill width                                     1 to 5 um
+AFil.b        Activ fill to Activ fill                             0.42 um
+AFil.c1       Activ fill to Activ                                  0.42 um
+AFil.c        Activ fill to Cont and GatPoly                       1.1 um
+AFil.d        Activ fill to NWell and nBuLay                       1.0 um
+AFil.e        Activ fill to TRANS                                  1.0 um
+AFil.i        Activ fill to PWell:block                            1.5 um
+MnFil.a1      Metal1 to Metal5 fill width, minimum                 1.0 um
+MnFil.a2      Metal1 to Metal5 fill width, maximum                 5.0 um
+MnFil.b       Metal fill to metal fill                             0.42 um
+MnFil.c       Metal fill to drawn metal of its layer               0.42 um
+MnFil.d       Metal fill to TRANS                                  1.0 um
+GFil.i        GatPoly no-fill shape, largest side                  400 um
+============  ===================================================  ==========
+
+On each layer the free area is the outline less the keep-offs of section
+17.3, less the drawn shapes grown by their clearance, less each SRAM's
+outline on Metal1 to Metal4. The free area is cut on a grid of 5 um squares
+with 0.42 um between them, and every part that cannot hold a 1 um square is
+dropped. Each piece is therefore 1 um to 5 um wide and 0.42 um from its
+neighbours, and fills narrow gaps between wires that a grid of whole squares
+would miss. Activ fill is cut the same way. No GatPoly fill is drawn, so none
+lies over Activ or Activ fill.
+
+17.3 Keep-offs
+--------------
+
+The chip's router may run wires at minimum spacing just outside the block's
+outline and lands on the pins that sit on it, and the block's own checks do
+not see those wires. Fill therefore keeps inside every outline by the kit's
+fill-to-drawn spacing, wider around each pin. The same holds inside the
+lane's outline, for the top's wires that reach a lane pin and for the top's
+own fill.
+
+==========================================  ===============  ================
+Keep-off                                    Metal1 to 5      Activ
+==========================================  ===============  ================
+inside the block's and the lane's outline   0.42 um          1.1 um
+around each pin of either level             2.0 um           1.1 um
+top fill around a lane's outline            0.42 um          1.1 um
+==========================================  ===============  ================
+
+The top draws no fill inside a lane's outline on Metal1 to TopMetal1, the
+layers that the lane owns. TopMetal1 and TopMetal2 are not filled, and their
+keep-offs of 3 um inside the outline and 5 um around a pin stand in the fill
+settings for a later change.
+
+17.4 Timing clearance
+---------------------
+
+Fill is floating metal beside signal wires. The clearance from wires is
+chosen for timing as follows.
+
+=========================================================  ===========================
+Wire                                                       Clearance of fill
+=========================================================  ===========================
+any signal or supply wire, own layer                       0.42 um (MnFil.c)
+net of the 200 worst setup and 200 worst hold paths        1.0 um, own layer
+clock wire on Metal1 to Metal5                             2.6 um on its own layer and
+                                                           the next ones, 1.0 um two
+                                                           layers away, 0.5 um further
+clock wire on TopMetal1                                    20 um on TopMetal1 and
+                                                           Metal5, 3.0 um on Metal4,
+                                                           1.0 um further
+=========================================================  ===========================
+
+The extractor's coupling tables end at 2.16 um on Metal1, 2.52 um on Metal2
+to Metal5 and 19.68 um on TopMetal1, and the clock clearances lie beyond them
+on the clock wire's own layer and the next. The worst paths are taken on each
+level's release database, setup at the slow corner and hold at the fast one,
+each in a session of its own.
+
+17.5 Timing with fill
+---------------------
+
+The extractor reads no fill, so the sign-off runs time the block without it.
+A copy of each level's DEF with the metal fill made one grounded net is
+extracted by the same extractor with the same rules and cut resistances, and
+scaled to each corner as sign-off scales its own. Grounded fill bounds
+floating fill from above on every wire beside it.
+
+The flat block is timed twice from the sign-off netlists: with the grounded
+copies of both levels, and with the sign-off parasitics without fill. Every
+clock arrival, early and late, at every register and SRAM clock pin is
+compared between the two, and the largest move is taken off both checks.
+Setup is bounded by the run with fill less that move, since the capture clock
+can be no earlier than without fill. Hold is bounded by the run without fill
+less that move, since the capture clock can be no later than with fill. What
+the bounds leave out is the coupling of a floating fill piece between two
+signal wires, which can carry one wire's switching to the other. The timing
+views of the hand-off are written the same way: setup views from the grounded
+copy, hold views from the parasitics without fill.
+
+17.6 Markers and boundary
+-------------------------
+
+Neither GDS draws a ``prBoundary`` shape. The kit's density deck reads that
+layer through the whole hierarchy, so that a chip without its own would be
+judged over the block alone, while at the block it would change the density
+area by only 0.03%. The block's top cell draws the kit's no-fill marker
+(datatype 23) over its outline on Activ, Metal1 to Metal5, TopMetal1 and
+TopMetal2, so that the chip's fill keeps out. GatPoly no-fill may cover at
+most 400 um by 400 um in one piece (GFil.i), so it is drawn as squares of
+399.5 um with gaps of 0.5 um, which is less than the narrowest GatPoly fill
+(0.7 um, GFil.b). The chip's poly fill therefore finds no room inside the
+outline.
+
+17.7 Database and tools
+-----------------------
+
+The router's own fill command keeps one spacing for every shape on a layer
+and draws only routing layers, so it cannot keep the clearances of section
+17.4 or draw Activ fill. The fill is drawn by a script in the open layout
+tool, which finds the free area of each layer by query. The metal fill is
+also written into a copy of each level's DEF as its fill, which is the
+database that the fill's sign-off reads. Against the release database the
+fill's sign-off keeps ports, netlist, clock tree, logic, placement, base
+layers, pins, pin order, outline, and the wires and vias of every via layer,
+TopMetal1 and TopMetal2. Metal1 to Metal5 hold the fill and are not compared,
+and the decks hold the GDS's wires and vias on them to the database. Activ
+fill lies in the GDS alone.

@@ -116,10 +116,12 @@ proc time_run {} {
     set arrivals {}
     set levels {}
     set memories {}
+    set table [open $folder/arrivals.tsv w]
     foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
         set cell [get_cells -of_objects $pin]
         set early [get_property $pin arrival_min_rise]
         set late  [get_property $pin arrival_max_rise]
+        puts $table "[get_full_name $pin]\t$early\t$late"
         set arrival [expr {($early + $late) / 2}]
         set level [lindex [split [get_full_name $pin] /] 0]
         set level [expr {$level in $blocks ? $level : "top"}]
@@ -130,6 +132,7 @@ proc time_run {} {
         lappend arrivals $arrival
         dict lappend levels $level $arrival
     }
+    close $table
     if {![llength $arrivals]} {
         fault "no flop on $clock"
         return
