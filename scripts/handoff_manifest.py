@@ -41,43 +41,69 @@ def main():
     parser.add_argument('--top-signoff', required=True)
     parser.add_argument('--lane-signoff', required=True)
     parser.add_argument('--grid', required=True)
+    parser.add_argument('--fill-top', help='filled top folder: the set of the filled block')
+    parser.add_argument('--fill-lane', help='filled lane folder')
+    parser.add_argument('--setup-views', type=Path, help='top models from the grounded-fill parasitics')
+    parser.add_argument('--lane-views', help='lane views from both sets of parasitics')
+    parser.add_argument('--sources', nargs='*', default=[], help='REPORT=SOURCE for files under reports/')
     args = parser.parse_args()
 
     corners = dict(pair.split(':', 1) for pair in args.corners)
+    filled = args.fill_top is not None
+    if filled and not (args.fill_lane and args.setup_views and args.lane_views):
+        sys.exit('handoff_manifest: --fill-top needs --fill-lane, --setup-views and --lane-views')
+    top_gds = f'{args.fill_top}/evp_top.gds' if filled else f'{args.top}/final/evp_top.gds'
+    lane_gds = f'{args.fill_lane}/evp_lane.gds' if filled else f'{args.lane}/final/evp_lane.gds'
     entries = [
-        ('evp_top.gds', 'layout', '-', '-', f'{args.top}/final/evp_top.gds'),
+        ('evp_top.gds', 'layout', '-', '-', top_gds),
         ('evp_top.lef', 'abstract', '-', '-', f'{args.top}/views/evp_top.lef'),
         ('evp_top.v', 'netlist', '-', '-', f'{args.top}/final/evp_top.v'),
-        ('evp_lane.gds', 'layout', '-', '-', f'{args.lane}/final/evp_lane.gds'),
+        ('evp_lane.gds', 'layout', '-', '-', lane_gds),
         ('evp_lane.lef', 'abstract', '-', '-', f'{args.lane}/views/evp_lane.lef'),
         ('evp_lane.v', 'netlist', '-', '-', f'{args.lane}/final/evp_lane.v'),
     ]
     for short, full in corners.items():
-        entries.append((f'evp_top_{short}.spef', 'parasitics', '-', full,
-                        f'{args.top_signoff}/parasitics/{full}.spef'))
-        entries.append((f'evp_lane_{short}.spef', 'parasitics', '-', full,
-                        f'{args.lane_signoff}/parasitics/{full}.spef'))
-        entries.append((f'evp_lane_{short}.lib', 'timing view', 'func', full,
-                        f'{args.lane}/views/evp_lane_{short}.lib'))
+        if not filled:
+            entries.append((f'evp_top_{short}.spef', 'parasitics', '-', full,
+                            f'{args.top_signoff}/parasitics/{full}.spef'))
+            entries.append((f'evp_lane_{short}.spef', 'parasitics', '-', full,
+                            f'{args.lane_signoff}/parasitics/{full}.spef'))
+            entries.append((f'evp_lane_{short}.lib', 'timing view', 'func', full,
+                            f'{args.lane}/views/evp_lane_{short}.lib'))
+            continue
+        for level, signoff, fill in (('top', args.top_signoff, args.fill_top),
+                                     ('lane', args.lane_signoff, args.fill_lane)):
+            entries.append((f'evp_{level}_{short}_no_fill.spef', 'parasitics', '-', full,
+                            f'{signoff}/parasitics/{full}.spef'))
+            entries.append((f'evp_{level}_{short}_grounded_fill.spef', 'parasitics', '-', full,
+                            f'{fill}/parasitics/{full}.spef'))
+        for check in ('setup', 'hold'):
+            entries.append((f'evp_lane_{short}_{check}.lib', f'{check} view', 'func', full,
+                            f'{args.lane_views}/evp_lane_{short}_{check}.lib'))
     for mode in args.modes:
         entries.append((f'evp_top_{mode}.sdc', 'constraints', mode, 'all',
                         f'{args.views}/evp_top_{mode}.sdc (resolved)'))
 
     # A mode whose model equals the functional one at every corner is left out
+    models = [('', 'timing model', args.views)]
+    if filled:
+        models = [('_setup', 'setup model', args.setup_views), ('_hold', 'hold model', args.views)]
     omitted = []
-    for mode in args.modes:
-        for short, full in corners.items():
-            name = f'evp_top_{mode}_{short}.lib'
-            if (args.folder / name).exists():
-                entries.append((name, 'timing model', mode, full, f'{args.views}/{name}'))
-            elif mode != 'func' and same_arcs(args.views, mode, short):
-                omitted.append((name, f'arcs equal evp_top_func_{short}.lib'))
-            else:
-                sys.exit(f'handoff_manifest: {name} is missing and differs from the functional model')
+    for suffix, kind, views in models:
+        for mode in args.modes:
+            for short, full in corners.items():
+                name = f'evp_top_{mode}_{short}{suffix}.lib'
+                if (args.folder / name).exists():
+                    entries.append((name, kind, mode, full, f'{views}/evp_top_{mode}_{short}.lib'))
+                elif mode != 'func' and same_arcs(views, mode, short):
+                    omitted.append((name, f'arcs equal evp_top_func_{short}{suffix}.lib'))
+                else:
+                    sys.exit(f'handoff_manifest: {name} is missing and differs from the functional model')
 
     entries.append(('evp_top_taps.csv', 'tap map', '-', '-', f'{args.grid}/tap_map.csv'))
+    sources = dict(pair.split('=', 1) for pair in args.sources)
     for path in sorted((args.folder / 'reports').iterdir()):
-        entries.append((f'reports/{path.name}', 'report', '-', '-', '-'))
+        entries.append((f'reports/{path.name}', 'report', '-', '-', sources.get(path.name, '-')))
 
     listed = {entry[0] for entry in entries}
     unlisted = sorted(str(path.relative_to(args.folder)) for path in args.folder.rglob('*')
@@ -93,23 +119,37 @@ def main():
     changes = [line for line in git('status', '--porcelain', '--untracked-files=normal').splitlines() if line]
 
     lines = [
-        'Hand-off set of evp_top (Farnham-EVP, IHP SG13G2)',
+        f'Hand-off set of evp_top{", filled" if filled else ""} (Farnham-EVP, IHP SG13G2)',
         '',
         f'Commit      {commit}',
         f'Work tree   {"uncommitted changes in %d paths" % len(changes) if changes else "clean"}',
         '',
-        'The parasitics are the sign-off extraction of each corner, which the flat timing read.',
-        'Each lane instance (u_lane0 to u_lane3) takes evp_lane_CORNER.spef by read_spef -path.',
-        '',
     ]
-    layout = '{:<26} {:<13} {:<6} {:<16} {:>10}  {:<16}  {}'
+    if filled:
+        lines += [
+            'Both GDS hold the metal and Activ fill. The parasitics come twice by corner: CORNER_no_fill',
+            'is the sign-off extraction, which reads no fill, and CORNER_grounded_fill the same extraction',
+            'of the DEF with the metal fill as one grounded net. Setup views and models (_setup) are',
+            'written from the grounded-fill parasitics and hold views and models (_hold) from those',
+            'without fill, each model library named after its file.',
+            'Each lane instance (u_lane0 to u_lane3) takes evp_lane_CORNER_*.spef by read_spef -path.',
+            '',
+        ]
+    else:
+        lines += [
+            'The parasitics are the sign-off extraction of each corner, which the flat timing read.',
+            'Each lane instance (u_lane0 to u_lane3) takes evp_lane_CORNER.spef by read_spef -path.',
+            '',
+        ]
+    width = max(26, *(len(entry[0]) for entry in entries))
+    layout = '{:<%d} {:<13} {:<6} {:<16} {:>10}  {:<16}  {}' % width
     lines.append(layout.format('file', 'kind', 'mode', 'corner', 'bytes', 'sha256', 'source'))
     for name, kind, mode, corner, source in entries:
         path = args.folder / name
         lines.append(layout.format(name, kind, mode, corner, path.stat().st_size, digest(path)[:16], source))
     if omitted:
         lines += ['', 'Not delivered:']
-        lines += [f'  {name:<26} {reason}' for name, reason in omitted]
+        lines += [f'  {name:<{width}} {reason}' for name, reason in omitted]
     if changes:
         lines += ['', 'Uncommitted paths:']
         lines += [f'  {line}' for line in changes]
