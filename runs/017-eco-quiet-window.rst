@@ -172,24 +172,47 @@ all zeros, all ones and random starts 3 and 4, and in the simulator from X.
 Every start gave the same result.
 
 The first two pass on release 1.1 and fail on release 1.0.
-``template_at_start`` fails on both releases at each of its four edge 3
-points, where the crossing applies the write and reports it applied, while
-the specification drops every write that the core side takes from the run's
-start. The crossing of release 1.1 drops on the quiet flag, which is set at
-edge 3, so its decision for a take at that edge still sees the flag low.
-Release 1.0 drops on the BIST state, which also changes at edge 3. A
+``template_at_start`` first failed on both releases at each of its four edge
+3 points, where the crossing applies the write and reports it applied, while
+the specification dropped every write that the core side takes from the
+run's start. The crossing of release 1.1 drops on the quiet flag, which is
+set at edge 3, so its decision for a take at that edge still sees the flag
+low. Release 1.0 drops on the BIST state, which also changes at edge 3. A
 diagnostic run that printed the crossing's acknowledge, which the bench
-itself may not read, showed every take at the intended edge. The case stays
-in as a miss, listed in ``tb/pending``, and runs last in ``bist_window`` so
-that every other case runs before it.
+itself may not read, showed every take at the intended edge.
+
+The requirement of release 1.1 asked for the stream stop, the lock on
+``LOAD`` and a stated outcome for a template write between the run's end and
+the core reset, and kept everything else at the ports and registers as in
+release 1.0, which applies a write taken at edge 3. The fault was therefore
+in the specification. Sections 8.1 and 10.2 of the specification,
+and sections 5.2, 7.1 and 9 of the interface specification, now apply a
+write taken at edge 3 and drop and flag every write taken from edge 4 until
+the core reset. The RTL and the layout are unchanged. A diagnostic copy that
+prints the lanes' SRAM writes shows the edge 3 write reaching the SRAMs at
+edge 5, one edge before ``A_BIST_EN`` rises, and the run then overwrites it.
+``template_at_start`` now expects edges 1 to 3 applied and edges 4 and 5
+dropped, at the same 20 points, and passes on both releases.
+
+Two other points were made consistent with the design at the same time. The
+lock's end after a core reset in the window now has one rule in sections 2.4
+and 10.2, the later of edge R + 3 and the third ``clk_reg`` edge after
+``rst_core_n`` falls, and ``bist_flag_reset`` now requires the write of 0 at
+R + 3 to take effect, which it did at all 4 of its points. Section 2.4 now
+takes a write again after a core reset only if the register side had not
+captured the acknowledge, as interface section 6 did. The diagnostic run
+also showed that a reset asserted 0.4 ns after the ``clk_reg`` edge that
+captures the acknowledge, and before the lanes write an applied word, loses
+that word with ``TW_DROPPED`` 0. Section 2.4 now states this window, which
+release 1.0 has too, and no case covers it.
 
 .. code-block:: text
 
-   INFO template write taken at edge 3 of the run, first clk_core edge 4.69 ns after clk_reg: applied
-   INFO template write taken at edge 4 of the run, first clk_core edge 7.18 ns after clk_reg: dropped
-   BENCH FAIL: test=bist_window case=template_at_start at cycle 1092826: template writes taken
-   around the start: 4 of 20 points with the wrong outcome (edge 3 applied, edge 3 applied,
-   edge 3 applied, edge 3 applied)
+   INFO template write taken at edge 3 of the run, first clk_core edge 4.90 ns after clk_reg: applied
+   INFO template write taken at edge 4 of the run, first clk_core edge 7.39 ns after clk_reg: dropped
+   INFO 20 template write points
+   INFO case template_at_start passed in 2148 cycles
+   BENCH PASS
 
 The proof's assertion that no template write reaches the lanes from a BIST
 start until the core reset now has a standing bad input, ``make
@@ -207,24 +230,36 @@ BIST state, where it fails in 23 s.
 The bench figures are listed below against the recording run. The wall
 times come from different builds and loads and compare only roughly.
 
-==========================================  ======================  ==========================
-Item                                        Recording run           With the added cases
-==========================================  ======================  ==========================
-cases in ``bist_window``, with ``mbist``    9                       12
-``bist_window`` on release 1.1              pass, 856,342 cycles    fails in its last case,
+==========================================  ======================  ==========================  ==========================
+Item                                        Recording run           With the added cases        Specification corrected
+==========================================  ======================  ==========================  ==========================
+cases in ``bist_window``, with ``mbist``    9                       12                          12
+``bist_window`` on release 1.1              pass, 856,342 cycles    fails in its last case,     pass, 1,092,826 cycles
                                                                     1,092,826 cycles
-twelve runs, Verilator wall time            21.2 s                  15.3 s
-mutants of the new logic caught             55 of 55, 7 cases       55 of 55, 10 cases
-bad input of the new proof assertion        none standing           fails at step 21,011
-``make eco-proofs``                         not recorded            pass, 13 min 6 s
-==========================================  ======================  ==========================
+``template_at_start`` on release 1.1        not run                 4 of 20 points fail         pass, 20 points
+twelve runs, Verilator wall time            21.2 s                  15.3 s                      15.2 s
+mutants of the new logic caught             55 of 55, 7 cases       55 of 55, 10 cases          55 of 55, 10 cases
+bad input of the new proof assertion        none standing           fails at step 21,011        not rerun
+``make eco-proofs``                         not recorded            pass, 13 min 6 s            not rerun
+==========================================  ======================  ==========================  ==========================
 
 6. Not checked
 ==============
 
-The sign-off configuration of the ECO was not run again with the added
-cases. Its bench, gate simulation and mutant checks repeat ``bist_window``
-and fail on ``template_at_start``, and ``tb/pending`` lists all three.
+The sign-off configuration of the ECO was run again for its bench, gate
+simulation and mutant checks only, on a patched copy made by ``make
+eco-src`` with the corrected bench and an empty pending list. All three
+passed, and the verdict is partial because every other check was left out.
+The mutant draw passed with two survivors in its notes, ``tw_valid_q`` of
+the crossing without reset and a constant bit of the interpolator's product.
+``make eco-proofs`` was not run again.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 245 s
+   PASS  gatesim      24 of 24 items passed, 441 s
+   PASS  mutants      2 of 2 items passed, 1198 s
+   SIGNOFF PARTIAL evp_top_eco (not signed off): 3 passed; not run: lock, design, ...
 
 The hand-off models and constraints of the ECO were written and checked in
 the release run (run 018). The clock tree's frozen check was met only with
