@@ -33,11 +33,19 @@ fill-parasitics: $(foreach corner,$(FILL_CORNERS),$(LANE_FILL)/parasitics/$(corn
 # Stamps
 # ------------------------------------------------------------------------------
 
+FILL_KLAYOUT = $(shell $(FILL_PYTHON) -c 'import klayout.db as d; print(d.__version__)' 2>/dev/null)
+
+$(LANE_FILL)/stamps/nets: FORCE
+	$(call content_stamp,flow/lib/fill_nets.tcl $(LANE_SETUP),FILL_PATHS=$(FILL_PATHS) $(TOOL_VERSIONS))
+
+$(TOP_FILL)/stamps/nets: FORCE
+	$(call content_stamp,flow/lib/fill_nets.tcl $(TOP_SETUP),FILL_PATHS=$(FILL_PATHS) $(TOOL_VERSIONS))
+
 $(LANE_FILL)/stamps/fill: FORCE
-	$(call content_stamp,$(FILL_SCRIPT) flow/lib/fill_nets.tcl $(LANE_FLOW)/settings/fill.toml $(LANE_SETUP),FILL_PATHS=$(FILL_PATHS) $(STREAM_TECH) $(STREAM_MAP) $(shell $(FILL_PYTHON) -c 'import klayout.db as d; print(d.__version__)' 2>/dev/null) $(TOOL_VERSIONS))
+	$(call content_stamp,$(FILL_SCRIPT) $(LANE_FLOW)/settings/fill.toml,$(STREAM_TECH) $(STREAM_MAP) $(FILL_KLAYOUT))
 
 $(TOP_FILL)/stamps/fill: FORCE
-	$(call content_stamp,$(FILL_SCRIPT) flow/lib/fill_nets.tcl $(TOP_FLOW)/settings/fill.toml $(TOP_SETUP),FILL_PATHS=$(FILL_PATHS) $(STREAM_TECH) $(STREAM_MAP) $(shell $(FILL_PYTHON) -c 'import klayout.db as d; print(d.__version__)' 2>/dev/null) $(TOOL_VERSIONS))
+	$(call content_stamp,$(FILL_SCRIPT) $(TOP_FLOW)/settings/fill.toml,$(STREAM_TECH) $(STREAM_MAP) $(FILL_KLAYOUT))
 
 $(LANE_FILL)/stamps/parasitics $(TOP_FILL)/stamps/parasitics: %/stamps/parasitics: FORCE
 	$(call content_stamp,flow/lib/fill_parasitics.tcl,$(FILL_RULES) $(TOOL_VERSIONS))
@@ -57,10 +65,10 @@ define fill_nets
 	@grep -h '^fill_nets:' $(1)/logs/nets_$(4).log
 endef
 
-$(LANE_FILL)/nets_slow.txt $(LANE_FILL)/nets_fast.txt: $(LANE_FILL)/nets_%.txt: $(LANE)/10_final.odb $(LANE_FILL)/stamps/fill
+$(LANE_FILL)/nets_slow.txt $(LANE_FILL)/nets_fast.txt: $(LANE_FILL)/nets_%.txt: $(LANE)/10_final.odb $(LANE_FILL)/stamps/nets
 	$(call fill_nets,$(LANE_FILL),$(LANE_FLOW)/setup.tcl,$(LANE)/10_final.odb,$*)
 
-$(TOP_FILL)/nets_slow.txt $(TOP_FILL)/nets_fast.txt: $(TOP_FILL)/nets_%.txt: $(ECO)/7_eco.odb $(TOP_FILL)/stamps/fill $(LANE_SLOW_VIEW)
+$(TOP_FILL)/nets_slow.txt $(TOP_FILL)/nets_fast.txt: $(TOP_FILL)/nets_%.txt: $(ECO)/7_eco.odb $(TOP_FILL)/stamps/nets $(LANE_SLOW_VIEW)
 	$(call fill_nets,$(TOP_FILL),$(TOP_FLOW)/setup.tcl,$(ECO)/7_eco.odb,$*)
 
 %/nets.txt: %/nets_slow.txt %/nets_fast.txt
@@ -210,3 +218,5 @@ $(FILL_CASES)/target/evp_lane.gds: $(LANE)/final/evp_lane.gds $(LANE)/final/evp_
 $(FILL_CASES)/no_fill/parasitics/extracted.spef: $(LANE)/final/evp_lane.def
 	@mkdir -p $(FILL_CASES)/no_fill && cp $< $(FILL_CASES)/no_fill/evp_lane.def
 	$(call fill_extract,$(FILL_CASES)/no_fill,evp_lane,$(LANE_FILL_LEF))
+
+include flow/fill_handoff.mk

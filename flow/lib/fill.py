@@ -16,6 +16,7 @@ import klayout.db as db
 # Kit layers and fill rules
 # ------------------------------------------------------------------------------
 
+DRAWING_GRID    = 0.005
 FILL_DATATYPE   = 22
 NOFILL_DATATYPE = 23
 TEXT_DATATYPE   = 25
@@ -236,9 +237,24 @@ def pieces(layout, free, outline, piece, gap, narrowest):
         bad = violations(layout, fill, narrowest, gap)
         if bad.is_empty():
             return fill
-        fill = open_to(layout, fill - bad.sized(um(layout, gap)), narrowest)
+        fill = open_to(layout, fill - on_grid_boxes(layout, bad, gap), narrowest)
     bad = violations(layout, fill, narrowest, gap)
     return fill.not_interacting(bad)
+
+
+def on_grid_boxes(layout, markers, margin):
+    """Each marker's box grown by the margin and out to the drawing grid."""
+    grid = um(layout, DRAWING_GRID)
+    grow = um(layout, margin)
+    boxes = db.Region()
+    for marker in markers.each():
+        box = marker.bbox()
+        left = (box.left - grow) // grid * grid
+        bottom = (box.bottom - grow) // grid * grid
+        right = -((-(box.right + grow)) // grid) * grid
+        top = -((-(box.top + grow)) // grid) * grid
+        boxes.insert(db.Box(left, bottom, right, top))
+    return boxes
 
 
 # ------------------------------------------------------------------------------
@@ -366,6 +382,13 @@ def fill_activ(layout, top, outline, settings, skip):
         if instance.cell_index in devices:
             cells.insert(instance.bbox())
     blocked = cells.sized(um(layout, settings["clearance"]["activ_cell"]))
+
+    # A block that is not looked into keeps Activ fill off by the widest
+    # Activ rule, since its wells and diffusion may reach its outline.
+    widest = max(distance for _, distance in ACTIV_KEEPOFF)
+    for instance in top.each_inst():
+        if instance.cell_index in skip:
+            blocked.insert(instance.bbox().enlarged(um(layout, widest), um(layout, widest)))
     for (number, datatype), distance in ACTIV_KEEPOFF:
         region = layer_region(layout, top, number, datatypes=(datatype,), skip=skip)
         if not region.is_empty():
@@ -471,6 +494,12 @@ def main():
         else:
             fill = fill_metal(layout, top, name, outline, settings, owned, nets, skip)
             number = METALS[name][0]
+        off_grid = [polygon for polygon in fill.each()
+                    if any(point.x % um(layout, DRAWING_GRID) or point.y % um(layout, DRAWING_GRID)
+                           for point in polygon.each_point_hull())]
+        if off_grid:
+            fail(f"{name}: {len(off_grid)} fill shapes off the {DRAWING_GRID} um grid, "
+                 f"such as {off_grid[0].bbox().to_dtype(layout.dbu)}")
         top.shapes(layout.layer(number, FILL_DATATYPE)).insert(fill)
         fills[name] = fill
         print(f"fill: {time.strftime('%H:%M:%S')} {name} {fill.count()} shapes, {fill.area() * layout.dbu ** 2:.0f} um2", flush=True)
