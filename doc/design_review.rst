@@ -12,8 +12,9 @@ and power structure, and the design's own hazards. Only faults shown by a
 failing case are recorded. A second review, of the revised design, added the
 cases S1 to S4, and a review of the signed-off design added the cases C1 to
 C6 and, for the hand-off, H1 to H5. The review of release 1.0 and of its
-first ECO added E1 to E3, Q1 to Q5 and V1 to V7 (section 5). Every fix is
-part of the specification.
+first ECO added E1 to E3, Q1 to Q5 and V1 to V7 (section 5), and the review
+of release 1.1 added F1 to F3 (section 6). Every fix is part of the
+specification.
 
 The column "Covered by" names the bench runs by their test and the physical
 items by the sign-off check that covers them. The column "Result" gives what
@@ -466,6 +467,33 @@ The findings below were made on release 1.1 and are answered for release 1.2.
      - Fix
      - Covered by
      - Result
+   * - F1
+     - Three cases of the quiet window were untested: a template write that
+       the core side takes at the run's first edge (edge 3), a write pending
+       at the closing core reset, and a core reset that falls after the quiet
+       synchronizer's first stage has taken the flag. Once written, the first
+       failed at 4 of 20 points on both releases: a write taken at edge 3 is
+       applied and ``TW_DROPPED`` stays 0, where the specification dropped and
+       flagged every write from the run's start. The proof that no template
+       write follows a BIST start had no standing bad input.
+     - minor
+     - The fault was in the specification. Release 1.1 was to keep release
+       1.0's behaviour outside the stream stop, the ``LOAD`` lock and writes
+       after the run's end, and release 1.0 applies a write taken at edge 3.
+       Sections 2.4, 8.1, 8.3 and 10.2 and the interface sections 5.2, 6, 7.1
+       and 9 now apply it and drop and flag every write from edge 4 until the
+       core reset. That write reaches the SRAMs at edge 5, before
+       ``A_BIST_EN`` rises, and the run overwrites it while ``LOAD`` stays
+       locked. The lock bound after a core reset and the retake rule now agree
+       with the design. RTL and layout are unchanged. The proof runs along one
+       trace from reset and fails on the release 1.0 crossing.
+     - ``template_at_start`` (edges 1 to 5), ``template_retake`` and
+       ``bist_flag_reset`` (R + 3) in ``bist_window``; ``make eco-mutants``;
+       ``make eco-proofs-fault``
+     - pass on release 1.1 from all zeros, all ones, two random starts and X;
+       ``template_at_start`` passes on release 1.0 too, the other two fail
+       there; 55 of 55 mutants caught; the proof's bad input fails on
+       ``no_write_after_bist`` at step 21,011 (run 017)
    * - F2
      - The ECO's goal of at most 200 rerouted nets was set from a trial that
        rerouted 132, and the release met it by one net, with no count of the
@@ -496,4 +524,5 @@ The findings below were made on release 1.1 and are answered for release 1.2.
        drives ``u_correlator0.product[100]`` is a NAND2 is its bad input.
      - ``make equiv-lane-final``, ``make equiv-lane-final-fault``
      - pass on the lane of release 1.1 in 3 s, and the bad input not
-       equivalent at ``res_x[0]``. Run by hand, not yet by ``make signoff``
+       equivalent at ``res_x[0]``; both run by ``make signoff`` from release
+       1.2 on
