@@ -273,10 +273,16 @@ edge.
 A ``clk_core`` reset alone loses every candidate in flight and every buffered
 event. The input stage counts beats from 0 again, the framing count returns to
 0, and the BIST state and ``mbist_done`` and ``mbist_fail`` clear. A template
-write that the register side still holds is taken again after the reset and
-writes the same word once more. The SRAM contents and ``CONTROL.LOAD`` are
-unchanged. The reset also ends the quiet window of a BIST run (section 4.2)
-and lifts the lock on ``LOAD`` within three ``clk_reg`` edges.
+write that the register side still holds, because it had not yet captured the
+acknowledge, is taken again after the reset and writes the same word once
+more. A write whose acknowledge the register side had captured is not taken
+again. If the reset asserts in the 2.6 ns before the lanes write such a word,
+the word is lost although ``reg_ack`` reported it applied, so a host that
+resets the core during a load must load every template again. The SRAM
+contents and ``CONTROL.LOAD`` are unchanged. The reset also ends the quiet
+window of a BIST run (section 4.2), and a write of 0 to ``LOAD`` takes effect
+again from the third ``clk_reg`` edge after ``rst_core_n`` falls (the fourth
+if it falls close to a ``clk_reg`` edge).
 
 A ``clk_reg`` reset alone sets ``CONTROL.LOAD`` to 1, so the dispatcher stops
 taking candidates, and clears ``ERROR``. Candidates already dispatched finish
@@ -297,9 +303,10 @@ the Farnham-EVP Interface Specification, section 6.
 ``CONTROL.LOAD`` is 1 after power-up, after a ``clk_reg`` reset and after a
 BIST run starts, and while the core side sees it at 1 the dispatcher hands no
 candidate to a lane. A template write is applied only if the core side sees
-``LOAD`` = 1, the block is idle and no BIST run has started since the last
-``clk_core`` reset. Otherwise it is dropped and ``ERROR.TW_DROPPED`` is set. An applied write reaches all four
-lanes in the same cycle.
+``LOAD`` = 1, the block is idle and the quiet flag of a BIST run is clear. The
+flag is set at a run's first edge and cleared by the next ``clk_core`` reset
+(section 4.2). Otherwise the write is dropped and ``ERROR.TW_DROPPED`` is set.
+An applied write reaches all four lanes in the same cycle.
 
 The host loads the templates as follows:
 
@@ -349,9 +356,12 @@ stage takes no beat, and ``FRAMING`` counts none. ``evt_valid`` rises at no
 edge of the window. An event already offered before the start stays offered
 with unchanged data until it is taken, and the chip's event formatter may take
 it as a valid event, because it was formed before the run. ``CONTROL.LOAD`` is
-locked at 1, so a write of 0 is acknowledged and has no effect, and every
-template write is dropped and flagged. The reload of step 6 therefore works
-only after the reset. The edges of the window and the bounds of the lock are
+locked at 1, so a write of 0 is acknowledged and has no effect. A template
+write that the core side takes at the run's first edge is applied, as in
+release 1.0, and reaches the SRAMs before the BIST takes them, and the run
+then overwrites it. Every template write taken from the next edge until the
+core reset is dropped and flagged. The reload of step 6 therefore works only
+after the reset. The edges of the window and the bounds of the lock are
 given in the Farnham-EVP Specification, section 10.2, and the outcome for a
 start at each edge of a beat or an event handshake in the Farnham-EVP
 Interface Specification, section 7.1.
@@ -548,46 +558,74 @@ does not use. The gaps in the rows hold filler cells (``sg13g2_fill_1`` to
 drop was analysed, so the block's dynamic drop and any need for decoupling
 on the chip side near the taps are not known.
 
-7 Layer density
-===============
+7 Fill and layer density
+========================
 
-The block ships without fill. The kit's density check was run on both GDS
-files of run 015, density rules only (run 014, on the same files), and its figures are listed
-below against the kit's rules. The window rules take squares of 800 um,
-400 um apart. GatPoly has a global minimum only, and TopMetal1 and TopMetal2
-have no window rule.
+The block is delivered filled, and the chip must draw no fill inside its
+outline. Both levels are filled by the stage of the Farnham-EVP Specification,
+section 17: the lane once in its own cell, so that the four placements are
+equal, and the top in its own cell around the lanes. The fill lies on the
+kit's filler datatype (22) of Activ and Metal1 to Metal5. GatPoly, TopMetal1
+and TopMetal2 are not filled. Every fill piece is floating.
 
-=========== ================ =============== ============ ============ ==========================
-Layer       Global min, max  Window min, max Lane         Top          Windows under the minimum
-=========== ================ =============== ============ ============ ==========================
-Activ       35%, 55%         25%, 65%        34.01%       32.95%       none
-GatPoly     15%              none            21.07%       21.13%       none
-Metal1      35%, 60%         25%, 75%        30.50%       28.78%       none
-Metal2      35%, 60%         25%, 75%        20.03%       18.97%       18 of 20 in the top, worst
-                                                                       14.07%
-Metal3      35%, 60%         25%, 75%        22.86%       21.67%       17 of 20, worst 16.39%
-Metal4      35%, 60%         25%, 75%        26.30%       24.32%       14 of 20, worst 19.26%
-Metal5      35%, 60%         25%, 75%        15.18%       14.32%       20 of 20, worst 11.30%
-TopMetal1   25%, 70%         none            30.46%       30.75%       none
-TopMetal2   25%, 70%         none            0.00%        59.50%       none
-=========== ================ =============== ============ ============ ==========================
+The densities of the block with its fill, from the fill stage of run 020, are
+listed below against the kit's rules and the plan's targets. The windows are
+squares of 800 um, 400 um apart, clipped at the outline.
 
-Activ and Metal1 to Metal5 are under their global minimum at both levels, and
-Metal2 to Metal5 under the window minimum. No layer and no window is over its
-maximum. The lane draws no TopMetal2, which the top draws over it.
+=========== ================ =============== ================ =================== ==============================
+Layer       Global min, max  Window min, max Target, global   Block, global       Block, windows
+=========== ================ =============== ================ =================== ==============================
+Activ       35%, 55%         25%, 65%        37% to 50%       38.11%              34.60% to 41.51%
+GatPoly     15%              none            18% minimum      21.13% (no fill)    19.51% to 23.71%
+Metal1      35%, 60%         25%, 75%        40% to 55%       45.08%              40.44% to 48.26%
+Metal2      35%, 60%         25%, 75%        37% to 55%       38.80%              29.64% to 44.44%
+Metal3      35%, 60%         25%, 75%        37% to 55%       38.67%              29.17% to 42.73%
+Metal4      35%, 60%         25%, 75%        40% to 55%       43.65%              34.73% to 48.79%
+Metal5      35%, 60%         25%, 75%        45% to 56%       52.15%              33.25% to 67.95%
+TopMetal1   25%, 70%         none            28% to 65%       30.76% (no fill)    27.58% to 35.85%
+TopMetal2   25%, 70%         none            28% to 65%       59.51% (no fill)    59.10% to 59.88%
+=========== ================ =============== ================ =================== ==============================
 
-Fill is left to the chip. The kit's filler, run on copies of both levels in
-run 014, lifted Activ to 35.32% in the top but left Metal2 to Metal5 at
-24.08%, 25.10%, 28.40% and 23.98%, with 17, 14, 5 and 19 windows still under
-25%, because its squares stand 1.5 to 2 um apart. Fill inside the block with
-that filler would therefore fail the same rules and still need new sign-off
-runs. The abstract obstructs Metal1 to TopMetal2 over the whole outline, so a
-fill step that reads it will not enter the block, and the chip must fill on
-the merged GDS, which carries no no-fill layer. The chip must fill Metal2 to
-Metal5 inside the block more densely than the filler's default, down to the
-rule's spacing of 0.42 um, or hold a waiver for the block. TopMetal2 leaves
-room for almost no fill and stays at 59.50%. The block's timing views hold no
-fill, so the block must be timed again with the chip's fill in place.
+The sign-off of the filled block runs the kit's density deck on the whole
+block, and its figures are those of the sign-off report. The lane alone
+reaches 36.21% on Metal2 and 36.62% on Metal3, because its SRAMs own Metal1 to
+Metal4 over a third of its area.
+
+7.1 Keep-offs and markers
+-------------------------
+
+Fill keeps inside the block's outline by the kit's fill-to-drawn spacing, so
+that the chip may route at minimum spacing along the outline. Around each pin
+the keep-off is wider, for the wire that lands on it. The same keep-offs hold
+inside each lane's outline.
+
+============================================ =================== ============
+Keep-off inside the outline                  Metal1 to Metal5    Activ
+============================================ =================== ============
+along the block's and each lane's outline    0.42 um             1.1 um
+around each pin                              2.0 um              1.1 um
+============================================ =================== ============
+
+TopMetal1 and TopMetal2 hold no fill. The block's top cell draws the kit's
+no-fill marker (datatype 23) over the whole outline on Activ, Metal1 to
+Metal5, TopMetal1 and TopMetal2. The GatPoly no-fill marker may not exceed
+400 um by 400 um in one piece, so it is drawn as squares of 399.5 um with gaps
+of 0.5 um over the outline. No GatPoly fill fits in a gap, since the kit's
+narrowest is 0.7 um, so the chip's poly fill cannot enter the outline. Neither
+GDS draws a ``prBoundary`` shape, so the chip's density deck judges the block
+within the chip's own boundary.
+
+7.2 Timing with the fill
+------------------------
+
+The extractor reads no fill, so the sign-off runs time the block without it.
+The fill's effect is bounded as the Farnham-EVP Specification, section 17.5,
+states: setup with the fill taken as grounded metal, hold without fill, each
+less the largest clock arrival move between the two, which is 16.8 ps at the
+slow corner and 6.3 ps at the fast one (run 020). Setup and hold are met with
+those bounds in every mode at both corners (section 2.5). The hand-off's setup
+views are written with grounded fill and its hold views without fill
+(section 8.2).
 
 8 Hand-off
 ==========

@@ -17,10 +17,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-# template_at_start is left out, since it fails on the unmutated RTL
 CASES = ["quiet_candidates", "load_lock", "bist_core_reset", "bist_reg_reset",
          "quiet_events", "quiet_end", "bist_reload", "bist_early_reset", "bist_flag_reset",
-         "template_retake"]
+         "template_retake", "template_at_start"]
 
 TREE = ["rtl", "tb", "model", "tests", "designs"]
 
