@@ -14,15 +14,17 @@ on the east edge, and the clocks, resets, register port, test pins and supply
 taps are on the south edge. The function, ports and registers are given in the
 Farnham-EVP Specification and the Farnham-EVP Interface Specification.
 
-This issue of the notes covers release 1.1, which is release 1.0 with one
-functional ECO of the top (the quiet window after a BIST start, section 4.2).
-Every figure below names the run it comes from. Run 018 is release 1.1: a
-clean rebuild of release 1.0, the ECO on its routed top, the sign-off and
-release runs and the hand-off set. Run 015 is release 1.0. The ECO added 16
-cells to the top and moved none, and the lane is byte-equal to release 1.0,
-so the figures of run 015 that this issue keeps (outline, pins, layers, clock
-tree, density) hold for release 1.1. The timing, power and grid figures are
-those of run 018.
+This issue of the notes covers release 1.2, which is release 1.1 with both
+levels filled to the kit's density rules (section 7). Release 1.1 is release
+1.0 with one functional ECO of the top (the quiet window after a BIST start,
+section 4.2). Every figure below names the run it comes from. Run 020 is
+release 1.2: a clean rebuild of releases 1.0 and 1.1, the fill of both
+levels, the sign-off and release runs and the hand-off set. Run 015 is
+release 1.0. The fill moved no cell, wire or via, the ECO added 16 cells to
+the top and moved none, and the lane's database is that of release 1.0, so
+the figures of run 015 that this issue keeps (outline, pins, layers, clock
+tree) hold for release 1.2. The timing, power and grid figures are those of
+run 020.
 
 1.1 Outline and orientation
 ---------------------------
@@ -210,26 +212,33 @@ at the slow corner, and the 80 ``clk_reg`` registers within 0.010 ns (run
 2.5 Timing results
 ------------------
 
-The worst slack of the flat timing of run 018, with the lanes as netlists, is
-listed below for each mode and corner. The worst setup path in func and
-mbist runs from the BIST start synchronizer through the stream stop to
-``cand_ready``, a path that the ECO added.
+The worst slack of the flat timing of run 020, with the lanes as netlists, is
+listed below for each mode and corner, without fill and with the fill taken
+as grounded metal. The bounds of the filled block take the largest clock
+arrival move between the two runs off both checks: setup with fill and hold
+without fill (Farnham-EVP Specification, section 17.5). The worst setup path
+in func and mbist runs from the BIST start synchronizer through the stream
+stop to ``cand_ready``, a path that the ECO added.
 
-====== ============ ============ ============
-Mode   Corner       Setup        Hold
-====== ============ ============ ============
-func   slow         +0.570 ns    +0.202 ns
-func   fast         +2.868 ns    +0.051 ns
-mbist  slow         +0.570 ns    +0.202 ns
-mbist  fast         +2.868 ns    +0.051 ns
-shift  slow         +3.475 ns    +0.202 ns
-shift  fast         +6.535 ns    +0.068 ns
-====== ============ ============ ============
+====== ============ ============ ============ ============ ========== ============ ============
+Mode   Corner       Setup        Setup,       Hold         Clock      Setup        Hold
+                    without fill with fill    without fill move       bound        bound
+====== ============ ============ ============ ============ ========== ============ ============
+func   slow         +0.570 ns    +0.462 ns    +0.202 ns    16.8 ps    +0.445 ns    +0.185 ns
+func   fast         +2.868 ns    +2.827 ns    +0.051 ns    6.3 ps     +2.821 ns    +0.045 ns
+mbist  slow         +0.570 ns    +0.462 ns    +0.202 ns    16.8 ps    +0.445 ns    +0.185 ns
+mbist  fast         +2.868 ns    +2.827 ns    +0.051 ns    6.3 ps     +2.821 ns    +0.045 ns
+shift  slow         +3.475 ns    +3.387 ns    +0.202 ns    16.8 ps    +3.370 ns    +0.185 ns
+shift  fast         +6.535 ns    +6.479 ns    +0.068 ns    6.3 ps     +6.473 ns    +0.062 ns
+====== ============ ============ ============ ============ ========== ============ ============
 
-The typical corner was timed only in the ECO's sign-off run of run 018, with
-the lanes as timing models, where func gives +1.979 ns of setup and +0.112 ns
-of hold slack and shift +5.476 ns and +0.181 ns. Timing is closed at the slow
-corner, and hold also at the fast corner.
+With fill the insertion delay at the slow corner is 2.475 ns against 2.465 ns,
+the skew 0.216 ns against 0.218 ns and the SRAM clock advance 0.836 to
+0.945 ns against 0.836 to 0.943 ns. The typical corner was timed only in the
+sign-off runs, with the lanes as timing models and without fill, where func
+gives +1.979 ns of setup and +0.112 ns of hold slack and shift +5.476 ns and
++0.181 ns. Timing is closed at the slow corner, and hold also at the fast
+corner.
 
 3 Resets
 ========
@@ -649,38 +658,49 @@ The SRAMs' fast view is characterized at -55 C.
 8.2 Files
 ---------
 
-``make eco-handoff`` writes the hand-off set of release 1.1 into one folder
-(``build/handoff_eco``) with a manifest, from the ECO's layout and sign-off
-run. ``make handoff`` still writes the set of release 1.0. The files are
-listed below.
+``make fill-handoff`` writes the hand-off set of release 1.2 into one folder
+(``build/handoff_fill``) with a manifest, from the fill stage and the sign-off
+runs of the filled levels. ``make eco-handoff`` and ``make handoff`` still
+write the sets of releases 1.1 and 1.0. The files of release 1.2 are listed
+below. Each parasitics file and timing view comes twice, as section 7.2
+describes: ``no_fill`` parasitics and ``hold`` views without fill, and
+``grounded_fill`` parasitics and ``setup`` views with the fill taken as
+grounded metal.
 
-==================================================== ============================================ ================
-File                                                 Content                                      Corner, mode
-==================================================== ============================================ ================
-``evp_top.gds``                                      layout of the whole block, with the lanes    none
-                                                     and the SRAM macros merged in
-``evp_top.lef``                                      abstract of the block (section 1)            none
-``evp_top.v``                                        netlist of the top, with the lanes as        none
-                                                     instances of ``evp_lane``
-``evp_top_{slow,typ,fast}.spef``                     sign-off parasitics of the top               one corner each
-``evp_top_{func,shift,mbist}.sdc``                   constraints of each mode, every value        one mode each
-                                                     resolved, each read alone
-``evp_top_{func,shift,mbist}_{slow,typ,fast}.lib``   timing model of the block                    mode and corner
-``evp_lane.gds``                                     layout of the lane                           none
-``evp_lane.lef``                                     abstract of the lane                         none
-``evp_lane.v``                                       netlist of the lane                          none
-``evp_lane_{slow,typ,fast}.spef``                    sign-off parasitics of the lane              one corner each
-``evp_lane_{slow,typ,fast}.lib``                     timing model of the lane, from its           one corner each,
-                                                     functional constraints                       func
-``evp_top_taps.csv``                                 tap map of section 6.1                       1.25 times the
-                                                                                                  workload power
-``reports/``                                         sign-off reports of both levels, the flat    none
-                                                     timing, the flat grid analysis with its
-                                                     drop map, the TopMetal2 spacing and
-                                                     channel checks
-``MANIFEST.txt``                                     every file with its kind, mode, corner,      none
-                                                     size, checksum and source, and the commit
-==================================================== ============================================ ================
+===================================================== ============================================ ================
+File                                                  Content                                      Corner, mode
+===================================================== ============================================ ================
+``evp_top.gds``                                       layout of the whole block with its fill,     none
+                                                      the filled lanes and the SRAM macros
+``evp_top.lef``                                       abstract of the block (section 1)            none
+``evp_top.v``                                         netlist of the top, with the lanes as        none
+                                                      instances of ``evp_lane``
+``evp_top_{slow,typ,fast}_{no_fill,grounded_fill}``   parasitics of the top (``.spef``)            one corner each
+``evp_top_{func,shift,mbist}.sdc``                    constraints of each mode, every value        one mode each
+                                                      resolved, each read alone
+``evp_top_{func,shift}_{slow,typ,fast}_{setup,hold}`` timing model of the block (``.lib``)         mode and corner
+``evp_lane.gds``                                      layout of the lane with its fill             none
+``evp_lane.lef``                                      abstract of the lane                         none
+``evp_lane.v``                                        netlist of the lane                          none
+``evp_lane_{slow,typ,fast}_{no_fill,grounded_fill}``  parasitics of the lane (``.spef``)           one corner each
+``evp_lane_{slow,typ,fast}_{setup,hold}``             timing view of the lane (``.lib``), from     one corner each,
+                                                      its functional constraints                   func
+``evp_top_taps.csv``                                  tap map of section 6.1                       1.25 times the
+                                                                                                   workload power
+``reports/``                                          sign-off reports of both filled levels,      none
+                                                      the density reports of the fill, the flat
+                                                      timing with and without fill and its
+                                                      bounds, the flat grid analysis with its
+                                                      drop map, the TopMetal2 spacing and
+                                                      channel checks
+``MANIFEST.txt``                                      every file with its kind, mode, corner,      none
+                                                      size, checksum and source, and the commit
+===================================================== ============================================ ================
+
+The views are written without the clock arrival move of section 7.2, so the
+chip's timing of the block should keep 16.8 ps of margin at the slow corner
+and 6.3 ps at the fast one on both checks. The typical corner's views have no
+bound of their own.
 
 Each timing model serves its own mode at its own corner, with the constraints
 of that mode. The func model times normal operation, the shift model scan
@@ -703,31 +723,35 @@ and SRAM Liberty of the corner.
 8.3 Open items
 --------------
 
-The following were not checked or stay open at run 018.
+The following were not checked or stay open at run 020.
 
-* The block ships unfilled and is under the kit's minimum density on Activ
-  and Metal1 to Metal5 (section 7).
+* With the fill kept 2.6 um off clock wires on their own and the next
+  layers, the extractor still reads clock nets up to 4 fF heavier with
+  grounded fill, and clock arrivals move by up to 16.8 ps. The bounds take
+  that move off both checks (section 7.2), but the fill is not beyond every
+  clock net's reach on every layer.
+* A floating fill piece between two signal wires couples them, which neither
+  bound covers.
+* A ``clk_core`` reset that asserts in the 2.6 ns between the register side
+  capturing a template write's acknowledge and the lanes writing the word
+  loses the word although ``reg_ack`` reported it applied (section 3.3). No
+  bench case covers it.
 * Only static drop was analysed. No dynamic drop figure exists.
 * The top's own drop in its sign-off run holds about 4.7 mV from the sign-off
   solver's mesh (section 6.2).
 * Scan capture was not timed, and no ATPG was run, so the block has no fault
   coverage figure.
-* The lane's timing views (``evp_lane_*.lib``) are written on the flow's own
-  extraction at nominal RC for every corner. The top's models and the flat
-  timing use the sign-off parasitics of each corner.
 * An event offered before a BIST start stays offered through the run until
   it is taken, as the stream rule requires. It was formed before the run, but
   the chip's event formatter should know that it may arrive during a BIST
   run (section 4.2).
-* The bench does not test a template write taken at the run's first edge, a
-  write pending at the closing core reset, or a core reset that falls after
-  the first stage of the quiet synchronizer has taken the flag.
 * Five mutants of the RTL that no test at the block's ports can show are
   answered by proofs, and the sign-off still counts them as survivors. Two of
   them change the lane only after a BIST run that no core reset has followed,
   while both streams are held quiet (section 4.2).
 * The lane's worst hold at the fast corner is +0.010 ns on the kit's cell
-  Liberty (run 016).
+  Liberty, and +0.008 ns with the lane's own clock arrival move under fill
+  (run 019).
 * The testbench lifts ``test_mode`` for 1 ns inside the power-up reset,
   because the simulator applies an asynchronous reset only on a falling edge
   (run 007). A gate-level simulation of the chip that starts from a random

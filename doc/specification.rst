@@ -1796,5 +1796,6 @@ database that the fill's sign-off reads. Against the release database the
 fill's sign-off keeps ports, netlist, clock tree, logic, placement, base
 layers, pins, pin order, outline, and the wires and vias of every via layer,
 TopMetal1 and TopMetal2. Metal1 to Metal5 hold the fill and are not compared,
-and the decks hold the GDS's wires and vias on them to the database. Activ
-fill lies in the GDS alone.
+and the decks hold the GDS's wires and vias on them to the database. The
+sign-off counts the fill as one rerouted net, so its goals allow one, and add
+no cell. Activ fill lies in the GDS alone.

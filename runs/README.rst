@@ -29,6 +29,8 @@ Run  Level and flow state     Stage         WNS (ns)  TNS (ns)   Hold (ns)   Ove
 016  lane, kit Liberty        sign-off      +0.610    0          +0.010      0                   0          as run 007
 017  top, functional ECO      sign-off      +0.522    0          +0.030      0                   0          16 cells added
 018  all, release 1.1        release       +0.522    0          +0.030      0                   0          as run 017
+019  both, fill               sign-off      +0.609    0          +0.010      0                   0          lane as run 007, filled
+020  all, release 1.2        release       +0.522    0          +0.030      0                   0          as run 017, filled
 ===  =======================  ============  ========  =========  ==========  ==================  =========  ======================
 
 The records are listed below.
@@ -68,6 +70,11 @@ The records are listed below.
   as an ECO on the routed release top, and its sign-off.
 * ``018-release-1.1.rst``: ``make signoff`` from a clean checkout with both
   releases, the release runs and the hand-off set of release 1.1.
+* ``019-fill.rst``: the fill's tool, three fill plans, the extraction with
+  grounded fill, the DRC repairs and the filled lane's sign-off.
+* ``020-release-1.2.rst``: ``make signoff`` from a clean checkout with all
+  three releases, the release runs of the filled levels and the hand-off set
+  of release 1.2.
 
 ``signoff.csv`` holds the figures of the recorded sign-off runs, and
 ``reports/`` short excerpts of the reports.
