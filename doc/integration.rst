@@ -378,7 +378,7 @@ Interface Specification, section 7.1.
 A ``clk_core`` reset during a run ends it at once, leaves the SRAM contents
 undefined and clears both outputs, and the templates must then be reloaded. A
 ``clk_reg`` reset during a run does not affect it. A pin held high through a
-reset starts no run. The check of the final netlists of run 018 ran the BIST
+reset starts no run. The check of the final netlists of run 020 ran the BIST
 in 10,267 cycles, and all ten SRAMs passed.
 
 5 Test
@@ -414,10 +414,11 @@ Every flip-flop is on a chain, and no chain mixes clocks. Chain i runs from
 four to a lane, so that chain i is chain i mod 4 of lane i div 4 (``u_lane0``
 to ``u_lane3``). The chains are listed below with their lengths and with the
 flip-flops next to their input and output pins, as traced in the final
-netlists of release 1.1 (run 018). The ECO put its four new flip-flops inside
+netlists of release 1.1, which the fill of release 1.2 leaves unchanged
+(run 020). The ECO put its four new flip-flops inside
 chains 18 and 19, between two neighbours, so that the ends are those of
 release 1.0. The scan
-simulation of run 018 shifted every chain with exactly these lengths and no
+simulation of run 020 shifted every chain with exactly these lengths and no
 inversion.
 
 ===== ============ ====== ======================================================= =======================================================
@@ -464,7 +465,7 @@ gate follows its functional enable, and so it would in a capture cycle with
 
 Func, mbist and shift are timed, in the sign-off run of each level at the
 slow, typical and fast corners and in the flat timing at the slow and fast
-corners (run 018). The scan simulation shifts every chain on the final
+corners (run 020). The scan simulation shifts every chain on the final
 netlists. Scan capture was not timed and has no constraint set, and no ATPG
 patterns were generated, so no fault coverage exists.
 
@@ -477,7 +478,8 @@ patterns were generated, so no fault coverage exists.
 The supply enters only through five ``VDD`` and five ``VSS`` taps on
 TopMetal2 at the south edge, each 29 um wide. The chip's core ring must join
 every tap. The taps are listed below with the current that each carries at
-1.25 times the workload's power, from the flat grid analysis of run 018. The
+1.25 times the workload's power, from the flat grid analysis of the filled build
+in run 020. The
 hand-off carries it as ``evp_top_taps.csv``.
 
 ====== ====== ========== ========== ======= ========== ======= =========
@@ -495,7 +497,8 @@ VSS_3  VSS    TopMetal2  1,358.18   0.00    1,387.18   9.90    22.25 mA
 VSS_4  VSS    TopMetal2  1,758.18   0.00    1,787.18   9.90    20.87 mA
 ====== ====== ========== ========== ======= ========== ======= =========
 
-The block draws 92.5 mW at the workload in the ECO's sign-off run of run 018,
+The block draws 92.5 mW at the workload in the filled block's sign-off run of
+run 020,
 which at 1.25 times and 1.08 V is 107.1 mA per rail. The grid was designed for the
 estimate of 250 mW, which at 1.25 times is 290 mA per rail and 58 mA per tap.
 
@@ -504,7 +507,7 @@ estimate of 250 mW, which at 1.25 times is 290 mA per rail and 58 mA per tap.
 
 The static drop limit is 2% of 1.08 V per rail at 1.25 times the power,
 21.6 mV, and it belongs to the block as a whole. The specification splits it
-into 0.75% for the lane and 1.25% for the top. The flat analysis of run 018,
+into 0.75% for the lane and 1.25% for the top. The flat analysis of run 020,
 at 1.25 times the workload's power, gives the drops below.
 
 ======= ================= ================= ================= ============
@@ -521,7 +524,7 @@ one potential and carry the tap currents of section 6.1. The drop of the ring
 up to the taps, and any difference between the taps of one net, falls in the
 chip's own budget and adds to the figures above.
 
-The ECO's sign-off run of run 018 reads 0.612% at the workload power on VSS
+The filled block's sign-off run of run 020 reads 0.612% at the workload power on VSS
 (6.61 mV) and 0.553% on VDD, within the top's share of 1.0% at the
 workload. About 4.7 mV of that reading comes from the sign-off solver's mesh,
 which feeds each TopMetal2 strap from its north end only, and not from the
@@ -535,7 +538,7 @@ and 8.98 mV on VSS, lies above the flat figures and within the limit.
 The current density limit is 70% of each layer's DCCURRENTDENSITY in the
 kit's technology LEF, with the cut limits read per um^2 of cut. The worst
 density on each layer and via at 1.25 times the workload's power, from the
-flat analysis of run 018, is listed below. The last column gives the share of
+flat analysis of run 020, is listed below. The last column gives the share of
 the 70% limit.
 
 =========== ===== ================= ================= ====== ========================
@@ -714,7 +717,7 @@ so the insertion delay of the block is inside them.
 The chip's floorplan, routing and timing need the abstract, the constraints
 and the models of the top, and its layout merge needs ``evp_top.gds``. The
 lane's files serve a timing run of the block with its lanes as netlists, as
-the flat timing of run 018 did. That run reads
+the flat timing of run 020 did. That run reads
 ``evp_top.v`` and ``evp_lane.v``, the top's parasitics for the top, and the
 lane's parasitics once for each lane by its instance path (``read_spef -path
 u_lane0`` to ``u_lane3``), with the constraints of the mode and the kit's cell

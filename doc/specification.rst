@@ -1698,7 +1698,10 @@ outline on Metal1 to Metal4. The free area is cut on a grid of 5 um squares
 with 0.42 um between them, and every part that cannot hold a 1 um square is
 dropped. Each piece is therefore 1 um to 5 um wide and 0.42 um from its
 neighbours, and fills narrow gaps between wires that a grid of whole squares
-would miss. Activ fill is cut the same way. No GatPoly fill is drawn, so none
+would miss. Where a neck or a staircase of a piece breaks the width or space
+rule, measured as the kit's deck measures it, the piece is cut around the
+fault on the 5 nm drawing grid, and dropped if still at fault after two cuts.
+Activ fill is cut the same way. No GatPoly fill is drawn, so none
 lies over Activ or Activ fill.
 
 17.3 Keep-offs
@@ -1716,7 +1719,7 @@ Keep-off                                    Metal1 to 5      Activ
 ==========================================  ===============  ================
 inside the block's and the lane's outline   0.42 um          1.1 um
 around each pin of either level             2.0 um           1.1 um
-top fill around a lane's outline            0.42 um          1.1 um
+top fill around a lane's outline            0.42 um          1.5 um
 ==========================================  ===============  ================
 
 The top draws no fill inside a lane's outline on Metal1 to TopMetal1, the
