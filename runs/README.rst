@@ -77,4 +77,5 @@ The records are listed below.
   of release 1.2.
 
 ``signoff.csv`` holds the figures of the recorded sign-off runs, and
-``reports/`` short excerpts of the reports.
+``reports/`` short excerpts of the reports, those of run 018 at its top and
+those of run 020 in ``reports/020/``.
