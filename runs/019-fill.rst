@@ -116,14 +116,14 @@ The flat block was timed on the sign-off netlists and parasitics of release
 and once without fill (``make fill-clock-arrivals``). Every clock arrival at
 every register and SRAM clock pin, early and late, was compared.
 
-========  ================  ============  ============  ========  ============  ===========
+========  ================  ============  =============  ========  ============  ===========
 Mode      Corner            Setup, fill   Hold, no fill  Move      Setup bound   Hold bound
-========  ================  ============  ============  ========  ============  ===========
-func      slow              +0.462 ns     +0.202 ns     16.8 ps   +0.445 ns     +0.185 ns
-func      fast              +2.827 ns     +0.051 ns     6.3 ps    +2.821 ns     +0.045 ns
-shift     slow              +3.387 ns     +0.202 ns     16.8 ps   +3.370 ns     +0.185 ns
-shift     fast              +6.479 ns     +0.068 ns     6.3 ps    +6.473 ns     +0.062 ns
-========  ================  ============  ============  ========  ============  ===========
+========  ================  ============  =============  ========  ============  ===========
+func      slow              +0.462 ns     +0.202 ns      16.8 ps   +0.445 ns     +0.185 ns
+func      fast              +2.827 ns     +0.051 ns      6.3 ps    +2.821 ns     +0.045 ns
+shift     slow              +3.387 ns     +0.202 ns      16.8 ps   +3.370 ns     +0.185 ns
+shift     fast              +6.479 ns     +0.068 ns      6.3 ps    +6.473 ns     +0.062 ns
+========  ================  ============  =============  ========  ============  ===========
 
 Without fill the block's setup was +0.570 ns at func/slow, so grounded fill
 costs it 0.108 ns. The worst setup path is the same in both runs, from the

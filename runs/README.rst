@@ -28,9 +28,9 @@ Run  Level and flow state     Stage         WNS (ns)  TNS (ns)   Hold (ns)   Ove
 015  both, release 1.0        release       +0.922    0          +0.038      0                   0          as run 007
 016  lane, kit Liberty        sign-off      +0.610    0          +0.010      0                   0          as run 007
 017  top, functional ECO      sign-off      +0.522    0          +0.030      0                   0          16 cells added
-018  all, release 1.1        release       +0.522    0          +0.030      0                   0          as run 017
+018  all, release 1.1         release       +0.522    0          +0.030      0                   0          as run 017
 019  both, fill               sign-off      +0.609    0          +0.010      0                   0          lane as run 007, filled
-020  all, release 1.2        release       +0.522    0          +0.030      0                   0          as run 017, filled
+020  all, release 1.2         release       +0.522    0          +0.030      0                   0          as run 017, filled
 ===  =======================  ============  ========  =========  ==========  ==================  =========  ======================
 
 The records are listed below.
