@@ -735,6 +735,8 @@ The following were not checked or stay open at run 020.
   clock net's reach on every layer.
 * A floating fill piece between two signal wires couples them, which neither
   bound covers.
+* Grounded fill costs the worst setup path 0.108 ns at func/slow (section
+  2.5). The worst paths' nets keep fill off on their own layer only.
 * A ``clk_core`` reset that asserts in the 2.6 ns between the register side
   capturing a template write's acknowledge and the lanes writing the word
   loses the word although ``reg_ack`` reported it applied (section 3.3). No
