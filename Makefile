@@ -240,26 +240,25 @@ include tb/proofs/proofs.mk
 
 .PHONY: signoff handoff
 
-# Every level from a clean checkout to GDS, the functional ECO on the routed
-# top and the fill of both levels, the sign-off command at each level, on the
-# ECO and on the filled block (each lane run first, since the top's levels
-# check reads it), then the project's own checks of what the command does not
-# measure.
-signoff: gds-lane lane-abstract gds-top eco eco-synth fill
+# Every level from a clean checkout to GDS and the fill of both levels, the
+# sign-off command at each level and on each filled level (each lane run
+# first, since the top's levels check reads it), then the project's own checks
+# of what the command does not measure.
+signoff: gds-lane lane-abstract gds-top fill
 	signoff run signoff/evp_lane.toml
 	signoff run signoff/evp_top.toml
-	signoff run signoff/evp_top_eco.toml
 	signoff run signoff/evp_lane_fill.toml
 	signoff run signoff/evp_top_fill.toml
 	$(MAKE) fill-checks fill-faults
 	$(MAKE) equiv-lane-final equiv-lane-final-fault
-	$(MAKE) eco-checks eco-mutants eco-mutants-fault
-	$(MAKE) check-sims check-sims-fault
+	$(MAKE) quiet-mutants quiet-mutants-fault quiet-proof-fault
+	$(MAKE) check-sims check-sims-fault check-mbist-streams check-mbist-streams-fault
 	$(MAKE) flat-timing flat-timing-fault
 	$(MAKE) check-ir-flat check-tm2-spacing check-channels check-grid-faults
 	$(MAKE) check-proofs check-proofs-fault
 
 include flow/handoff.mk
 include flow/density.mk
-include flow/eco.mk
+include flow/quiet.mk
 include flow/fill.mk
+include flow/releases.mk

@@ -59,7 +59,7 @@
       "+test=reset_transfer",
       "+test=reset_traffic",
       "+test=backpressure",
-      "+test=mbist",
+      "+test=bist_window",
       "+test=mbist_fault +sram_fault=u_lane0.u_sram0:state_coupling:160:22",
       "+test=mbist_fault +sram_fault=u_lane0.u_sram0:and_bridge:302:40",
       "+test=mbist_fault +sram_fault=u_event_buffer.g_half1.u_sram:stuck1:77:13"

@@ -68,8 +68,8 @@ endef
 $(LANE_FILL)/nets_slow.txt $(LANE_FILL)/nets_fast.txt: $(LANE_FILL)/nets_%.txt: $(LANE)/10_final.odb $(LANE_FILL)/stamps/nets
 	$(call fill_nets,$(LANE_FILL),$(LANE_FLOW)/setup.tcl,$(LANE)/10_final.odb,$*)
 
-$(TOP_FILL)/nets_slow.txt $(TOP_FILL)/nets_fast.txt: $(TOP_FILL)/nets_%.txt: $(ECO)/7_eco.odb $(TOP_FILL)/stamps/nets $(LANE_SLOW_VIEW)
-	$(call fill_nets,$(TOP_FILL),$(TOP_FLOW)/setup.tcl,$(ECO)/7_eco.odb,$*)
+$(TOP_FILL)/nets_slow.txt $(TOP_FILL)/nets_fast.txt: $(TOP_FILL)/nets_%.txt: $(TOP)/6_final.odb $(TOP_FILL)/stamps/nets $(LANE_SLOW_VIEW)
+	$(call fill_nets,$(TOP_FILL),$(TOP_FLOW)/setup.tcl,$(TOP)/6_final.odb,$*)
 
 %/nets.txt: %/nets_slow.txt %/nets_fast.txt
 	sort -u $^ > $@
@@ -95,9 +95,9 @@ $(LANE_FILL)/evp_lane.gds $(LANE_FILL)/evp_lane.def &: $(LANE)/final/evp_lane.gd
 
 # The top takes the filled lane into its lane cell and fills only its own
 # area around the lanes.
-$(TOP_FILL)/evp_top.gds $(TOP_FILL)/evp_top.def &: $(ECO)/final/evp_top.gds $(ECO)/final/evp_top.def \
+$(TOP_FILL)/evp_top.gds $(TOP_FILL)/evp_top.def &: $(TOP)/final/evp_top.gds $(TOP)/final/evp_top.def \
         $(LANE_FILL)/evp_lane.gds $(TOP_FILL)/nets.txt $(TOP_FILL)/stamps/fill
-	$(call fill_level,$(TOP_FILL),evp_top,$(ECO)/final/evp_top.gds,$(ECO)/final/evp_top.def,$(TOP_FILL_LEF),$(TOP_FLOW)/settings/fill.toml,--block evp_lane=$(LANE_FILL)/evp_lane.gds)
+	$(call fill_level,$(TOP_FILL),evp_top,$(TOP)/final/evp_top.gds,$(TOP)/final/evp_top.def,$(TOP_FILL_LEF),$(TOP_FLOW)/settings/fill.toml,--block evp_lane=$(LANE_FILL)/evp_lane.gds)
 
 # ------------------------------------------------------------------------------
 # Parasitics with grounded fill
@@ -170,14 +170,13 @@ fill-clock-arrivals: fill-flat-timing fill-flat-plain
 # The release checks again by sub-make on the filled DEFs and the fill
 # sign-off's power tables. Fill is floating metal and carries no current, so
 # the grid's figures equal the release's. Fill changes no netlist, so the
-# simulations run again on the release 1.1 netlists.
+# simulations run again on the routed netlists.
 FILL_CHECK = $(MAKE) --no-print-directory \
     GRID_BUILD=build/gridcheck_fill GRID_TOP_DEF=$(TOP_FILL)/evp_top.def GRID_LANE_DEF=$(LANE_FILL)/evp_lane.def \
     GRID_TOP_POWER=$(FILL_SIGNOFF_TOP)/power/instances.tsv GRID_LANE_POWER=$(FILL_SIGNOFF_LANE)/power/instances.tsv \
-    NETSIM=build/netsim_fill SIM_TOP_NETLIST=$(ECO)/final/evp_top.v SIM_LANE_NETLIST=$(LANE)/final/evp_lane.v \
-    SIM_RTL_CASES="$(sort $(wildcard $(ECO)/src/rtl/top/*.sv))"
+    NETSIM=build/netsim_fill SIM_TOP_NETLIST=$(TOP)/final/evp_top.v SIM_LANE_NETLIST=$(LANE)/final/evp_lane.v
 
-fill-checks: fill-clock-arrivals $(ECO)/src/patched
+fill-checks: fill-clock-arrivals
 	@test -s $(FILL_SIGNOFF_TOP)/power/instances.tsv || { echo "fill-checks: $(FILL_SIGNOFF_TOP)/power/instances.tsv is missing"; exit 1; }
 	@test -s $(FILL_SIGNOFF_LANE)/power/instances.tsv || { echo "fill-checks: $(FILL_SIGNOFF_LANE)/power/instances.tsv is missing"; exit 1; }
 	$(FILL_CHECK) check-ir-flat check-tm2-spacing check-channels

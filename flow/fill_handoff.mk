@@ -1,6 +1,6 @@
 # ==============================================================================
 # fill_handoff.mk
-# Hand-off set of the filled block, release 1.2
+# Hand-off set of the filled block
 # ==============================================================================
 
 .PHONY: fill-handoff fill-handoff-set fill-handoff-links check-fill-handoff check-fill-handoff-fault \
@@ -11,10 +11,10 @@ FILL_HANDOFF_CHECK ?= build/handoff_fill_check
 FILL_VIEWS         ?= $(FILL_HANDOFF_CHECK)/views
 FILL_GRID          ?= build/gridcheck_fill
 
-# The fill's grid check writes its own tap map. Without it the ECO's grid
+# The fill's grid check writes its own tap map. Without it the routed top's grid
 # reports are handed off, which the fill leaves valid because fill is
 # floating metal and carries no current.
-FILL_HANDOFF_GRID = $(if $(wildcard $(FILL_GRID)/tap_map.csv),$(FILL_GRID),$(ECO_GRID))
+FILL_HANDOFF_GRID = $(if $(wildcard $(FILL_GRID)/tap_map.csv),$(FILL_GRID),$(GRID_BUILD))
 
 # Set and checks
 fill-handoff: fill-handoff-set
@@ -30,7 +30,7 @@ FILL_HANDOFF_SPEF = $(foreach level,$(FILL_SIGNOFF_TOP) $(FILL_SIGNOFF_LANE) $(T
                     $(foreach corner,$(HANDOFF_CORNERS),$(level)/parasitics/$(corner).spef))
 
 FILL_HANDOFF_INPUTS = $(TOP_FILL)/evp_top.gds $(LANE_FILL)/evp_lane.gds \
-    $(ECO)/views/evp_top.lef $(LANE)/views/evp_lane.lef $(ECO)/final/evp_top.v $(LANE)/final/evp_lane.v \
+    $(TOP)/views/evp_top.lef $(LANE)/views/evp_lane.lef $(TOP)/final/evp_top.v $(LANE)/final/evp_lane.v \
     $(LANE)/views/func_views.sdc $(FILL_HANDOFF_SPEF) \
     $(FILL_SIGNOFF_TOP)/report.json $(FILL_SIGNOFF_LANE)/report.json \
     $(TOP_FILL)/evp_top_fill.rpt $(LANE_FILL)/evp_lane_fill.rpt \
@@ -41,15 +41,15 @@ FILL_HANDOFF_INPUTS = $(TOP_FILL)/evp_top.gds $(LANE_FILL)/evp_lane.gds \
 # Timing views
 # ------------------------------------------------------------------------------
 
-# The ECO's view recipes run again by sub-make in a folder of their own, once
+# The top's view recipes run again by sub-make in a folder of their own, once
 # on the sign-off parasitics without fill (hold) and once on the grounded-fill
-# parasitics (setup). Each folder holds a copy of the ECO's netlist. The
+# parasitics (setup). Each folder holds a copy of the top's netlist. The
 # parasitics and netlists are marked old, so that no rule of the fill stage
-# or the ECO is started from here.
+# or the top's flow is started from here.
 # $(call fill_views,FOLDER,TOP_PARASITICS,LANE_PARASITICS,OLD)
 fill_views = $(MAKE) --no-print-directory THREADS=$(HANDOFF_THREADS) PNR="$(PNR) -threads $(HANDOFF_THREADS)" \
-    ECO=$(1) ECO_SIGNOFF=$(2) LANE_SIGNOFF=$(3) \
-    $(addprefix -o ,$(1)/final/evp_top.v $(LANE)/final/evp_lane.v $(FILL_HANDOFF_SPEF) $(4)) eco-mode-views
+    TOP=$(1) TOP_SIGNOFF=$(2) LANE_SIGNOFF=$(3) \
+    $(addprefix -o ,$(1)/final/evp_top.v $(LANE)/final/evp_lane.v $(FILL_HANDOFF_SPEF) $(4)) mode-views-top
 
 # One constraint file per mode serves both views. It is resolved on the
 # parasitics without fill, as sign-off reads the block, and copied into the
@@ -94,18 +94,18 @@ fill-handoff-set:
 	@grep -q '^RESULT evp_top: 0 targets missed' $(TOP_FILL)/evp_top_fill.rpt \
 	    && grep -q '^RESULT evp_lane: 0 targets missed' $(LANE_FILL)/evp_lane_fill.rpt \
 	    || { echo "fill-handoff: the fill misses a density target"; exit 1; }
-	$(if $(filter $(FILL_GRID),$(FILL_HANDOFF_GRID)),,@echo "fill-handoff: $(FILL_GRID) holds no tap map, the grid reports come from $(ECO_GRID)")
+	$(if $(filter $(FILL_GRID),$(FILL_HANDOFF_GRID)),,@echo "fill-handoff: $(FILL_GRID) holds no tap map, the grid reports come from $(GRID_BUILD)")
 
 	@rm -rf $(FILL_VIEWS) && mkdir -p $(FILL_VIEWS)/hold/final $(FILL_VIEWS)/setup/final $(FILL_VIEWS)/setup/views $(FILL_VIEWS)/setup/logs
-	cp $(ECO)/final/evp_top.v $(FILL_VIEWS)/hold/final/
-	cp $(ECO)/final/evp_top.v $(FILL_VIEWS)/setup/final/
+	cp $(TOP)/final/evp_top.v $(FILL_VIEWS)/hold/final/
+	cp $(TOP)/final/evp_top.v $(FILL_VIEWS)/setup/final/
 	$(call fill_views,$(FILL_VIEWS)/hold,$(FILL_SIGNOFF_TOP),$(FILL_SIGNOFF_LANE))
 	cp $(foreach mode,$(TOP_MODES),$(FILL_VIEWS)/hold/views/evp_top_$(mode).sdc) $(FILL_VIEWS)/setup/views/
 	$(call fill_views,$(FILL_VIEWS)/setup,$(TOP_FILL),$(LANE_FILL),$(FILL_SETUP_SDC))
 	$(MAKE) --no-print-directory $(FILL_LANE_VIEWS)
 
 	@rm -rf $(FILL_HANDOFF) && mkdir -p $(FILL_HANDOFF)/reports
-	cp $(TOP_FILL)/evp_top.gds $(ECO)/views/evp_top.lef $(ECO)/final/evp_top.v $(FILL_HANDOFF)/
+	cp $(TOP_FILL)/evp_top.gds $(TOP)/views/evp_top.lef $(TOP)/final/evp_top.v $(FILL_HANDOFF)/
 	cp $(LANE_FILL)/evp_lane.gds $(LANE)/views/evp_lane.lef $(LANE)/final/evp_lane.v $(FILL_HANDOFF)/
 	for pair in $(HANDOFF_RC_CORNERS); do \
 	    corner=$${pair%%:*}; rc=$${pair#*:}; \
@@ -138,7 +138,7 @@ fill-handoff-set:
 
 	python3 scripts/handoff_manifest.py --folder $(FILL_HANDOFF) --views $(FILL_VIEWS)/hold/views --modes $(TOP_MODES) \
 	    --corners $(HANDOFF_RC_CORNERS) --top-signoff $(FILL_SIGNOFF_TOP) --lane-signoff $(FILL_SIGNOFF_LANE) \
-	    --top $(ECO) --lane $(LANE) --grid $(FILL_HANDOFF_GRID) \
+	    --top $(TOP) --lane $(LANE) --grid $(FILL_HANDOFF_GRID) \
 	    --fill-top $(TOP_FILL) --fill-lane $(LANE_FILL) --setup-views $(FILL_VIEWS)/setup/views --lane-views $(FILL_VIEWS)/lane \
 	    --sources $(foreach file,ir_flat.rpt ir_drop.png tm2_spacing.rpt channels.rpt,$(file)=$(FILL_HANDOFF_GRID)/$(file)) \
 	        evp_lane.signoff.json=$(FILL_SIGNOFF_LANE)/report.json evp_top.signoff.json=$(FILL_SIGNOFF_TOP)/report.json \
@@ -166,7 +166,7 @@ FILL_TYP_SPEF_hold     =
 
 # $(call fill_check,CHECK)
 fill_check = $(MAKE) --no-print-directory HANDOFF=$(FILL_HANDOFF_CHECK)/$(1)/set HANDOFF_CHECK=$(FILL_HANDOFF_CHECK)/$(1) \
-    HANDOFF_TOP=$(ECO) HANDOFF_BUILT="$(ECO_BUILT)" FLAT=$(FILL_FLAT_$(1)) \
+    HANDOFF_TOP=$(TOP) FLAT=$(FILL_FLAT_$(1)) \
     FLAT_TOP_OUT=$(FILL_SIGNOFF_TOP) FLAT_LANE_OUT=$(FILL_SIGNOFF_LANE) $(FILL_TYP_SPEF_$(1)) FILL_CHECK_KIND=$(1)
 
 # Links by the release names, each to a file of the set

@@ -28,11 +28,9 @@ step() {
     fi
 }
 
-# Function and lock at both levels and of the ECO's patched top
+# Function and lock at both levels
 step lane-function signoff run signoff/evp_lane.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff-lane
 step top-function  signoff run signoff/evp_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff-top
-step eco-source    make eco-src
-step eco-function  signoff run signoff/evp_top_eco.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff-eco
 
 # Lock and design of the filled levels, whose bench is the ones above
 step lane-fill-lock signoff run signoff/evp_lane_fill.toml --only lock,design --out build/ci/signoff-lane-fill

@@ -11,6 +11,29 @@ synth = "build/evp_top/synth/synth.v"
 def   = "build/evp_top/final/evp_top.def"
 gds   = "build/evp_top/final/evp_top.gds"
 
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+
+# The kit's cell Liberty, which the flat timing and the lane's sign-off read.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc   = "max"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc   = "nom"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc   = "min"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 # The kit's own Liberty for both SRAMs, since the flow platform's copy of the
 # 512x64 one gives A_DOUT a capacitance limit of 6.4e-14 pF. The bench's own
 # SRAM models follow the kit's function and can hold a fault chosen by a
@@ -104,6 +127,12 @@ scheme = "synchroniser"
 from   = ["u_reg_port.run_q"]
 to     = ["u_template_bus.u_run_sync.stage1"]
 reason = "CONTROL.LOAD is a level written by the host"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist.quiet_q"]
+to     = ["u_reg_port.u_quiet_sync.stage1"]
+reason = "the BIST quiet flag is a level that only a clk_core reset clears, synchronized on its own into clk_reg for the LOAD lock"
 
 [[crossing]]
 scheme = "static"

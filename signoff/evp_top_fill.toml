@@ -1,16 +1,16 @@
 # ==============================================================================
 # evp_top_fill.toml
-# Filled block sign-off, release 1.2
+# Filled block sign-off
 # ==============================================================================
 
 include = "signoff/evp_top_fill.limits.toml"
-design  = "designs/evp_top_eco.json"
+design  = "designs/evp_top.json"
 
-# The ECO's DEF with the top's metal fill added as its FILLS, and the GDS
+# The routed top's DEF with the top's metal fill added as its FILLS, and the GDS
 # with the fill of both levels. The extractor reads no fill, so timing here is
 # the block without fill, and the flat timing bounds the fill's effect.
 [files]
-synth = "build/evp_top_eco/synth/synth.v"
+synth = "build/evp_top/synth/synth.v"
 def   = "build/evp_top_fill/evp_top.def"
 gds   = "build/evp_top_fill/evp_top.gds"
 
@@ -24,7 +24,6 @@ extra_rules = true
 # ------------------------------------------------------------------------------
 
 # The kit's cell Liberty, which the flat timing and the lane's sign-off read.
-# The release 1.0 configuration took the flow platform's older copy.
 [[corner]]
 name = "slow_1p08V_125C"
 role = "slow"
@@ -54,12 +53,12 @@ lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p3
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
-model = ["build/evp_top_eco/src/tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
-model = ["build/evp_top_eco/src/tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "evp_lane"
@@ -232,7 +231,7 @@ to_ns    = "traffic_end_ns"
 # layer and both top metals must be equal, and the decks hold the GDS's wires
 # and vias to this database.
 [frozen]
-start  = "build/evp_top_eco/final/evp_top.def"
+start  = "build/evp_top/final/evp_top.def"
 keep   = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 

@@ -15,6 +15,7 @@ module evp_event_buffer (
   output logic        evt_valid,
   output logic [63:0] evt_data,
   input  logic        evt_ready,
+  input  logic        streams_stop,
 
   input  logic        mbist_enable,
   input  logic [8:0]  mbist_addr,
@@ -99,12 +100,17 @@ module evp_event_buffer (
   // reaches the memory enables
   logic        prefetch_clk;
   logic [63:0] evt_data_q;
+  logic        offer_blocked;
+
+  // After a BIST start an empty prefetch register offers nothing more, while
+  // an event already offered waits to be taken
+  assign offer_blocked = streams_stop & ~evt_valid_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       evt_valid_q <= 1'b0;
     end else begin
-      evt_valid_q <= read_pending_q | (evt_valid_q & ~evt_ready);
+      evt_valid_q <= (read_pending_q | (evt_valid_q & ~evt_ready)) & ~offer_blocked;
     end
   end
 

@@ -12,6 +12,7 @@ module evp_input_stage (
   input  logic         cand_last,
   input  logic [63:0]  cand_data,
   output logic         cand_ready,
+  input  logic         streams_stop,
 
   output logic         beat_valid,
   output logic [1:0]   beat_index,
@@ -30,6 +31,7 @@ module evp_input_stage (
   // ---------------------------------------------------------------------------
 
   logic       ready_q;
+  logic       ready;
   logic [1:0] beat_count_q;
   logic       discarding_q;
   logic       full_q;
@@ -42,7 +44,10 @@ module evp_input_stage (
   logic discard_end;
   logic full_next;
 
-  assign accept      = cand_valid & ready_q;
+  // A BIST start hides the ready register from the port and from the
+  // framing logic alike, so that a held beat is neither taken nor counted.
+  assign ready       = ready_q & ~streams_stop;
+  assign accept      = cand_valid & ready;
   assign store       = accept & ~discarding_q;
   assign good_last   = store & cand_last & (beat_count_q == 2'd3);
   assign short_last  = store & cand_last & (beat_count_q != 2'd3);
@@ -84,7 +89,7 @@ module evp_input_stage (
     end
   end
 
-  assign cand_ready = ready_q;
+  assign cand_ready = ready;
 
   // ---------------------------------------------------------------------------
   // Assembly slices

@@ -12,6 +12,8 @@ module evp_mbist (
   output logic       mbist_done,
   output logic       mbist_fail,
   output logic       bist_active,
+  output logic       streams_stop,
+  output logic       streams_quiet,
 
   output logic       mbist_enable,
   output logic [8:0] mbist_addr,
@@ -223,6 +225,25 @@ module evp_mbist (
   assign mbist_value      = value_q;
   assign mbist_background = bus_background_q;
   assign bist_active      = (state_q != IDLE);
+
+  // ---------------------------------------------------------------------------
+  // Quiet window
+  // ---------------------------------------------------------------------------
+
+  // Set by every start and cleared only by the core reset. The stop takes
+  // begin_run as well, so that it already holds at the run's first edge.
+  logic quiet_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet_q <= 1'b0;
+    end else if (begin_run) begin
+      quiet_q <= 1'b1;
+    end
+  end
+
+  assign streams_stop  = begin_run | quiet_q;
+  assign streams_quiet = quiet_q;
 
   // ---------------------------------------------------------------------------
   // Result

@@ -15,6 +15,7 @@ module evp_reg_port (
   output logic [31:0] reg_rdata,
 
   input  logic        mbist_start,
+  input  logic        core_quiet,
   input  logic        core_idle,
   input  logic        core_run,
   input  logic        core_mbist_done,
@@ -78,6 +79,35 @@ module evp_reg_port (
   assign start_rise = start_sync & ~start_seen_q;
 
   // ---------------------------------------------------------------------------
+  // LOAD lock
+  // ---------------------------------------------------------------------------
+
+  // The core's quiet flag holds the lock from shortly after the start until
+  // the next core reset, and survives a clk_reg reset. At the core's period
+  // the flag has crossed two edges after start_rise, and start_hold_q covers
+  // the edge between.
+  logic quiet_sync;
+  logic start_hold_q;
+  logic load_lock;
+
+  evp_sync #(.WIDTH(1), .RESET(1'b0)) u_quiet_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (core_quiet),
+    .data_out (quiet_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_hold_q <= 1'b0;
+    end else begin
+      start_hold_q <= start_rise;
+    end
+  end
+
+  assign load_lock = start_hold_q | quiet_sync;
+
+  // ---------------------------------------------------------------------------
   // Request decode
   // ---------------------------------------------------------------------------
 
@@ -108,7 +138,7 @@ module evp_reg_port (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_q <= 1'b0;
-    end else if (start_rise) begin
+    end else if (start_rise | load_lock) begin
       run_q <= 1'b0;
     end else if (control_write) begin
       run_q <= ~write_bit;

@@ -52,7 +52,7 @@ module evp_template_bus (
   input  logic        run,
 
   input  logic        block_idle,
-  input  logic        bist_active,
+  input  logic        bist_quiet,
   output logic        core_run,
   output logic        tw_valid,
   output logic [10:0] tw_addr,
@@ -163,7 +163,7 @@ module evp_template_bus (
   );
 
   assign take  = request_sync & (ack_q == 2'b00);
-  assign apply = take & ~run_sync & block_idle & ~bist_active;
+  assign apply = take & ~run_sync & block_idle & ~bist_quiet;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin

@@ -87,6 +87,8 @@ module evp_top (
   logic         sums_valid;
   logic [15:0]  patch_sum;
   logic [23:0]  patch_energy;
+  logic         streams_stop;
+  logic         streams_quiet;
 
   evp_input_stage u_input_stage (
     .clk                (clk_core),
@@ -96,6 +98,7 @@ module evp_top (
     .cand_last          (cand_last),
     .cand_data          (cand_data),
     .cand_ready         (cand_ready),
+    .streams_stop       (streams_stop),
     .beat_valid         (beat_valid),
     .beat_index         (beat_index),
     .beat_last          (beat_last),
@@ -357,6 +360,7 @@ module evp_top (
     .evt_valid        (evt_valid),
     .evt_data         (evt_data),
     .evt_ready        (evt_ready),
+    .streams_stop     (streams_stop),
     .mbist_enable     (mbist_enable),
     .mbist_addr       (mbist_addr),
     .mbist_write      (mbist_write),
@@ -378,6 +382,8 @@ module evp_top (
     .mbist_done       (mbist_done),
     .mbist_fail       (mbist_fail),
     .bist_active      (bist_active),
+    .streams_stop     (streams_stop),
+    .streams_quiet    (streams_quiet),
     .mbist_enable     (mbist_enable),
     .mbist_addr       (mbist_addr),
     .mbist_write      (mbist_write),
@@ -422,6 +428,7 @@ module evp_top (
     .reg_ack           (reg_ack),
     .reg_rdata         (reg_rdata),
     .mbist_start       (mbist_start),
+    .core_quiet        (streams_quiet),
     .core_idle         (core_idle_q),
     .core_run          (core_run),
     .core_mbist_done   (mbist_done),
@@ -450,7 +457,7 @@ module evp_top (
     .request_dropped (tw_dropped),
     .run             (run),
     .block_idle      (block_idle),
-    .bist_active     (bist_active),
+    .bist_quiet      (streams_quiet),
     .core_run        (core_run),
     .tw_valid        (tw_valid),
     .tw_addr         (tw_addr),

@@ -13,7 +13,7 @@ module template_bus_reset (
   input  logic [31:0] request_data,
   input  logic        run,
   input  logic        block_idle,
-  input  logic        bist_active
+  input  logic        bist_quiet
 );
 
   logic        request_ready [2];
@@ -57,7 +57,7 @@ module template_bus_reset (
     .request_dropped (request_dropped[0]),
     .run             (run),
     .block_idle      (block_idle),
-    .bist_active     (bist_active),
+    .bist_quiet      (bist_quiet),
     .core_run        (core_run[0]),
     .tw_valid        (tw_valid[0]),
     .tw_addr         (tw_addr[0]),
@@ -79,7 +79,7 @@ module template_bus_reset (
     .request_dropped (request_dropped[1]),
     .run             (run),
     .block_idle      (block_idle),
-    .bist_active     (bist_active),
+    .bist_quiet      (bist_quiet),
     .core_run        (core_run[1]),
     .tw_valid        (tw_valid[1]),
     .tw_addr         (tw_addr[1]),

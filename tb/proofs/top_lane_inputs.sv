@@ -61,6 +61,7 @@ module top_lane_inputs (
   logic       mbist_enable;
   logic       enable_q1;
   logic       enable_q2;
+  logic       bist_seen;
 
   proof_start u_first (.first(first));
 
@@ -85,6 +86,12 @@ module top_lane_inputs (
       enable_q1 <= mbist_enable;
       enable_q2 <= enable_q1;
     end
+  end
+
+  // Set once the BIST controller has left IDLE, until the next core reset
+  always_ff @(posedge clk_core or negedge lane_reset_n[0]) begin
+    if (!lane_reset_n[0])                bist_seen <= 1'b0;
+    else if (dut.u_mbist.state_q != 3'd0) bist_seen <= 1'b1;
   end
 
   assign held = 8'(outstanding[0]) + 8'(outstanding[1]) + 8'(outstanding[2]) + 8'(outstanding[3])
@@ -121,6 +128,7 @@ module top_lane_inputs (
     if (!first) begin
       if (dut.tw_valid) write_after_bist: assert (!mbist_enable && !enable_q1 && !enable_q2);
       lane_bist_in_run: assert (!mbist_enable || dut.u_mbist.state_q != 3'd0);
+      no_write_after_bist: assert (!dut.tw_valid || !bist_seen);
     end
   end
 
@@ -142,6 +150,8 @@ module top_lane_inputs (
                                    && (dut.u_mbist.delay_q < 3'd3 || !enable_q2)));
       write_outside_run: assert (!dut.tw_valid || dut.u_mbist.state_q == 3'd0
                                  || (dut.u_mbist.state_q == 3'd1 && dut.u_mbist.delay_q == 3'd0));
+      quiet_in_run: assert (dut.u_mbist.state_q == 3'd0 || dut.u_mbist.quiet_q);
+      quiet_after_bist: assert (!bist_seen || dut.u_mbist.quiet_q);
     end
   end
 
