@@ -15,25 +15,28 @@
 // yet taken the request, a high sample already inside its synchronizer can
 // still arrive, and the core then writes the held word. That is the host's
 // own word and never a cleared one, and the host's retry writes it again. If
-// the core has taken the request, ack_q stays high until the core sees the
-// request low, which takes at most three clk_core cycles (two synchronizer
+// the core has taken the request, ack_q rises two edges after the take and
+// stays high until the core sees the request low, which takes at most five
+// clk_core cycles after the take (the verdict's two stages, two synchronizer
 // stages and ack_q). The acknowledge synchronizer of the register side has no
 // reset and samples through the reset, which lasts at least eight clk_reg
 // cycles, so after the release it reads the true acknowledge. A new request
 // starts only while it reads 00, so the acknowledge of an old transfer is
 // never taken for a new one.
 //
-// clk_core reset alone during a transfer. The request synchronizer, ack_q and
-// tw_valid clear. If the register side has not seen the acknowledge, it still
-// holds the request, and the core takes it again at the third edge after the
-// reset, writes the same word (or drops it) and acknowledges, which completes
-// the transfer. If the register side has seen the acknowledge, its
-// synchronizer did so within two clk_reg cycles of ack_q rising and request_q
-// fell at the next edge, at most 120 ns after ack_q rose. The reset came after
-// ack_q rose and lasts at least sixteen clk_core cycles (136 ns) plus the two
-// release cycles of the reset synchronizer, so the core leaves reset seeing
-// the request low, takes nothing and keeps the acknowledge low, which ends
-// the transfer.
+// clk_core reset alone during a transfer. The request synchronizer, the
+// verdict in flight, ack_q and tw_valid clear. ack_q rises at the edge at
+// which the lanes write an applied word, so a reset before that edge cuts
+// both the write and the acknowledge. The register side then still holds the
+// request, and the core takes it again at the third edge after the reset,
+// writes the same word (or drops it) and acknowledges, which completes the
+// transfer. If the register side has seen the acknowledge, the lanes had
+// written the word, its synchronizer did so within two clk_reg cycles of
+// ack_q rising and request_q fell at the next edge, at most 120 ns after
+// ack_q rose. The reset came after ack_q rose and lasts at least sixteen
+// clk_core cycles (136 ns) plus the two release cycles of the reset
+// synchronizer, so the core leaves reset seeing the request low, takes
+// nothing and keeps the acknowledge low, which ends the transfer.
 
 module evp_template_bus (
   input  logic        clk_reg,
@@ -142,6 +145,8 @@ module evp_template_bus (
   logic        run_sync;
   logic        take;
   logic        apply;
+  logic [1:0]  verdict_q;
+  logic [1:0]  verdict_delay_q;
   logic        tw_valid_q;
   logic        write_clk;
   logic [10:0] tw_addr_q;
@@ -162,14 +167,28 @@ module evp_template_bus (
     .data_out (run_sync)
   );
 
-  assign take  = request_sync & (ack_q == 2'b00);
+  // The verdict follows the word to the lanes' write edge, the second edge
+  // after the take, and only then becomes the acknowledge. An acknowledge
+  // that the register side can capture therefore means the lanes have
+  // written the word. No take starts while one is in flight.
+  assign take  = request_sync & (ack_q == 2'b00) & (verdict_q == 2'b00) & (verdict_delay_q == 2'b00);
   assign apply = take & ~run_sync & block_idle & ~bist_quiet;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
+      verdict_q       <= 2'b00;
+      verdict_delay_q <= 2'b00;
+    end else begin
+      verdict_q       <= take ? {~apply, apply} : 2'b00;
+      verdict_delay_q <= verdict_q;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       ack_q <= 2'b00;
-    end else if (take) begin
-      ack_q <= {~apply, apply};
+    end else if (verdict_delay_q != 2'b00) begin
+      ack_q <= verdict_delay_q;
     end else if (!request_sync) begin
       ack_q <= 2'b00;
     end
