@@ -255,6 +255,7 @@ signoff: gds-lane lane-abstract gds-top fill
 	$(MAKE) check-sims check-sims-fault check-mbist-streams check-mbist-streams-fault
 	$(MAKE) flat-timing flat-timing-fault
 	$(MAKE) check-ir-flat check-tm2-spacing check-channels check-grid-faults
+	$(MAKE) check-outline-layers check-outline-layers-fault
 	$(MAKE) check-proofs check-proofs-fault
 
 include flow/handoff.mk

@@ -77,3 +77,34 @@ check-grid-faults: grid-python
 	$(call expect_grid_failure,tm2_too_close,python3 scripts/tm2_spacing_check.py --def $(GRID_CASES)/tm2_too_close.def --tech-lef $(GRID_TECH_LEF) --report $(GRID_BUILD)/faults/tm2.rpt,^1 violations)
 	$(call expect_grid_failure,wide_channel,$(GRID_CHANNEL_CASE) --top-def $(GRID_CASES)/lanes_wide_channel.def,is 40.00 um wide)
 	$(call expect_grid_failure,missing_def,$(GRID_IR_CASE) --top-def $(GRID_CASES)/absent.def --estimate-mw 0.2 --out $(GRID_BUILD)/faults/absent,is missing)
+
+# ------------------------------------------------------------------------------
+# Layers inside the outlines
+# ------------------------------------------------------------------------------
+
+.PHONY: check-outline-layers check-outline-layers-fault
+
+OUTLINE_BUILD ?= build/outline
+OUTLINE_LANE  ?= $(or $(LANE),build/evp_lane)/final/evp_lane
+OUTLINE_TOP   ?= $(or $(TOP),build/evp_top)/final/evp_top
+OUTLINE_FILLED ?= $(or $(LANE_FILL),build/evp_lane_fill)/evp_lane $(or $(TOP_FILL),build/evp_top_fill)/evp_top
+
+# Every layer of both levels' GDS, routed and filled, measured against each
+# level's outline.
+check-outline-layers:
+	@mkdir -p $(OUTLINE_BUILD)
+	@for layout in $(OUTLINE_LANE) $(OUTLINE_TOP) $(OUTLINE_FILLED); do \
+	    report=$(OUTLINE_BUILD)/$$(echo $$layout | tr / _).rpt; \
+	    python3 scripts/check_floorplan.py --gds $$layout.gds --def $$layout.def > $$report \
+	        || { cat $$report; exit 1; }; \
+	    echo "$$layout: $$(tail -n 1 $$report)"; \
+	done
+
+# The lane's GDS with one NWell shape 0.24 um past the west edge must fail.
+check-outline-layers-fault:
+	@mkdir -p $(OUTLINE_BUILD)
+	python3 tests/cases/floorplan/shape_past_outline.py $(OUTLINE_LANE).gds $(OUTLINE_BUILD)/past_outline.gds
+	! python3 scripts/check_floorplan.py --gds $(OUTLINE_BUILD)/past_outline.gds --def $(OUTLINE_LANE).def \
+	    > $(OUTLINE_BUILD)/past_outline.rpt
+	grep -q '^31/0 .* FAIL$$' $(OUTLINE_BUILD)/past_outline.rpt
+	@echo "check-outline-layers-fault: NWell past the outline fails as it must"

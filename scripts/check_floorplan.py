@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # check_floorplan.py
-# Placed lane held to its floorplan and scan targets
+# Placed lane held to its floorplan and scan targets, layers to the outline
 # ==============================================================================
 
 import argparse
@@ -18,6 +18,9 @@ UTILIZATION_ABOVE = 0.10
 
 ORIENTATION_NAMES = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
 PIN_EDGE_AT_BOTTOM = {"N", "FN"}
+
+# Shapes are drawn on a 5 nm grid, so anything past the outline is a fault.
+OUTLINE_TOLERANCE = 0.0005
 
 
 def read_settings(folder):
@@ -101,6 +104,52 @@ def read_def(path):
                 routed_layers=routed_layers, special_vias=special_vias)
 
 
+def read_die(path):
+    with open(path) as handle:
+        head = handle.read(1 << 20)
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", head).group(1))
+    return [float(v) / scale for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", head).groups()]
+
+
+def check_layers(gds_path, def_path):
+    """Bounding box of every layer of a GDS against the outline of its DEF."""
+    import klayout.db
+
+    die = read_die(def_path)
+    layout = klayout.db.Layout()
+    layout.read(gds_path)
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        print(f"FAIL {gds_path} has {len(tops)} top cells")
+        return 1
+    top = tops[0]
+    print(f"outline of {top.name} ({die[0]:.3f}, {die[1]:.3f}) to ({die[2]:.3f}, {die[3]:.3f}) um")
+    print(f"{'layer':<10} {'x min':>10} {'y min':>10} {'x max':>10} {'y max':>10} {'past':>7}")
+    failures = 0
+    layers = 0
+    for index in sorted(layout.layer_indexes(), key=lambda i: (layout.get_info(i).layer, layout.get_info(i).datatype)):
+        box = top.dbbox_per_layer(index)
+        if box.empty():
+            continue
+        layers += 1
+        info = layout.get_info(index)
+        past = max(die[0] - box.left, die[1] - box.bottom, box.right - die[2], box.top - die[3])
+        mark = ""
+        if past > OUTLINE_TOLERANCE:
+            failures += 1
+            mark = "  FAIL"
+        print(f"{info.layer}/{info.datatype:<7} {box.left:10.3f} {box.bottom:10.3f} {box.right:10.3f} {box.top:10.3f} "
+              f"{max(past, 0.0):7.3f}{mark}")
+    if not layers:
+        print(f"FAIL {gds_path} holds no shapes")
+        return 1
+    if failures:
+        print(f"check_floorplan: {failures} layers reach past the outline of {top.name}")
+        return 1
+    print(f"check_floorplan: all {layers} layers of {top.name} lie inside the outline")
+    return 0
+
+
 def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
@@ -108,9 +157,14 @@ def overlap(a, b):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--settings", required=True)
-    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--settings")
+    parser.add_argument("--lef", nargs="+")
+    parser.add_argument("--gds", help="check only that every layer of this GDS lies inside the DEF's outline")
     args = parser.parse_args()
+    if args.gds:
+        return check_layers(args.gds, args.def_path)
+    if not args.settings or not args.lef:
+        parser.error("--settings and --lef are required without --gds")
 
     settings = read_settings(args.settings)
     sizes, routing_layers = read_lef_sizes(args.lef)

@@ -13,9 +13,8 @@ source $root_dir/flow/lib/stage.tcl
 # Kit
 # ------------------------------------------------------------------------------
 
-# The layout uses the flow platform's technology and cell views, which
-# sign-off reads too. The SRAM's timing comes from the kit, because the
-# platform's copy gives A_DOUT a capacitance limit of 6.4e-14 pF.
+# The layout uses the flow platform's technology and cell LEF, which sign-off
+# reads too. All timing comes from the kit's own Liberty, as in sign-off.
 set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram     RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -27,11 +26,11 @@ set kit_lef [list \
 
 set corners {slow fast}
 set liberty [dict create \
-    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib] \
-    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                $kit/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib] \
-    typ  [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    typ  [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                $kit/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib]]
 
 # Repairs and the clock tree keep to plain cells. Clock gates come only
