@@ -51,6 +51,11 @@ LANE_SETUP    := $(LANE_FLOW)/setup.tcl flow/lib/stage.tcl $(LANE_SDC) $(wildcar
 LANE_SETTINGS  = $(addprefix $(LANE_FLOW)/settings/,$(addsuffix .tcl,$(1)))
 MULTIPLIERS   ?= 8
 
+# A trial build places this many spare groups at each level, and an empty
+# value every group that the distance of the specification needs.
+SPARE_GROUPS  ?=
+export SPARE_GROUPS
+
 .PHONY: synth-lane ci-lane place-lane equiv-lane lane-def lane-abstract count-lane count-units \
         check-floorplan-lane cts-lane route-lane final-lane gds-lane
 
@@ -77,7 +82,7 @@ $(LANE)/stamps/pdn: FORCE
 	$(call content_stamp,$(LANE_SETUP) $(call LANE_SETTINGS,pdn) $(LANE_FLOW)/pdn.tcl $(wildcard tools/hooks/pdn.tcl),$(TOOL_VERSIONS))
 
 $(LANE)/stamps/place: FORCE
-	$(call content_stamp,$(LANE_SETUP) $(call LANE_SETTINGS,place route) $(LANE_FLOW)/place.tcl flow/lib/scan.tcl $(wildcard tools/hooks/scan.tcl tools/hooks/global.tcl tools/hooks/stitch.tcl tools/hooks/detail.tcl),$(TOOL_VERSIONS))
+	$(call content_stamp,$(LANE_SETUP) $(call LANE_SETTINGS,place route spares) $(LANE_FLOW)/place.tcl flow/lib/scan.tcl flow/lib/spares.tcl $(wildcard tools/hooks/scan.tcl tools/hooks/global.tcl tools/hooks/stitch.tcl tools/hooks/detail.tcl),SPARE_GROUPS=$(SPARE_GROUPS) $(TOOL_VERSIONS))
 
 $(LANE)/stamps/checks: FORCE
 	$(call content_stamp,$(LANE_SETUP) flow/lib/checks.tcl $(LANE_FLOW)/checks.tcl,$(TOOL_VERSIONS))

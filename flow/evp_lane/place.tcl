@@ -5,6 +5,8 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $root_dir/flow/lib/scan.tcl
+source $root_dir/flow/lib/spares.tcl
+source $flow_dir/settings/spares.tcl
 
 set block_layers [list $routing_layer_min-$routing_layer_max]
 
@@ -59,8 +61,10 @@ switch $::env(FLOW_STEP) {
         }
 
         repair_timing -setup
+        spares_insert
         detailed_placement
         check_placement
+        spares_verify
         estimate_parasitics -placement
         report_stage 7_placed
         save_stage 7_placed
