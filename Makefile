@@ -55,9 +55,11 @@ MULTIPLIERS   ?= 8
 # value every group that the distance of the specification needs.
 SPARE_GROUPS  ?=
 export SPARE_GROUPS
+LANE_SPARES_PLACED := $(LANE)/spares/evp_lane_placed.tsv
+LANE_SPARES        := $(LANE)/final/evp_lane_spares.tsv
 
 .PHONY: synth-lane ci-lane place-lane equiv-lane lane-def lane-abstract count-lane count-units \
-        check-floorplan-lane cts-lane route-lane final-lane gds-lane
+        check-floorplan-lane check-floorplan-spares-bad cts-lane route-lane final-lane gds-lane
 
 synth-lane: $(LANE)/synth/synth.v
 ci-lane: $(LANE)/reports/ci_checks.ok
@@ -150,14 +152,25 @@ $(LANE)/reports/ci_checks.ok: $(LANE)/6_stitched.odb $(LANE)/stamps/checks
 equiv-lane: $(LANE)/6_stitched.odb $(LANE)/synth/synth.v
 	$(call equivalence,evp_lane,$(LANE_RTL),MULTIPLIERS=$(MULTIPLIERS),$(LANE)/6_stitched.odb,$(LANE)/synth/stages,$(LANE)/equivalence,$(LANE_LIBERTY),scan_out,scan_en=0,clk_core)
 
-check-floorplan-lane: $(LANE)/evp_lane.def
+check-floorplan-lane: $(LANE)/evp_lane.def $(LANE_SPARES_PLACED)
 	python3 scripts/check_floorplan.py --def $< --settings $(LANE_FLOW)/settings \
-	    --lef $(TECH_LEF) $(CELL_LEF) $(call SRAM_LEF,$(LANE_SRAM))
+	    --lef $(TECH_LEF) $(CELL_LEF) $(call SRAM_LEF,$(LANE_SRAM)) --spare-map $(LANE_SPARES_PLACED)
 
 # The checker must reject a layout that breaks the floorplan rules.
 check-floorplan-bad:
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan/bad_lane.def \
 	    --settings $(LANE_FLOW)/settings --lef $(TECH_LEF) $(CELL_LEF) $(call SRAM_LEF,$(LANE_SRAM))
+
+# With the spare flops of the map left out, a functional flop taken off its
+# chain must still fail the scan targets.
+check-floorplan-spares-bad: $(LANE)/evp_lane.def $(LANE_SPARES_PLACED)
+	@if python3 scripts/check_floorplan.py --def $< --settings $(LANE_FLOW)/settings \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(call SRAM_LEF,$(LANE_SRAM)) --spare-map $(LANE_SPARES_PLACED) \
+	    --fault-off-chain 1 > $(LANE)/spares/fault_off_chain.log 2>&1; then \
+	    echo "check-floorplan-spares-bad: passed with a flop off its chain"; exit 1; fi
+	@grep -q 'scan flops are in no chain' $(LANE)/spares/fault_off_chain.log \
+	    || { echo "check-floorplan-spares-bad: failed for another reason"; tail -5 $(LANE)/spares/fault_off_chain.log; exit 1; }
+	@grep -E '^(fault|FAIL)' $(LANE)/spares/fault_off_chain.log
 
 # ------------------------------------------------------------------------------
 # Views
@@ -216,11 +229,56 @@ count-lane:
 
 -include flow/evp_top/top.mk
 
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+.PHONY: count-spares count-spares-fault
+
+# Each map lists a level's spare cells as placed. Written from the routed
+# layout, it shows that every spare that placement inserted is still there
+# and still unused.
+TOP_SPARES_PLACED := $(TOP)/spares/evp_top_placed.tsv
+TOP_SPARES        := $(TOP)/final/evp_top_spares.tsv
+
+# $(call spare_map,LEVEL,BUILD,DEF,MAP)
+spare_map = python3 scripts/spare_map.py --level $(1) --inserted $(2)/spares/inserted.tsv --def $(3) \
+            --lef $(CELL_LEF) --out $(4)
+
+$(LANE_SPARES_PLACED): $(LANE)/evp_lane.def
+	$(call spare_map,evp_lane,$(LANE),$<,$@)
+
+$(LANE_SPARES): $(LANE)/final/evp_lane.def
+	$(call spare_map,evp_lane,$(LANE),$<,$@)
+
+$(TOP_SPARES_PLACED): $(TOP)/evp_top.def
+	$(call spare_map,evp_top,$(TOP),$<,$@)
+
+$(TOP_SPARES): $(TOP)/final/evp_top.def
+	$(call spare_map,evp_top,$(TOP),$<,$@)
+
+count-spares: $(LANE)/final/evp_lane.def $(TOP)/final/evp_top.def
+	$(call spare_map,evp_lane,$(LANE),$(LANE)/final/evp_lane.def,$(LANE_SPARES))
+	$(call spare_map,evp_top,$(TOP),$(TOP)/final/evp_top.def,$(TOP_SPARES))
+
+# The count must fail on the routed lane less its first spare flop.
+count-spares-fault: $(LANE)/final/evp_lane.def
+	@mkdir -p $(LANE)/spares/fault
+	grep -v '^ *- spare_00_00 ' $< > $(LANE)/spares/fault/evp_lane.def
+	@if $(call spare_map,evp_lane,$(LANE),$(LANE)/spares/fault/evp_lane.def,$(LANE)/spares/fault/map.tsv) \
+	    > $(LANE)/spares/fault/count.log 2>&1; then echo "count-spares-fault: passed without spare_00_00"; exit 1; fi
+	@grep -q '^FAIL spare_00_00 (sg13g2_sdfrbp_1) is missing' $(LANE)/spares/fault/count.log \
+	    || { echo "count-spares-fault: failed for another reason"; tail -5 $(LANE)/spares/fault/count.log; exit 1; }
+	@echo "count-spares-fault: failed as it must"; grep -E '^(FAIL|total)' $(LANE)/spares/fault/count.log
+
 # Cells and registers per unit at synthesis, and what placement added, for
-# both levels.
-count-units: $(LANE)/synth/synth.v $(LANE)/final/evp_lane.v $(TOP)/synth/synth.v $(TOP)/final/evp_top.v
-	python3 scripts/unit_counts.py --level evp_lane --placed $(LANE)/final/evp_lane.v $(LANE)/synth/synth.v
-	python3 scripts/unit_counts.py --level evp_top --placed $(TOP)/final/evp_top.v $(TOP)/synth/synth.v
+# both levels, with the spare cells of each level's map counted apart.
+count-units: $(LANE)/synth/synth.v $(LANE)/final/evp_lane.v $(TOP)/synth/synth.v $(TOP)/final/evp_top.v \
+    $(LANE_SPARES) $(TOP_SPARES)
+	python3 scripts/unit_counts.py --level evp_lane --placed $(LANE)/final/evp_lane.v \
+	    --spare-map $(LANE_SPARES) $(LANE)/synth/synth.v
+	python3 scripts/unit_counts.py --level evp_top --placed $(TOP)/final/evp_top.v \
+	    --spare-map $(TOP_SPARES) $(TOP)/synth/synth.v
 
 include tools/sim.mk
 

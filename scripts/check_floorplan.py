@@ -150,6 +150,16 @@ def check_layers(gds_path, def_path):
     return 0
 
 
+def read_spare_map(path):
+    if not Path(path).is_file():
+        raise SystemExit(f"check_floorplan: spare cell map {path} is missing")
+    lines = Path(path).read_text().splitlines()
+    header = lines[0].split("\t") if lines else []
+    if header[:2] != ["instance", "cell"]:
+        raise SystemExit(f"check_floorplan: {path} is no spare cell map")
+    return [tuple(line.split("\t")[:2]) for line in lines[1:] if line]
+
+
 def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
@@ -160,6 +170,8 @@ def main():
     parser.add_argument("--settings")
     parser.add_argument("--lef", nargs="+")
     parser.add_argument("--gds", help="check only that every layer of this GDS lies inside the DEF's outline")
+    parser.add_argument("--spare-map", help="spare cells of the level, whose flops stay off the chains")
+    parser.add_argument("--fault-off-chain", type=int, help="take the middle flop of this chain off it")
     args = parser.parse_args()
     if args.gds:
         return check_layers(args.gds, args.def_path)
@@ -312,18 +324,32 @@ def main():
     # Scan chains
     # ------------------------------------------------------------------------------
 
-    pin_net = {}
-    for net, connections in design["nets"].items():
-        for instance, pin in connections:
-            pin_net[(instance, pin)] = net
-    loads = {}
-    for net, connections in design["nets"].items():
-        loads[net] = connections
-
     scan_masters = set(tcl_list(settings["scan_twins"])[1::2])
     flops = {name for name, parts in design["components"].items() if parts[0] in scan_masters}
     first_stage = settings["synchronizer_first"].replace("*", ".*")
     chains = int(settings["scan_chains"])
+
+    # The spare flops of the map stay off the chains; every other scan flop
+    # must be on one.
+    spares = set()
+    if args.spare_map:
+        for name, cell in read_spare_map(args.spare_map):
+            if design["components"].get(name, ("",))[0] != cell:
+                fail(f"spare {name} ({cell}) of the map is not in the layout")
+            elif name in flops:
+                spares.add(name)
+
+    pin_net = {}
+    loads = {}
+
+    def index_nets():
+        pin_net.clear()
+        loads.clear()
+        for net, connections in design["nets"].items():
+            loads[net] = connections
+            for instance, pin in connections:
+                pin_net[(instance, pin)] = net
+
     def follow(net, port):
         """The next scan flop behind a net, through buffers and inverters, with the inversions on the way."""
         queue, visited, found, reached = [(net, 0)], set(), None, False
@@ -344,38 +370,64 @@ def main():
                     queue.append((pin_net.get((instance, "Y")), inversions + 1))
         return found, reached
 
-    seen = set()
-    lengths = []
-    for chain in range(chains):
+    def trace(chain):
+        """Flops of one chain in order, whether it reaches its port, and its inversions."""
         port = f"{settings['scan_out_port']}[{chain}]"
         net = pin_net.get(("PIN", f"{settings['scan_in_port']}[{chain}]"))
-        count = 0
-        inverted = 0
-        last = None
-        reached = False
+        members, inverted, reached = [], 0, False
         while net is not None:
             found, reached = follow(net, port)
             if found is None or reached:
                 break
             flop, inversions = found
             inverted += inversions % 2
-            if flop in seen:
-                fail(f"flop {flop} sits in two chains")
+            if flop in members:
                 break
-            seen.add(flop)
-            count += 1
-            last = flop
+            members.append(flop)
             net = pin_net.get((flop, "Q"))
+        return members, reached, inverted
+
+    index_nets()
+
+    # Bad input: the middle flop of a chain leaves it, and the flop after it
+    # takes over its scan input, so the chain still runs from port to port.
+    if args.fault_off_chain is not None:
+        members, _, _ = trace(args.fault_off_chain)
+        if len(members) < 3:
+            fail(f"chain {args.fault_off_chain} is too short to take a flop off")
+        else:
+            victim, after = members[len(members) // 2], members[len(members) // 2 + 1]
+            entry = pin_net[(victim, "SCD")]
+            design["nets"][entry].remove((victim, "SCD"))
+            design["nets"][pin_net[(after, "SCD")]].remove((after, "SCD"))
+            design["nets"][entry].append((after, "SCD"))
+            index_nets()
+            print(f"fault: {victim} taken off chain {args.fault_off_chain}, {after} takes its scan input")
+
+    seen = set()
+    lengths = []
+    for chain in range(chains):
+        port = f"{settings['scan_out_port']}[{chain}]"
+        members, reached, inverted = trace(chain)
+        twice = [flop for flop in members if flop in seen]
+        if twice:
+            fail(f"flop {twice[0]} sits in two chains")
+        seen.update(members)
         if not reached:
             fail(f"chain {chain} does not reach {port}")
-        if last and re.fullmatch(first_stage, last.replace("\\", "")):
-            fail(f"chain {chain} ends on the synchronizer stage {last}")
-        lengths.append(count)
+        if members and re.fullmatch(first_stage, members[-1].replace("\\", "")):
+            fail(f"chain {chain} ends on the synchronizer stage {members[-1]}")
+        lengths.append(len(members))
         if inverted:
             print(f"chain {chain} inverts between {inverted} pairs of flops")
-    print(f"scan chains {lengths}, {len(flops)} scan flops")
-    if len(seen) != len(flops):
-        fail(f"{len(flops) - len(seen)} scan flops are in no chain")
+    functional = flops - spares
+    print(f"scan chains {lengths}, {len(functional)} scan flops, {len(spares)} spare flops left out")
+    chained_spares = sorted(seen & spares)
+    if chained_spares:
+        fail(f"{len(chained_spares)} spare flops of the map sit in a chain, such as {chained_spares[0]}")
+    unchained = sorted(functional - seen)
+    if unchained:
+        fail(f"{len(unchained)} scan flops are in no chain, such as {unchained[0]}")
     if lengths and max(lengths) - min(lengths) > 2:
         fail(f"chains of {lengths} flops are not balanced")
 

@@ -58,29 +58,54 @@ def count(netlist, level):
     return cells, registers, macros
 
 
-# Cells of each kind (master less its drive strength), filler left out
-def kinds(netlist):
+# Cells of each kind (master less its drive strength), filler left out, and
+# the cells of the spare map apart
+def kinds(netlist, spares=()):
     masters = Counter()
-    for master, _ in INSTANCE.findall(open(netlist).read()):
-        if not master.startswith("RM_") and not FILLER.match(master):
-            masters[re.sub(r"_\d+$", "", master)] += 1
-    return masters
+    spare_masters = Counter()
+    for master, name in INSTANCE.findall(open(netlist).read()):
+        if master.startswith("RM_") or FILLER.match(master):
+            continue
+        kind = re.sub(r"_\d+$", "", master)
+        if name.lstrip("\\") in spares:
+            spare_masters[kind] += 1
+        else:
+            masters[kind] += 1
+    return masters, spare_masters
 
 
-def report_placed(synthesized, placed):
-    before = kinds(synthesized)
-    after = kinds(placed)
-    print(f"placed cells {sum(after.values())}, synthesized {sum(before.values())}, change by kind:")
+def read_spare_map(path):
+    lines = open(path).read().splitlines()
+    if not lines or lines[0].split("\t")[:2] != ["instance", "cell"]:
+        raise SystemExit(f"unit_counts: {path} is no spare cell map")
+    return {line.split("\t")[0] for line in lines[1:] if line}
+
+
+def report_placed(synthesized, placed, spares):
+    before, _ = kinds(synthesized)
+    after, spare_kinds = kinds(placed, spares)
+    print(f"placed cells {sum(after.values())} of the function and {sum(spare_kinds.values())} spare, "
+          f"synthesized {sum(before.values())}, change of the function by kind:")
     changes = {kind: after[kind] - before[kind] for kind in set(before) | set(after)}
     for kind, change in sorted(changes.items(), key=lambda item: (-abs(item[1]), item[0])):
         if change:
             print(f"  {kind:<24} {change:>+8}")
+    if spares:
+        print("spare cells by kind:")
+        for kind, count in sorted(spare_kinds.items()):
+            print(f"  {kind:<24} {count:>8}")
+    if sum(spare_kinds.values()) != len(spares):
+        print(f"unit_counts: {len(spares)} cells in the spare map, {sum(spare_kinds.values())} in {placed}",
+              file=sys.stderr)
+        return 1
+    return 0
 
 
 def main():
     parser = argparse.ArgumentParser(description="cells and registers per unit")
     parser.add_argument("--level", required=True, choices=sorted(UNITS))
     parser.add_argument("--placed", help="final netlist, compared by cell kind")
+    parser.add_argument("--spare-map", help="spare cells of the final netlist, counted apart")
     parser.add_argument("netlist")
     options = parser.parse_args()
 
@@ -96,7 +121,8 @@ def main():
     print(f"{'total':<28} {sum(cells.values()):>8} {sum(registers.values()):>10}")
     print(f"{'SRAM macros':<28} {macros:>8}")
     if options.placed:
-        report_placed(options.netlist, options.placed)
+        spares = read_spare_map(options.spare_map) if options.spare_map else set()
+        return report_placed(options.netlist, options.placed, spares)
     return 0
 
 

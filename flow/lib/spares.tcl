@@ -183,7 +183,7 @@ proc spares_insert {} {
         foreach inst $members {
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
-                if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+                if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
                 if {[$mterm getName] in $::spare_high_pins} {
                     lappend high $iterm
                 } else {
