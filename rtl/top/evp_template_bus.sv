@@ -11,31 +11,32 @@
 // completion once the acknowledge is low again.
 //
 // clk_reg reset alone during a transfer. request_q clears at once and the
-// holding registers keep the host's address and data. If the core has not
-// yet taken the request, a high sample already inside its synchronizer can
-// still arrive, and the core then writes the held word. That is the host's
-// own word and never a cleared one, and the host's retry writes it again. If
-// the core has taken the request, ack_q rises two edges after the take and
-// stays high until the core sees the request low, which takes at most five
-// clk_core cycles after the take (the verdict's two stages, two synchronizer
-// stages and ack_q). The acknowledge synchronizer of the register side has no
-// reset and samples through the reset, which lasts at least eight clk_reg
-// cycles, so after the release it reads the true acknowledge. A new request
-// starts only while it reads 00, so the acknowledge of an old transfer is
-// never taken for a new one.
+// holding registers keep the host's address and data. If the core has not yet
+// taken the request, a high sample already inside its synchronizer can still
+// arrive, and the core then writes the held word. That is the host's own word
+// and never a cleared one, and the host's retry writes it again. If the core
+// has taken the request, ack_q rises two edges after the take and stays high
+// until the core sees the request low. It is low again at most five clk_core
+// edges after the request falls (a take at the second, ack_q rising at the
+// fourth and falling at the fifth). The acknowledge synchronizer of the
+// register side has no reset and samples through the reset, which lasts at
+// least eight clk_reg cycles, so after the release it reads the true
+// acknowledge. A new request starts only while it reads 00, so the acknowledge
+// of an old transfer is never taken for a new one.
 //
 // clk_core reset alone during a transfer. The request synchronizer, the
 // verdict in flight, ack_q and tw_valid clear. ack_q rises at the edge at
-// which the lanes write an applied word, so a reset before that edge cuts
-// both the write and the acknowledge. The register side then still holds the
+// which the lanes write an applied word, so a reset before that edge cuts both
+// the write and the acknowledge. The register side then still holds the
 // request, and the core takes it again at the third edge after the reset,
 // writes the same word (or drops it) and acknowledges, which completes the
-// transfer. If the register side has seen the acknowledge, the lanes had
-// written the word, its synchronizer did so within two clk_reg cycles of
-// ack_q rising and request_q fell at the next edge, at most 120 ns after
-// ack_q rose. The reset came after ack_q rose and lasts at least sixteen
-// clk_core cycles (136 ns) plus the two release cycles of the reset
-// synchronizer, so the core leaves reset seeing the request low, takes
+// transfer. A reset after that edge but before the register side has seen the
+// acknowledge has the word written twice. If the register side has seen the
+// acknowledge, the lanes had written the word, its synchronizer did so within
+// two clk_reg cycles of ack_q rising and request_q fell at the next edge, at
+// most 120 ns after ack_q rose. The reset came after ack_q rose and lasts at
+// least sixteen clk_core cycles (136 ns) plus the two release cycles of the
+// reset synchronizer, so the core leaves reset seeing the request low, takes
 // nothing and keeps the acknowledge low, which ends the transfer.
 
 module evp_template_bus (
