@@ -195,10 +195,13 @@ $(LANE)/evp_lane_routed.png: $(LANE)/final/evp_lane.def
 
 # Each corner's timing view is written in a session of its own, from the
 # constraints less set_driving_cell, which would count the port driver twice.
-LANE_CORNERS := slow fast typ
+LANE_CORNERS   := slow fast typ
+LANE_FLOW_SPEF  = $(LANE)/parasitics/$(1).spef
 export LANE_VIEW_STAGE ?= 10_final
 
+.PHONY: lane-parasitics
 lane-abstract: $(LANE)/views/evp_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE)/views/evp_lane_$(corner).lib)
+lane-parasitics: $(foreach corner,$(LANE_CORNERS),$(call LANE_FLOW_SPEF,$(corner)))
 
 $(LANE)/views/func_views.sdc: $(LANE)/stamps/synth
 	@mkdir -p $(@D)
@@ -208,8 +211,26 @@ $(LANE)/views/evp_lane.lef: $(LANE)/$(LANE_VIEW_STAGE).odb $(LANE)/stamps/views
 	@mkdir -p $(@D)
 	$(call layout_step,$(LANE),$(LANE_FLOW)/views.tcl,views_lef,lef)
 
-$(LANE)/views/evp_lane_%.lib: $(LANE)/$(LANE_VIEW_STAGE).odb $(LANE)/views/func_views.sdc $(LANE)/stamps/views
+# The final lane's views read the lane's own extraction of their corner,
+# never the sign-off folder, which each sign-off run empties.
+$(LANE)/views/evp_lane_%.lib: $(LANE)/$(LANE_VIEW_STAGE).odb $(LANE)/views/func_views.sdc $(LANE)/stamps/views \
+    $(if $(filter 10_final,$(LANE_VIEW_STAGE)),$(LANE)/parasitics/%.spef)
 	$(call layout_step,$(LANE),$(LANE_FLOW)/views.tcl,views_$*,$*)
+
+# Each corner is extracted from the final DEF by OpenROAD, which sign-off
+# runs, with sign-off's rules and capacitance scaling. The router's own
+# extraction of the same DEF read 3.7% more capacitance.
+LANE_EXTRACTOR ?= openroad -no_init -no_splash
+
+$(LANE)/stamps/parasitics: FORCE
+	$(call content_stamp,$(LANE_SETUP) $(LANE_FLOW)/parasitics.tcl,$(shell $(firstword $(LANE_EXTRACTOR)) -version) $(TECH_LEF))
+
+$(LANE)/parasitics/%.spef: $(LANE)/final/evp_lane.def $(LANE)/stamps/parasitics
+	@mkdir -p $(@D) $(LANE)/logs
+	FLOW_BUILD=$(LANE) FLOW_THREADS=$(THREADS) FLOW_STEP=$* \
+	$(LANE_EXTRACTOR) -exit $(LANE_FLOW)/parasitics.tcl > $(LANE)/logs/parasitics_$*.log 2>&1 \
+	    || { tail -20 $(LANE)/logs/parasitics_$*.log; exit 1; }
+	@grep -h '^parasitics:' $(LANE)/logs/parasitics_$*.log
 
 # ------------------------------------------------------------------------------
 # Cell counts

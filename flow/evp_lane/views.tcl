@@ -21,7 +21,6 @@ if {$::env(FLOW_STEP) eq "lef"} {
         read_liberty $lib
     }
     read_db $::env(FLOW_BUILD)/$stage.odb
-    read_parasitics_model
 
     # Behind the tree the port budgets count from the registers' mean arrival.
     set ::clock_tree_built [expr {$stage ne "7_placed"}]
@@ -29,11 +28,22 @@ if {$::env(FLOW_STEP) eq "lef"} {
     if {$::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }
-    if {$stage in {7_placed 8_cts}} {
-        estimate_parasitics -placement
-    } else {
-        extract_for_timing views_$corner
+
+    # The final lane is timed on its own extraction of this corner, made
+    # with sign-off's rules and scaling. Earlier stages have only estimates.
+    switch $stage {
+        7_placed - 8_cts {
+            read_parasitics_model
+            estimate_parasitics -placement
+        }
+        10_final {
+            read_spef $::env(FLOW_BUILD)/parasitics/$corner.spef
+        }
+        default {
+            error "views: no parasitics for the stage $stage"
+        }
     }
 
     write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+    puts "views: ${design}_$corner.lib from $stage"
 }
