@@ -37,15 +37,15 @@ set liberty [dict create \
 dict set liberty typ [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                            $kit/sg13g2_sram/lib/${sram_cell}_typ_1p20V_25C.lib]
 
-# Without the lane's timing views the lanes are boxes with pins only, and
-# paths into and out of them are not timed.
+# Each corner's lane view comes from the lane's own extraction of that
+# corner. Without it the lanes would be boxes with pins only and paths into
+# and out of them untimed, so a missing view stops the step.
 foreach corner [dict keys $liberty] {
     set view $lane_views/evp_lane_$corner.lib
-    if {[file exists $view]} {
-        dict lappend liberty $corner $view
-    } else {
-        puts "setup: no lane timing view for the $corner corner"
+    if {![file exists $view]} {
+        error "setup: no lane timing view for the $corner corner in $lane_views"
     }
+    dict lappend liberty $corner $view
 }
 
 set rc_script $platform/setRC.tcl
