@@ -114,9 +114,11 @@ Access                              ``reg_ack``
 read of any address                 in the cycle after the taking edge
 write to 0x8000 and above           in the cycle after the taking edge
 write to 0x0800..0x7FFF             in the cycle after the taking edge
-template write, 0x0000..0x07FF      after the template crossing completes, within
-                                    12 ``clk_reg`` cycles while the ``clk_core``
-                                    logic is out of reset
+template write, 0x0000..0x07FF      after the template crossing completes, in the
+                                    seventh or eighth cycle after the taking edge
+                                    at the nominal periods while the ``clk_core``
+                                    logic is out of reset (specification, section
+                                    8.3)
 =================================== ==============================================
 
 A template write that is taken while the ``clk_core`` logic is in reset waits
@@ -277,16 +279,19 @@ three ``clk_reg`` cycles. A ``clk_reg`` reset does not change it.
 ===============================
 
 A template write crosses from ``clk_reg`` to ``clk_core`` in a four-phase
-handshake. Its phases are listed below.
+handshake. Its phases are listed below. The specification, section 8.3, gives
+the edge of each step.
 
 ====== ========================================================= ========================================
 Phase  Register side                                             Core side
 ====== ========================================================= ========================================
 A      request taken, holding registers loaded, request raised
 B      request high                                              request in the synchronizer
-C      request high                                              request seen, write applied or dropped,
-                                                                 acknowledge and outcome raised
-D      request high, acknowledge in the synchronizer             acknowledge high
+C      request high                                              request taken, write applied or dropped,
+                                                                 an applied word on its way to the lanes
+D      request high, acknowledge in the synchronizer             acknowledge and outcome raised at the
+                                                                 edge at which the lanes write an applied
+                                                                 word, two edges after the take
 E      acknowledge seen, outcome recorded, ``reg_ack`` given,    acknowledge high
        request lowered
 F      request low                                               request low in the synchronizer
@@ -302,12 +307,12 @@ is the word the host sent.
 Phase  Outcome of a ``clk_reg`` reset
 ====== ==================================================================================
 A, B   The request falls. If the core side has already captured it, the core side
-       completes phase C with the held address and data, and the write is applied
-       or dropped by the rule of section 5.2. Otherwise nothing is written. No
-       ``reg_ack`` is given, and no flag is recorded.
-C, D   The write has been applied or dropped. No ``reg_ack`` is given, the outcome is
-       not recorded and ``ERROR`` is cleared. The core side lowers its acknowledge
-       once it sees the request low.
+       completes phases C and D with the held address and data, and the write is
+       applied or dropped by the rule of section 5.2. Otherwise nothing is written.
+       No ``reg_ack`` is given, and no flag is recorded.
+C, D   The core side completes the write or the drop. No ``reg_ack`` is given, the
+       outcome is not recorded and ``ERROR`` is cleared. The core side lowers its
+       acknowledge once it has raised it and sees the request low.
 E      If the host sampled ``reg_ack`` before the reset asserted, the access is
        complete. Otherwise it is as in phase D.
 F, G   The write is complete. The register side waits for the acknowledge to fall.
@@ -319,24 +324,26 @@ synchronized acknowledge is low. The host retries every access that was not
 acknowledged, and a retried template write writes the same word again.
 
 The outcome of a ``clk_core`` reset asserted in each phase is listed below. The
-core side's request synchronizer and acknowledge clear at once.
+core side's request synchronizer, the outcome in flight and the acknowledge
+clear at once, and the lanes, held in the same reset, write nothing.
 
 ====== ==================================================================================
 Phase  Outcome of a ``clk_core`` reset
 ====== ==================================================================================
 A, B   After the reset the core side sees the held request and takes it. The
        transfer completes normally, later.
-C      The acknowledge falls before the register side has seen it. After the reset
-       the core side takes the request again and writes the same word a second
-       time, or a first time if the first take dropped it. ``reg_ack`` follows,
-       with the outcome of the second take.
-D      If the first stage of the register side's acknowledge synchronizer took the
-       acknowledge before it fell, the register side records the outcome of the
-       first take, gives ``reg_ack`` and lowers the request within two ``clk_reg``
-       edges, inside the reset. The core side leaves reset with the request low
-       and does not take the write again. An applied word that the lanes had
-       not yet written is lost, although ``reg_ack`` reports it applied
-       (specification, section 2.4). Otherwise as in phase C.
+C      The reset cuts the acknowledge, which has not risen, and the lanes' write of
+       an applied word. After the reset the core side takes the request again and
+       writes the word, or drops it by the rule of section 5.2. ``reg_ack``
+       follows, with the outcome of the second take.
+D      An applied word has been written. If the first stage of the register
+       side's acknowledge synchronizer took the acknowledge before it fell, the
+       register side records the outcome of the first take, gives ``reg_ack`` and
+       lowers the request within two ``clk_reg`` edges, inside the reset. The core
+       side leaves reset with the request low and does not take the write again.
+       Otherwise the core side takes the request again after the reset and writes
+       the same word a second time, or drops it, and ``reg_ack`` carries the
+       outcome of the second take.
 E      The register side has given ``reg_ack`` and lowered the request. The core
        side leaves reset with the request low, does not take the write again and
        completes phases F to H.
@@ -344,13 +351,14 @@ F, G   The acknowledge falls early, and the register side comes to rest.
 H      No effect on the transfer.
 ====== ==================================================================================
 
-When a write is taken again after a ``clk_core`` reset, the block is idle and
-no BIST run has started since it, so the retake is applied if the core side sees
-``LOAD`` = 1. Writing one word twice has no other effect. A write that the quiet
-window of a BIST run dropped before a captured acknowledge stays dropped and
-flagged, and the host writes it again in the reload after the reset. When both
-resets assert together, each side behaves as under its own reset, and the
-crossing is at rest when both have ended.
+A ``reg_ack`` that reports a template write applied therefore means that the
+lanes have written the word. When a write is taken again after a ``clk_core``
+reset, the block is idle and no BIST run has started since it, so the retake is
+applied if the core side sees ``LOAD`` = 1. Writing one word twice has no other
+effect. A write that the quiet window of a BIST run dropped before a captured
+acknowledge stays dropped and flagged, and the host writes it again in the
+reload after the reset. When both resets assert together, each side behaves as
+under its own reset, and the crossing is at rest when both have ended.
 
 7 Test pins
 ===========
@@ -395,13 +403,13 @@ The run overwrites every template and every buffered event, so a ``clk_core``
 reset must follow it, and the templates must be reloaded before ``LOAD`` is
 cleared. The reload may be made only after that reset, because template writes
 are dropped until then. A template write that the core side takes at edge 3 is
-still applied, as in release 1.0, because the quiet flag that drops writes is
-set at that same edge and the core side decides on the state before it. The
-lanes write it into their SRAMs at edge 5, before the BIST takes them, and the
-run then overwrites it. It does no harm, since ``LOAD`` stays locked until the
-reset and the host reloads every template after it. A ``clk_core`` reset during
-a run ends the run and the window at once, leaves the SRAM contents undefined
-and clears both outputs. A ``clk_reg`` reset during a run does not affect it.
+still applied, because the quiet flag that drops writes is set at that same
+edge and the core side decides on the state before it. The lanes write it into
+their SRAMs at edge 5, before the BIST takes them, and the run then overwrites
+it. It does no harm, since ``LOAD`` stays locked until the reset and the host
+reloads every template after it. A ``clk_core`` reset during a run ends the run
+and the window at once, leaves the SRAM contents undefined and clears both
+outputs. A ``clk_reg`` reset during a run does not affect it.
 
 The lock on ``LOAD`` is kept by the register side. Edge R is the ``clk_reg``
 edge at which the second stage of the register side's ``mbist_start``
@@ -590,8 +598,8 @@ the same ``clk_reg`` cycle
 the next ``clk_core`` reset
 ``ERROR`` clear and a new drop in the      ``TW_DROPPED`` = 1
 same ``clk_reg`` cycle
-``CONTROL`` write 0 after the last         ordered, the template's ``reg_ack`` follows its
-template write                             application, so the write lands before ``LOAD`` falls
+``CONTROL`` write 0 after the last         ordered, the template's ``reg_ack`` follows the
+template write                             lanes' write, so the word lands before ``LOAD`` falls
 ``LOAD`` set while candidates are in       dispatched candidates finish, an undispatched one
 flight                                     waits for ``LOAD`` = 0
 ``evt_ready`` low until the buffer is      257 events buffered, then back-pressure reaches

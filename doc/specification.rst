@@ -90,22 +90,20 @@ measured values are those of the workload run in the lane's sign-off.
 1.4 RTL freeze
 --------------
 
-The RTL is frozen at commit a0ac168, the last change under ``rtl/``. Both
-levels have been taken from that RTL through placement, clock tree, routing,
-GDS and a whole sign-off run in every mode. A later change to the RTL must
-give its reason from a report, a review finding or a failing test, and is
-listed in the table below.
-
-Release 1.1 changes the top only, as an ECO. Its RTL is the frozen RTL with
-the patch in ``eco/`` applied to a copy, and ``rtl/`` itself is unchanged, so
-that release 1.0 still rebuilds.
+The RTL was frozen at commit a0ac168. A later change to the RTL must give its
+reason from a report, a review finding or a failing test, and is listed in the
+table below. Both changes are in the top, and the lane's RTL is unchanged since
+the freeze.
 
 ======= ================================================= ==================================
 Commit  Change                                            Reason
 ======= ================================================= ==================================
-2e1d3a9 quiet window after a BIST start and the lock on   streams undefined after a BIST run
-        ``LOAD`` (section 10.2), patch ``eco/rtl.patch``  until the core reset, review
+2c9b98b quiet window after a BIST start and the lock on   streams undefined after a BIST run
+        ``LOAD`` (section 10.2)                           until the core reset, review
                                                           findings Q1 to Q3
+d93ca1d template acknowledge at the lanes' write edge     a ``clk_core`` reset between the
+        (section 8.3)                                     acknowledge and the lanes' write
+                                                          lost the word, review finding K2
 ======= ================================================= ==================================
 
 The lane's sign-off proves its final netlist equal to the RTL at all but 338
@@ -255,34 +253,35 @@ then takes effect again from the third ``clk_reg`` edge after ``rst_core_n``
 falls, or from the fourth when it falls close to a ``clk_reg`` edge, and
 from edge R + 3 of section 10.2 at the earliest.
 
-The core side of the template crossing clears its request synchronizer and
-its acknowledge. Whether a template write in progress is taken again depends
-on whether the register side had captured the acknowledge, that is, whether
-the first stage of its acknowledge synchronizer had taken it before the
-reset asserted.
+The core side of the template crossing clears its request synchronizer, the
+outcome in flight and its acknowledge. The acknowledge rises at the edge at
+which the lanes write an applied word, the second ``clk_core`` edge after the
+take (section 8.3). A reset before that edge cuts both the write and the
+acknowledge. Whether a template write in progress is taken again depends on
+whether the register side had captured the acknowledge, that is, whether the
+first stage of its acknowledge synchronizer had taken it before the reset
+asserted.
 
 * Not captured. The register side still holds the request, and the core side
-  takes it again after the reset. The retake writes the same word once more,
-  or writes it for the first time if the reset cut the first write, and
-  ``reg_ack`` carries the outcome of the retake.
-* Captured. The register side records the outcome of the first take, gives
-  ``reg_ack`` and lowers the request within two ``clk_reg`` edges. A reset
-  lasts longer than that, so the core side leaves reset with the request low
-  and does not take the write again. The lanes write an applied word at the
-  second ``clk_core`` edge after the take, and the register side can capture
-  the acknowledge up to 2.6 ns before that edge at the nominal periods. A
-  reset that asserts in between loses the word although ``reg_ack`` reports it
-  applied, so a host that resets the core during a load must load every
-  template again.
+  takes it again after the reset. The retake writes the word, a second time if
+  the reset came after the lanes' write edge, and ``reg_ack`` carries the
+  outcome of the retake.
+* Captured. The acknowledge had risen, so the lanes had already written an
+  applied word. The register side records the outcome of the first take,
+  gives ``reg_ack`` and lowers the request within two ``clk_reg`` edges. A
+  reset lasts longer than that, so the core side leaves reset with the request
+  low and does not take the write again.
 
-A write that a reset inside the quiet window of a BIST run cuts is therefore
-applied by its retake when the acknowledge had not been captured, and stays
-dropped and flagged when it had, and the host writes it again in the reload
-that follows the reset. From the assertion of a ``clk_core`` reset to
-the first ``clk_core`` edge within it, the crossing's write strobe to the
-lanes has no defined value. The lanes are held in the same reset and ignore
-it, because the crossing and every lane take copies of the one core reset,
-which is released only at a ``clk_core`` edge.
+A ``reg_ack`` that reports a template write applied therefore means that the
+lanes have written the word, whenever a ``clk_core`` reset asserts. A write that
+the quiet window of a BIST run dropped is applied by its retake when the
+closing reset came before the acknowledge was captured, and stays dropped and
+flagged otherwise, and the host writes it again in the reload that follows the
+reset. From the assertion of a ``clk_core`` reset to the first ``clk_core``
+edge within it, the crossing's write strobe to the lanes has no defined value.
+The lanes are held in the same reset and ignore it, because the crossing and
+every lane take copies of the one core reset, which is released only at a
+``clk_core`` edge.
 
 A ``clk_reg`` reset alone sets ``CONTROL.LOAD`` to 1, so the dispatcher stops
 taking candidates, and clears ``ERROR``. Candidates already dispatched finish
@@ -328,10 +327,12 @@ cycle.
 A ``clk_reg`` reset must flush the register-side synchronizers that have no
 reset (two edges), and must carry ``LOAD`` = 1 to the core side before the
 register logic leaves reset. It must also let a template transfer that was in
-progress return to rest. The request falls at assertion, the core side sees it
-within three ``clk_core`` edges (26 ns) and lowers its acknowledge, and the
-register side sees the acknowledge low within three ``clk_reg`` edges (120 ns).
-The whole return takes at most four ``clk_reg`` cycles. Eight cycles give twice
+progress return to rest. The request falls at assertion. A write that the core
+side takes before it sees the request low still raises its acknowledge two
+edges after the take, so the acknowledge is low again by the fifth
+``clk_core`` edge after the assertion (43 ns). The register side sees it low
+within three ``clk_reg`` edges (120 ns) after that. The whole return takes at
+most 163 ns, just over four ``clk_reg`` cycles. Eight cycles give nearly twice
 that, so the crossing is at rest when the register logic leaves reset and a
 read in its first cycle returns current status.
 
@@ -733,16 +734,15 @@ sees ``LOAD`` = 1, the block is idle and the quiet flag of a BIST run (section
 write that is applied reaches all four lanes in the same cycle. No candidate is
 therefore ever scored against a partly written template.
 
-The core side decides on the state before the edge at which it takes the
-write, and the quiet flag is set at the run's first edge, edge 3 of section
-10.2. A write taken at edge 3 is therefore applied, as in release 1.0, and the
-lanes write it into their SRAMs at edge 5, before the BIST takes them. This
-does no harm, because the run overwrites every template and ``LOAD`` stays
-locked until the next ``clk_core`` reset, so the host reloads the templates
-after that reset. Every template write that the core side takes from edge 4
-until the reset is dropped and flagged, including a write after the run has
-ended. Section 2.4 gives the outcome of a write still in progress at that
-reset.
+The core side decides on the state before the edge at which it takes the write,
+and the quiet flag is set at the run's first edge, edge 3 of section 10.2. A
+write taken at edge 3 is therefore applied, and the lanes write it into their
+SRAMs at edge 5, before the BIST takes them. This does no harm, because the run
+overwrites every template and ``LOAD`` stays locked until the next ``clk_core``
+reset, so the host reloads the templates after that reset. Every template write
+that the core side takes from edge 4 until the reset is dropped and flagged,
+including a write after the run has ended. Section 2.4 gives the outcome of a
+write still in progress at that reset.
 
 8.2 Host sequence
 -----------------
@@ -764,18 +764,57 @@ dropped and flagged, never torn, and step 4 catches it.
 
 The template crossing is a four-phase handshake. The register side loads the
 address and data holding registers, which have no reset, and raises the
-request. The core side sees the synchronized request, applies or drops the
-write, and raises the acknowledge together with the outcome. The register side
-sees the synchronized acknowledge, records the outcome in ``ERROR``, gives
-``reg_ack`` and lowers the request. The core side then lowers the acknowledge,
-and the register side starts no new transfer until it sees the acknowledge low.
+request. The core side sees the synchronized request, takes it, and applies or
+drops the write. An applied word leaves for the lanes at the take, and the
+lanes write it into their SRAMs at the second ``clk_core`` edge after it. The
+outcome follows the word through two flip-flops and becomes the acknowledge at
+that same edge, so an acknowledge that reports a write applied always comes
+after the lanes' write. The register side sees the synchronized acknowledge,
+records the outcome in ``ERROR``, gives ``reg_ack`` and lowers the request.
+The core side then lowers the acknowledge, and the register side starts no new
+transfer until it sees the acknowledge low. The core side takes no request
+while an outcome is in flight or its acknowledge is high.
+
+The rule is kept by the crossing alone. The lanes take each write as their
+ports define it (interface specification, section 8.4), and the lane's RTL is
+the frozen one (section 1.4).
+
+The edges of a transfer at the nominal periods are listed below. Edge E is the
+``clk_reg`` edge that takes the request, and ``clk_core`` edges are counted
+from the first one after it. A synchronizer stage that resolves late moves the
+later edges by one.
+
+================================ ==============================================
+Edge                             Action
+================================ ==============================================
+E                                the request rises
+1, 2                             the synchronizer stages take the request
+3                                the core side takes the request and decides,
+                                 and an applied word is driven to the lanes
+4                                the lanes capture the address and data
+5                                the lanes write an applied word, and the
+                                 acknowledge rises with the outcome
+E + 1 or E + 2                   the first stage of the acknowledge
+                                 synchronizer takes it, at the first
+                                 ``clk_reg`` edge after edge 5
+two ``clk_reg`` edges later      the request falls
+five ``clk_reg`` edges later     ``reg_ack`` rises
+================================ ==============================================
+
+Edge 5 comes before edge E + 1 when the first ``clk_core`` edge follows edge E
+by less than about 6 ns (40 ns less four ``clk_core`` periods), and ``reg_ack``
+then rises at edge E + 6. Otherwise it rises at edge E + 7. The interface
+specification, section 4.1, gives this latency to the host.
 
 With this structure a ``clk_reg`` reset during a transfer can neither write a
 cleared word nor leave a stale acknowledge. A word that the core side has taken
-is written with the held address and data. A request still pending at a
-``clk_core`` reset is taken again after it, unless the register side had
-already captured the acknowledge (section 2.4), and writing the same word twice
-has no other effect.
+is written with the held address and data. A ``clk_core`` reset that asserts
+before edge 5 cuts the write and the acknowledge, and the core side takes the
+request again after the reset. One that asserts after edge 5 finds the word
+written, and the request is taken again only if the register side had not yet
+captured the acknowledge (section 2.4). At the nominal periods it has always
+captured it by edge 10, and between edges 5 and 10 the outcome depends on the
+phase of the two clocks. Writing the same word twice has no other effect.
 
 9 Register map
 ==============
@@ -923,8 +962,8 @@ event buffer      offers none of its events, which are lost at the reset. It
                   run, so ``evt_data`` may change at any edge at which
                   ``evt_valid`` is 0.
 ``CONTROL.LOAD``  locked at 1, with the bounds given below.
-template writes   applied when taken at edge 3, as in release 1.0, and written
-                  into the SRAMs before the BIST takes them (section 8.1).
+template writes   applied when taken at edge 3, and written into the SRAMs
+                  at edge 5, before the BIST takes them (section 8.1).
                   From edge 4 acknowledged, dropped and flagged in
                   ``ERROR.TW_DROPPED``, also between the run's end and the
                   reset.
