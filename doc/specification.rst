@@ -1223,6 +1223,12 @@ lanes is clocked more than 0.08 ns after the top's latest, it adds a buffer of
 drive 16 at the head of the top's tree, and while it is clocked earlier, a
 buffer of drive 8 ahead of every branch buffer, until the two are within half
 a stage of 0.16 ns. The lane arrivals come from the timing views of the lane.
+Each corner's view is written in a session of its own from the lane's own
+extraction of that corner, made from its final DEF with the sign-off rules and
+cut resistances: maximum RC at the slow corner, minimum RC at the fast one and
+nominal RC at typical, the capacitance scaled by 1.12 and 0.88 as sign-off
+scales it. The views never read the sign-off folder, so the top's flow does
+not wait on a lane sign-off run.
 ``clk_reg`` has its own tree from its pin beside ``clk_core``.
 
 Inside a lane the tree is built from its clock pin with buffers of drive 2 to
