@@ -422,7 +422,7 @@ def instance_span(text, name):
 
 def tie_pin(text, name, pin, value):
     start, end = instance_span(text, name)
-    body, count = re.subn(r"\." + pin + r"\s*\([^()]*\)", f".{pin}({value})", text[start:end])
+    body, count = re.subn(r"\." + pin + r"\s*\([^()]*\)", lambda _: f".{pin}({value})", text[start:end])
     if count != 1:
         raise CheckFailure(f"pin {pin} of {name} not found")
     return text[:start] + body + text[end:]
@@ -442,21 +442,80 @@ def faulted_copy(source, work, edits):
 # Scan shift
 # ==============================================================================
 
-def check_scan(options, work):
-    lane_path = require(options.lane_netlist)
+def read_netlists(lane_path, top_path):
     netlist = Netlist()
     netlist.read(lane_path)
-    top_path = None
-    if options.top_netlist:
-        top_path = top_netlist(options.top_netlist, options.lane_views, work)
+    if top_path:
         netlist.read(top_path)
     if "evp_lane" not in netlist.modules:
         raise CheckFailure(f"{lane_path} holds no evp_lane")
+    return netlist
+
+
+def verilog_bit(module, bit):
+    """A net bit as the netlist text writes it."""
+    match = re.fullmatch(r"(.+)\[(\d+)\]", bit)
+    base, index = (match.group(1), f"[{match.group(2)}]") if match and match.group(1) in module.ranges \
+        else (bit, "")
+    if not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", base) and not base.startswith("1'b"):
+        base = "\\" + base + " "
+    return base + index
+
+
+def spare_flops(paths, netlist, levels):
+    """Registers of each level's spare cell map, by module."""
+    spares = {}
+    for path in paths:
+        lines = require(path).read_text().splitlines()
+        if lines[0].split("\t")[:3] != ["instance", "cell", "level"]:
+            raise CheckFailure(f"{path} is no spare cell map")
+        for line in lines[1:]:
+            name, cell, level = line.split("\t")[:3]
+            if level not in levels:
+                raise CheckFailure(f"{path} maps spares of {level}, which this run does not check")
+            cells = {instance: master for master, instance, _ in netlist.modules[level].instances}
+            if cells.get(name) != cell:
+                raise CheckFailure(f"{level}: spare {name} ({cell}) of the map is not in the netlist")
+            if is_register(cell):
+                spares.setdefault(level, set()).add(name)
+    return spares
+
+
+def check_scan(options, work):
+    lane_path = require(options.lane_netlist)
+    top_path = None
+    if options.top_netlist:
+        top_path = top_netlist(options.top_netlist, options.lane_views, work)
+    netlist = read_netlists(lane_path, top_path)
 
     level = "top" if top_path else "lane"
     module = netlist.modules["evp_top" if top_path else "evp_lane"]
     chains = TOP_CHAINS if top_path else LANE_CHAINS
     tracer = ChainTracer(netlist)
+
+    # Bad input: the middle flop of a chain is taken off it, and the flop
+    # after it takes over its scan input, so the chain still shifts
+    if options.fault_off_chain is not None:
+        _, _, flops, blocks = tracer.trace(module, options.fault_off_chain)
+        owner = module
+        if not flops:
+            owner = netlist.modules["evp_lane"]
+            _, _, flops, _ = tracer.trace(owner, blocks[0][1])
+        victim, after = flops[len(flops) // 2], flops[len(flops) // 2 + 1]
+        entry = next(connections["SCD"] for _, name, connections in owner.instances if name == victim)
+        path = lane_path if owner.name == "evp_lane" else top_path
+        text = tie_pin(Path(path).read_text(), victim, "SCD", "1'b0")
+        text = tie_pin(text, after, "SCD", verilog_bit(owner, entry))
+        faulted = work / ("fault_" + Path(path).name)
+        faulted.write_text(text)
+        log(f"fault: {victim} taken off {owner.name} chain, {after} takes its scan input")
+        if owner.name == "evp_lane":
+            lane_path = faulted
+        else:
+            top_path = faulted
+        netlist = read_netlists(lane_path, top_path)
+        module = netlist.modules[module.name]
+        tracer = ChainTracer(netlist)
 
     # Expected lengths from the netlist structure
     expected = {}
@@ -471,10 +530,16 @@ def check_scan(options, work):
     for lane_chain in range(LANE_CHAINS):
         _, _, flops, _ = tracer.trace(netlist.modules["evp_lane"], lane_chain)
         on_chains.setdefault("evp_lane", set()).update(flops)
+    spares = spare_flops(options.spare_map, netlist, on_chains)
     for name in on_chains:
         registers = tracer.registers(netlist.modules[name])
-        missing = [r for r in registers if r not in on_chains[name]]
-        log(f"{name}: {len(registers)} registers, {len(on_chains[name])} on chains")
+        left_out = spares.get(name, set())
+        chained = sorted(left_out & on_chains[name])
+        if chained:
+            raise CheckFailure(f"{name}: spare flop {chained[0]} of the map sits in a chain")
+        missing = [r for r in registers if r not in on_chains[name] and r not in left_out]
+        log(f"{name}: {len(registers)} registers, {len(on_chains[name])} on chains, "
+            f"{len(left_out)} spare flops of the map left out")
         if missing:
             raise CheckFailure(f"{name}: {len(missing)} registers on no chain, e.g. {missing[0]}")
 
@@ -859,7 +924,11 @@ def main():
     parser.add_argument("--four-state", help="four-state simulation command, with {files}, {top}")
     parser.add_argument("--rtl-case", action="append", default=[],
                         help="RTL file that replaces the one of the same name")
+    parser.add_argument("--spare-map", action="append", default=[],
+                        help="spare cell map of a level, whose flops stay off the chains")
     parser.add_argument("--fault-cut", type=int, help="cut the scan input of a flop in this chain")
+    parser.add_argument("--fault-off-chain", type=int,
+                        help="take a flop of this chain off it, the chain closed around it")
     parser.add_argument("--fault-value", choices=["0", "x"], default="0",
                         help="value tied to the cut scan input")
     parser.add_argument("--fault-unreset", help="tie the reset pin of this lane flop inactive")
@@ -874,8 +943,8 @@ def main():
     options = parser.parse_args()
 
     work = Path(options.work) / options.check
-    if options.fault_cut is not None or options.fault_unreset or options.fault_stuck \
-            or options.fault_guard or options.rtl_case:
+    if options.fault_cut is not None or options.fault_off_chain is not None or options.fault_unreset \
+            or options.fault_stuck or options.fault_guard or options.rtl_case:
         work = work.with_name(options.check + "_fault")
     work.mkdir(parents=True, exist_ok=True)
     checks = {"scan": check_scan, "reset-x": check_reset_x, "mbist": check_mbist,
