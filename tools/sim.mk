@@ -32,8 +32,15 @@ NETLIST_SIM = python3 scripts/netlist_sim.py --work $(NETSIM) --timeout $(SIM_TI
 
 .PHONY: check-scan check-reset-x check-mbist check-sims check-sims-fault
 
-check-scan:
-	$(NETLIST_SIM) scan
+# The scan check leaves out the flops of each level's spare cell map, the
+# placed one where the top is read from its placed DEF.
+SIM_LANE_SPARES ?= $(SIM_LANE_BUILD)/final/evp_lane_spares.tsv
+SIM_TOP_SPARES  ?= $(if $(filter %.def,$(SIM_TOP_NETLIST)),$(SIM_TOP_BUILD)/spares/evp_top_placed.tsv,\
+                   $(SIM_TOP_BUILD)/final/evp_top_spares.tsv)
+SIM_SPARES       = $(SIM_LANE_SPARES) $(if $(SIM_TOP_NETLIST),$(SIM_TOP_SPARES))
+
+check-scan: $(SIM_SPARES)
+	$(NETLIST_SIM) scan $(addprefix --spare-map ,$(SIM_SPARES))
 
 check-reset-x:
 	$(NETLIST_SIM) reset-x
@@ -62,12 +69,14 @@ endef
 
 # The bad inputs, in order: the scan input of the middle flop of lane chain 1
 # tied low (top pins 1, 5, 9 and 13), that of the middle flop of top chain 17
-# tied to X, the patch buffer's next_full without reset in the RTL and in the
+# tied to X, the middle flop of lane chain 1 taken off it with the spare flops
+# left out, the patch buffer's next_full without reset in the RTL and in the
 # lane netlist, one stuck SRAM cell and one cell that reads X in the
 # fault-free BIST run, and one lane macro's memory enable held high.
-check-sims-fault:
-	$(call expect_failure,scan,MISMATCH,scan --fault-cut 1)
-	$(call expect_failure,scan_unknown,17 +539 +none +[0-9]+ +MISMATCH,scan --fault-cut 17 --fault-value x)
+check-sims-fault: $(SIM_SPARES)
+	$(call expect_failure,scan,MISMATCH,scan $(addprefix --spare-map ,$(SIM_SPARES)) --fault-cut 1)
+	$(call expect_failure,scan_unknown,17 +[0-9]+ +none +[0-9]+ +MISMATCH,scan $(addprefix --spare-map ,$(SIM_SPARES)) --fault-cut 17 --fault-value x)
+	$(call expect_failure,scan_off_chain,registers on no chain,scan $(addprefix --spare-map ,$(SIM_SPARES)) --fault-off-chain 1)
 	$(call expect_failure,reset_rtl,rtl: RESET unknown u_lane.\.cand_free,reset-x --rtl-case tests/cases/netlist/evp_patch_buffer.sv)
 	$(call expect_failure,reset_netlist,netlists: RESET unknown u_lane.\.cand_free,reset-x --fault-unreset 'u_patch_buffer.next_full$$_DFF_PN0_')
 	$(call expect_failure,mbist_stuck,mbist_fail = 1 in the fault-free run,mbist --fault-stuck u_lane1.u_sram0:300:17)
