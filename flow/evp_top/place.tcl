@@ -127,13 +127,18 @@ repair_tie_fanout -separation 5 $slow_lib/sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 5 $slow_lib/sg13g2_tielo/L_LO
 
 # ------------------------------------------------------------------------------
-# Detailed placement
+# Spare cells and detailed placement
 # ------------------------------------------------------------------------------
+
+source $root_dir/flow/lib/spares.tcl
+source $flow_dir/settings/spares.tcl
+spares_insert
 
 global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+spares_verify
 
 # ------------------------------------------------------------------------------
 # Reports and views

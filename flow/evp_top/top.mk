@@ -47,8 +47,8 @@ $(TOP)/stamps/floorplan: FORCE
 	    $(wildcard tools/hooks/floorplan.tcl),$(TOOL_VERSIONS))
 
 $(TOP)/stamps/place: FORCE
-	$(call content_stamp,$(TOP_SETUP) $(TOP_FLOW)/place.tcl flow/lib/scan.tcl \
-	    $(wildcard tools/hooks/place.tcl),$(TOOL_VERSIONS))
+	$(call content_stamp,$(TOP_SETUP) $(TOP_FLOW)/place.tcl flow/lib/scan.tcl flow/lib/spares.tcl \
+	    $(TOP_FLOW)/settings/spares.tcl $(wildcard tools/hooks/place.tcl),SPARE_GROUPS=$(SPARE_GROUPS) $(TOOL_VERSIONS))
 
 $(TOP)/stamps/checks: FORCE
 	$(call content_stamp,$(TOP_SETUP) flow/lib/checks.tcl flow/lib/scan.tcl $(TOP_FLOW)/checks.tcl,$(TOOL_VERSIONS))
