@@ -89,14 +89,30 @@ set west_lane_x  $west_channel
 set east_lane_x  [expr {$west_channel + $lane_w + $lane_channel}]
 set center_x     [expr {$west_lane_x + $lane_w + $lane_channel / 2.0}]
 
-# The cells' NWell and pSD reach 0.24 um past a row's end, so the rows stop
-# one site short of the west and east edges and every layer stays inside the
-# outline.
-set row_setback $site_w
-
 initialize_floorplan -site [$site getName] \
     -die_area  [list 0 0 $die_w $die_h] \
-    -core_area [list $row_setback $supply_band [expr {$die_w - $row_setback}] $core_h]
+    -core_area [list 0 $supply_band $die_w $core_h]
+
+# The cells' NWell and pSD reach 0.24 um past a row's end, so every row stops
+# one site short of the west and east edges, and every layer stays inside the
+# outline. The core keeps the whole width, because the east lanes are flush
+# with the east edge.
+set die_east [expr {round($die_w * $dbu)}]
+foreach row [$block getRows] {
+    set box   [$row getBBox]
+    set west  [expr {[$box xMin] <= 0}]
+    set east  [expr {[$box xMax] >= $die_east}]
+    if {!$west && !$east} continue
+    lassign [$row getOrigin] x y
+    set name    [$row getName]
+    set master  [$row getSite]
+    set orient  [$row getOrient]
+    set count   [$row getSiteCount]
+    set spacing [$row getSpacing]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $master [expr {$x + $west * $spacing}] $y $orient HORIZONTAL \
+        [expr {$count - $west - $east}] $spacing
+}
 
 # ------------------------------------------------------------------------------
 # Tracks
