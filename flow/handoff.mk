@@ -3,7 +3,8 @@
 # Views of the block for chip integration
 # ==============================================================================
 
-.PHONY: handoff check-handoff check-handoff-fault compare-models
+.PHONY: handoff check-handoff check-handoff-fault compare-models compare-models-fault \
+        compare-top-models compare-lane-parasitics compare-lane-views
 
 HANDOFF         ?= build/handoff
 HANDOFF_CHECK   ?= build/handoff_check
@@ -141,8 +142,9 @@ define expect_handoff_failure
 	@printf '%-16s fails as it must: ' $(1); grep -m1 -- "$(2)" $(HANDOFF_FAULTS)/$(1).rpt | sed 's/^ *//'
 endef
 
-# The third bad input takes the flow's own nominal parasitics, which the
-# top's slow view step writes from the final database.
+# The third bad input takes the flows' own nominal parasitics: the top's,
+# which its slow view step writes from the final database, and the lane's
+# typical extraction.
 check-handoff-fault: $(HANDOFF_FAULTS)/helper.sdc $(HANDOFF_FAULTS)/missing_port.sdc
 	$(MAKE) --no-print-directory $(addprefix -o ,$(HANDOFF_BUILT)) $(HANDOFF_TOP)/views/evp_top_slow.lib
 	$(call handoff_time,$(HANDOFF_FAULTS)/helper/$(HANDOFF_SLOW)/figures.tsv,func,slow_1p08V_125C,\
@@ -152,7 +154,7 @@ check-handoff-fault: $(HANDOFF_FAULTS)/helper.sdc $(HANDOFF_FAULTS)/missing_port
 	    $(HANDOFF_FAULTS)/missing_port.sdc,$(HANDOFF)/evp_top_slow.spef,$(HANDOFF)/evp_lane_slow.spef)
 	$(call expect_handoff_failure,missing_port,not found)
 	$(call handoff_time,$(HANDOFF_FAULTS)/nominal/$(HANDOFF_SLOW)/figures.tsv,func,slow_1p08V_125C,\
-	    $(HANDOFF)/evp_top_func.sdc,$(HANDOFF_TOP)/views/evp_top_slow.spef,$(LANE)/views_slow.spef)
+	    $(HANDOFF)/evp_top_func.sdc,$(HANDOFF_TOP)/views/evp_top_slow.spef,$(call LANE_FLOW_SPEF,typ))
 	$(call expect_handoff_failure,nominal,against the flat timing's)
 
 # ------------------------------------------------------------------------------
@@ -166,23 +168,121 @@ MODEL_MODES        := func shift
 MODEL_TOLERANCE_NS ?= 0.020
 MODEL_PESSIMISM_NS ?= 0.050
 MODEL_RUNS         := $(foreach mode,$(MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/models/$(mode)/$(corner)))
+TOP_MODEL_VIEW     ?= $(HANDOFF)/evp_top_$(1)_$(2).lib
 
 # $(call model_side,FOLDER,SIDE,MODE,CORNER)
 define model_side
-	cd $(1) && MODEL_SIDE=$(2) MODEL_MODE=$(3) MODEL_CORNER=$(4) MODEL_OUT=$(abspath $(1))/$(2).tsv \
+	cd $(1) && MODEL_LEVEL=evp_top MODEL_SIDE=$(2) MODEL_MODE=$(3) MODEL_CORNER=$(4) MODEL_OUT=$(abspath $(1))/$(2).tsv \
 	MODEL_LIBERTY="$(call FLAT_LIBERTY,$(4))" MODEL_LANES="$(FLAT_LANES)" \
-	MODEL_SDC=$(abspath $(HANDOFF)/evp_top_$(3).sdc) MODEL_VIEW=$(abspath $(HANDOFF)/evp_top_$(3)_$(HANDOFF_SHORT_$(4)).lib) \
+	MODEL_SDC=$(abspath $(HANDOFF)/evp_top_$(3).sdc) MODEL_VIEW=$(abspath $(call TOP_MODEL_VIEW,$(3),$(HANDOFF_SHORT_$(4)))) \
 	MODEL_TOP_NETLIST=$(abspath $(HANDOFF)/evp_top.v) MODEL_LANE_NETLIST=$(abspath $(HANDOFF)/evp_lane.v) \
 	MODEL_TOP_SPEF=$(abspath $(HANDOFF)/evp_top_$(HANDOFF_SHORT_$(4)).spef) \
 	MODEL_LANE_SPEF=$(abspath $(HANDOFF)/evp_lane_$(HANDOFF_SHORT_$(4)).spef) \
 	$(HANDOFF_TIMER) $(abspath scripts/model_compare.tcl) > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
 endef
 
+# The mode is the run's folder and the corner its subfolder.
 $(HANDOFF_CHECK)/models/%/model.tsv: FORCE
 	@rm -rf $(@D) && mkdir -p $(@D)
-	$(call model_side,$(@D),flat,$(*D),$(*F))
-	$(call model_side,$(@D),model,$(*D),$(*F))
+	$(call model_side,$(@D),flat,$(notdir $(*D)),$(*F))
+	$(call model_side,$(@D),model,$(notdir $(*D)),$(*F))
 
-compare-models:
+compare-top-models:
 	$(MAKE) --no-print-directory $(addsuffix /model.tsv,$(MODEL_RUNS))
 	python3 scripts/model_compare.py --tolerance-ns $(MODEL_TOLERANCE_NS) --pessimism-ns $(MODEL_PESSIMISM_NS) --report $(HANDOFF_CHECK)/models/model_compare.rpt $(MODEL_RUNS)
+
+# The top's models, the lane's extraction against sign-off's, and the lane's
+# views against the lane's netlist timing
+compare-models: compare-top-models compare-lane-parasitics compare-lane-views
+
+# ------------------------------------------------------------------------------
+# Lane parasitics against sign-off
+# ------------------------------------------------------------------------------
+
+# The lane flow's extraction of each corner against sign-off's, net by net.
+# Both come from the same extractor, rules and DEF, so they may differ only
+# by the rounding of the written values.
+LANE_CHECK         ?= $(HANDOFF_CHECK)/lane
+LANE_RC_RELATIVE   ?= 0.0001
+LANE_RC_FLOOR_FF   ?= 0.001
+LANE_RC_FLOOR_OHM  ?= 0.01
+
+# $(call lane_parasitics,REPORT,PAIRS)
+define lane_parasitics
+	python3 scripts/handoff_parasitics.py --report $(1) --relative $(LANE_RC_RELATIVE) \
+	    --floor-ff $(LANE_RC_FLOOR_FF) --floor-ohm $(LANE_RC_FLOOR_OHM) $(2)
+endef
+
+lane_rc_pair = $(1)=$(call LANE_FLOW_SPEF,$(2)),$(call LANE_SIGNOFF_SPEF,$(1))
+
+compare-lane-parasitics:
+	$(call lane_parasitics,$(LANE_CHECK)/parasitics.rpt,$(foreach corner,$(TOP_CORNERS),$(call lane_rc_pair,$(corner),$(corner))))
+
+# ------------------------------------------------------------------------------
+# Lane views against the lane's netlist timing
+# ------------------------------------------------------------------------------
+
+# Every port of the lane, through its final netlist with sign-off's
+# parasitics and through the view of the corner in an empty wrapper, under
+# each mode's own constraints with budgets from the clock port. The fill
+# hand-off points the views, netlist and parasitics at its own set.
+LANE_MODEL_MODES    := func shift mbist
+LANE_MODEL_VIEW     ?= $(LANE_VIEWS)/evp_lane_$(1).lib
+LANE_MODEL_SPEF     ?= $(call LANE_SIGNOFF_SPEF,$(1))
+LANE_MODEL_NETLIST  ?= $(LANE)/final/evp_lane.v
+LANE_VIEW_RUNS      := $(foreach mode,$(LANE_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(LANE_CHECK)/views/$(mode)/$(corner)))
+
+# $(call lane_model_side,FOLDER,SIDE,MODE,CORNER)
+define lane_model_side
+	cd $(1) && MODEL_LEVEL=evp_lane MODEL_SIDE=$(2) MODEL_MODE=$(3) MODEL_OUT=$(abspath $(1))/$(2).tsv \
+	MODEL_LIBERTY="$(call FLAT_LIBERTY,$(4))" MODEL_SDC=$(abspath constraints/evp_lane/$(3).sdc) \
+	MODEL_VIEW=$(abspath $(call LANE_MODEL_VIEW,$(HANDOFF_SHORT_$(4)))) \
+	MODEL_LANE_NETLIST=$(abspath $(LANE_MODEL_NETLIST)) \
+	MODEL_LANE_SPEF=$(abspath $(call LANE_MODEL_SPEF,$(HANDOFF_SHORT_$(4)))) \
+	$(HANDOFF_TIMER) $(abspath scripts/model_compare.tcl) > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
+endef
+
+# The mode is the run's folder and the corner its subfolder.
+$(LANE_CHECK)/views/%/model.tsv: FORCE
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(call lane_model_side,$(@D),flat,$(notdir $(*D)),$(*F))
+	$(call lane_model_side,$(@D),model,$(notdir $(*D)),$(*F))
+
+compare-lane-views:
+	$(MAKE) --no-print-directory $(addsuffix /model.tsv,$(LANE_VIEW_RUNS))
+	python3 scripts/model_compare.py --level evp_lane --summary --tolerance-ns $(MODEL_TOLERANCE_NS) \
+	    --pessimism-ns $(MODEL_PESSIMISM_NS) --report $(LANE_CHECK)/lane_views.rpt $(LANE_VIEW_RUNS)
+
+# ------------------------------------------------------------------------------
+# Bad inputs of the comparisons
+# ------------------------------------------------------------------------------
+
+# The typical extraction against sign-off's slow parasitics, and the
+# typical view and model against the netlists at the slow corner, must each
+# fail.
+COMPARE_FAULTS  := $(HANDOFF_CHECK)/compare_faults
+LANE_FAULT_RUN  := $(LANE_CHECK)/views/fault/func/slow_1p08V_125C
+TOP_FAULT_RUN   := $(HANDOFF_CHECK)/models/fault/func/slow_1p08V_125C
+
+$(LANE_FAULT_RUN)/model.tsv: LANE_MODEL_VIEW = $(LANE_VIEWS)/evp_lane_typ.lib
+$(TOP_FAULT_RUN)/model.tsv: TOP_MODEL_VIEW = $(HANDOFF)/evp_top_func_typ.lib
+
+# $(call expect_compare_failure,NAME,REPORT,MESSAGE,COMMAND)
+define expect_compare_failure
+	@mkdir -p $(COMPARE_FAULTS)
+	@if $(4) > $(COMPARE_FAULTS)/$(1).log 2>&1; then echo "$(1): the comparison passed a bad input"; exit 1; fi
+	@grep -q -- "$(3)" $(2) || { echo "$(1): the comparison failed without '$(3)'"; tail -8 $(COMPARE_FAULTS)/$(1).log; exit 1; }
+	@printf '%-20s fails as it must: ' $(1); grep -m1 -- "$(3)" $(2) | sed 's/^ *//'
+endef
+
+compare-models-fault:
+	$(call expect_compare_failure,typ_as_slow_rc,$(COMPARE_FAULTS)/parasitics.rpt,slow: .*: cap ,\
+	    $(call lane_parasitics,$(COMPARE_FAULTS)/parasitics.rpt,$(call lane_rc_pair,slow,typ)))
+	$(MAKE) --no-print-directory $(LANE_FAULT_RUN)/model.tsv
+	$(call expect_compare_failure,typ_as_slow_view,$(COMPARE_FAULTS)/lane_views.rpt,through the model$(comma) ,\
+	    python3 scripts/model_compare.py --level evp_lane --summary --tolerance-ns $(MODEL_TOLERANCE_NS) \
+	        --pessimism-ns $(MODEL_PESSIMISM_NS) --report $(COMPARE_FAULTS)/lane_views.rpt $(LANE_FAULT_RUN))
+	$(MAKE) --no-print-directory $(TOP_FAULT_RUN)/model.tsv
+	$(call expect_compare_failure,typ_as_slow_model,$(COMPARE_FAULTS)/top_models.rpt,through the model$(comma) ,\
+	    python3 scripts/model_compare.py --tolerance-ns $(MODEL_TOLERANCE_NS) --pessimism-ns $(MODEL_PESSIMISM_NS) \
+	        --report $(COMPARE_FAULTS)/top_models.rpt $(TOP_FAULT_RUN))
