@@ -16,6 +16,10 @@ FILL_GRID          ?= build/gridcheck_fill
 # floating metal and carries no current.
 FILL_HANDOFF_GRID = $(if $(wildcard $(FILL_GRID)/tap_map.csv),$(FILL_GRID),$(GRID_BUILD))
 
+# The spare-cell maps of the routed levels, each under its own name. Every
+# file named here must be there, and with none named the set holds no map.
+SPARE_MAP ?= $(LANE_SPARES) $(TOP_SPARES)
+
 # Set and checks
 fill-handoff: fill-handoff-set
 	$(MAKE) --no-print-directory check-fill-handoff check-fill-handoff-fault
@@ -35,7 +39,8 @@ FILL_HANDOFF_INPUTS = $(TOP_FILL)/evp_top.gds $(LANE_FILL)/evp_lane.gds \
     $(FILL_SIGNOFF_TOP)/report.json $(FILL_SIGNOFF_LANE)/report.json \
     $(TOP_FILL)/evp_top_fill.rpt $(LANE_FILL)/evp_lane_fill.rpt \
     $(FILL_FLAT)/fill_timing.rpt $(FILL_FLAT)/flat_timing.rpt $(FILL_FLAT_PLAIN)/flat_timing.rpt \
-    $(addprefix $(FILL_HANDOFF_GRID)/,tap_map.csv ir_flat.rpt ir_drop.png tm2_spacing.rpt channels.rpt)
+    $(addprefix $(FILL_HANDOFF_GRID)/,tap_map.csv ir_flat.rpt ir_drop.png tm2_spacing.rpt channels.rpt) \
+    $(SPARE_MAP)
 
 # ------------------------------------------------------------------------------
 # Timing views
@@ -95,6 +100,7 @@ fill-handoff-set:
 	    && grep -q '^RESULT evp_lane: 0 targets missed' $(LANE_FILL)/evp_lane_fill.rpt \
 	    || { echo "fill-handoff: the fill misses a density target"; exit 1; }
 	$(if $(filter $(FILL_GRID),$(FILL_HANDOFF_GRID)),,@echo "fill-handoff: $(FILL_GRID) holds no tap map, the grid reports come from $(GRID_BUILD)")
+	$(if $(strip $(SPARE_MAP)),,@echo "fill-handoff: SPARE_MAP names no file, the set holds no spare-cell map")
 
 	@rm -rf $(FILL_VIEWS) && mkdir -p $(FILL_VIEWS)/hold/final $(FILL_VIEWS)/setup/final $(FILL_VIEWS)/setup/views $(FILL_VIEWS)/setup/logs
 	cp $(TOP)/final/evp_top.v $(FILL_VIEWS)/hold/final/
@@ -126,6 +132,7 @@ fill-handoff-set:
 	done; done; done
 
 	cp $(FILL_HANDOFF_GRID)/tap_map.csv $(FILL_HANDOFF)/evp_top_taps.csv
+	$(if $(strip $(SPARE_MAP)),cp $(SPARE_MAP) $(FILL_HANDOFF)/)
 	cp $(FILL_HANDOFF_GRID)/ir_flat.rpt $(FILL_HANDOFF_GRID)/ir_drop.png $(FILL_HANDOFF_GRID)/tm2_spacing.rpt \
 	    $(FILL_HANDOFF_GRID)/channels.rpt $(FILL_HANDOFF)/reports/
 	cp $(FILL_SIGNOFF_LANE)/report.json $(FILL_HANDOFF)/reports/evp_lane.signoff.json
@@ -140,6 +147,7 @@ fill-handoff-set:
 	    --corners $(HANDOFF_RC_CORNERS) --top-signoff $(FILL_SIGNOFF_TOP) --lane-signoff $(FILL_SIGNOFF_LANE) \
 	    --top $(TOP) --lane $(LANE) --grid $(FILL_HANDOFF_GRID) \
 	    --fill-top $(TOP_FILL) --fill-lane $(LANE_FILL) --setup-views $(FILL_VIEWS)/setup/views --lane-views $(FILL_VIEWS)/lane \
+	    $(if $(strip $(SPARE_MAP)),--spare-maps $(foreach map,$(SPARE_MAP),$(notdir $(map))=$(map))) \
 	    --sources $(foreach file,ir_flat.rpt ir_drop.png tm2_spacing.rpt channels.rpt,$(file)=$(FILL_HANDOFF_GRID)/$(file)) \
 	        evp_lane.signoff.json=$(FILL_SIGNOFF_LANE)/report.json evp_top.signoff.json=$(FILL_SIGNOFF_TOP)/report.json \
 	        evp_lane.density.rpt=$(LANE_FILL)/evp_lane_fill.rpt evp_top.density.rpt=$(TOP_FILL)/evp_top_fill.rpt \
@@ -167,7 +175,10 @@ FILL_TYP_SPEF_hold     =
 # $(call fill_check,CHECK)
 fill_check = $(MAKE) --no-print-directory HANDOFF=$(FILL_HANDOFF_CHECK)/$(1)/set HANDOFF_CHECK=$(FILL_HANDOFF_CHECK)/$(1) \
     HANDOFF_TOP=$(TOP) FLAT=$(FILL_FLAT_$(1)) \
-    FLAT_TOP_OUT=$(FILL_SIGNOFF_TOP) FLAT_LANE_OUT=$(FILL_SIGNOFF_LANE) $(FILL_TYP_SPEF_$(1)) FILL_CHECK_KIND=$(1)
+    FLAT_TOP_OUT=$(FILL_SIGNOFF_TOP) FLAT_LANE_OUT=$(FILL_SIGNOFF_LANE) $(FILL_TYP_SPEF_$(1)) FILL_CHECK_KIND=$(1) \
+    LANE_MODEL_VIEW='$(FILL_HANDOFF_CHECK)/$(1)/set/evp_lane_$$(1).lib' \
+    LANE_MODEL_SPEF='$(FILL_HANDOFF_CHECK)/$(1)/set/evp_lane_$$(1).spef' \
+    LANE_MODEL_NETLIST=$(FILL_HANDOFF_CHECK)/$(1)/set/evp_lane.v
 
 # Links by the release names, each to a file of the set
 fill-handoff-links:
@@ -180,33 +191,40 @@ fill-handoff-links:
 	        case $$check in setup) kind=$(FILL_PARASITICS_setup);; hold) kind=$(FILL_PARASITICS_hold);; esac; \
 	        for level in top lane; do \
 	            ln -s $(abspath $(FILL_HANDOFF))/evp_$${level}_$${corner}_$$kind.spef $$folder/evp_$${level}_$$corner.spef; done; \
+	        ln -s $(abspath $(FILL_HANDOFF))/evp_lane_$${corner}_$$check.lib $$folder/evp_lane_$$corner.lib; \
 	        for mode in $(TOP_MODES); do \
 	            model=$(abspath $(FILL_HANDOFF))/evp_top_$${mode}_$${corner}_$$check.lib; \
 	            if [ -e $$model ]; then ln -s $$model $$folder/evp_top_$${mode}_$$corner.lib; fi; done; \
 	    done; \
 	done
 
-# Timing of every mode and corner against the flat timing, and the models
-# against the netlists, for each kind of view
+# Timing of every mode and corner against the flat timing, and the top's
+# models and the lane's views against the netlists, for each kind of view.
+# The lane's extraction and the views that the top's flow and sign-off read
+# are compared once, on the lane without fill.
 check-fill-handoff: fill-handoff-links
-	$(call fill_check,setup) check-handoff compare-models
-	$(call fill_check,hold) check-handoff compare-models
+	$(call fill_check,setup) check-handoff compare-top-models compare-lane-views
+	$(call fill_check,hold) check-handoff compare-top-models compare-lane-views
+	$(MAKE) --no-print-directory HANDOFF_CHECK=$(FILL_HANDOFF_CHECK) compare-lane-parasitics compare-lane-views
 	@for check in setup hold; do \
-	    echo "$$check views: $$(tail -1 $(FILL_HANDOFF_CHECK)/$$check/handoff_check.rpt), models $$(tail -1 $(FILL_HANDOFF_CHECK)/$$check/models/model_compare.rpt)"; \
+	    echo "$$check views: $$(tail -1 $(FILL_HANDOFF_CHECK)/$$check/handoff_check.rpt), models $$(tail -1 $(FILL_HANDOFF_CHECK)/$$check/models/model_compare.rpt), lane views $$(tail -1 $(FILL_HANDOFF_CHECK)/$$check/lane/lane_views.rpt)"; \
 	done
+	@echo "lane parasitics: $$(tail -1 $(FILL_HANDOFF_CHECK)/lane/parasitics.rpt), lane flow views $$(tail -1 $(FILL_HANDOFF_CHECK)/lane/lane_views.rpt)"
 
 # ------------------------------------------------------------------------------
 # Bad inputs
 # ------------------------------------------------------------------------------
 
 # The release's three bad inputs on each kind of view, and the set's own:
-# the other kind's parasitics, which must fail against the flat timing.
+# the other kind's parasitics, which must fail against the flat timing. The
+# comparisons' bad inputs run once, the top's on the hold set.
 FILL_SWAPPED_setup := no_fill
 FILL_SWAPPED_hold  := grounded_fill
 
 check-fill-handoff-fault: fill-handoff-links
 	$(call fill_check,setup) check-handoff-fault fill-handoff-swapped
 	$(call fill_check,hold) check-handoff-fault fill-handoff-swapped
+	$(MAKE) --no-print-directory HANDOFF=$(FILL_HANDOFF_CHECK)/hold/set HANDOFF_CHECK=$(FILL_HANDOFF_CHECK) compare-models-fault
 
 fill-handoff-swapped:
 	@test -n "$(FILL_SWAPPED_$(FILL_CHECK_KIND))" || { echo "fill-handoff-swapped: FILL_CHECK_KIND must be setup or hold"; exit 1; }

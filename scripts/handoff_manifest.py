@@ -45,6 +45,7 @@ def main():
     parser.add_argument('--fill-lane', help='filled lane folder')
     parser.add_argument('--setup-views', type=Path, help='top models from the grounded-fill parasitics')
     parser.add_argument('--lane-views', help='lane views from both sets of parasitics')
+    parser.add_argument('--spare-maps', nargs='*', default=[], help='NAME=SOURCE of each spare-cell map')
     parser.add_argument('--sources', nargs='*', default=[], help='REPORT=SOURCE for files under reports/')
     args = parser.parse_args()
 
@@ -101,6 +102,11 @@ def main():
                     sys.exit(f'handoff_manifest: {name} is missing and differs from the functional model')
 
     entries.append(('evp_top_taps.csv', 'tap map', '-', '-', f'{args.grid}/tap_map.csv'))
+    for pair in args.spare_maps:
+        name, source = pair.split('=', 1)
+        entries.append((name, 'spare map', '-', '-', source))
+    if filled and not args.spare_maps:
+        omitted.append(('spare-cell maps', 'none named (SPARE_MAP)'))
     sources = dict(pair.split('=', 1) for pair in args.sources)
     for path in sorted((args.folder / 'reports').iterdir()):
         entries.append((f'reports/{path.name}', 'report', '-', '-', sources.get(path.name, '-')))
