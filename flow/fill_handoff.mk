@@ -4,7 +4,7 @@
 # ==============================================================================
 
 .PHONY: fill-handoff fill-handoff-set fill-handoff-links check-fill-handoff check-fill-handoff-fault \
-        fill-handoff-swapped
+        fill-handoff-swapped fill-handoff-spares fill-handoff-spares-fault
 
 FILL_HANDOFF       ?= build/handoff_fill
 FILL_HANDOFF_CHECK ?= build/handoff_fill_check
@@ -19,6 +19,20 @@ FILL_HANDOFF_GRID = $(if $(wildcard $(FILL_GRID)/tap_map.csv),$(FILL_GRID),$(GRI
 # The spare-cell maps of the routed levels, each under its own name. Every
 # file named here must be there, and with none named the set holds no map.
 SPARE_MAP ?= $(LANE_SPARES) $(TOP_SPARES)
+
+fill-handoff-spares:
+	@for map in $(SPARE_MAP); do \
+	    test -s $$map || { echo "fill-handoff: the spare-cell map $$map is missing"; exit 1; }; done
+	$(if $(strip $(SPARE_MAP)),,@echo "fill-handoff: SPARE_MAP names no file, the set holds no spare-cell map")
+
+# A named map that is missing must stop the set.
+fill-handoff-spares-fault:
+	@mkdir -p $(FILL_HANDOFF_CHECK)
+	@if $(MAKE) --no-print-directory fill-handoff-spares SPARE_MAP=$(FILL_HANDOFF_CHECK)/no_spares.tsv \
+	    > $(FILL_HANDOFF_CHECK)/spares_fault.log 2>&1; then echo "fill-handoff-spares-fault: a missing map passed"; exit 1; fi
+	@grep -q 'spare-cell map .*no_spares.tsv is missing' $(FILL_HANDOFF_CHECK)/spares_fault.log \
+	    || { echo "fill-handoff-spares-fault: failed without naming the map"; exit 1; }
+	@echo "fill-handoff-spares-fault: a missing map stops the set as it must"
 
 # Set and checks
 fill-handoff: fill-handoff-set
@@ -39,8 +53,7 @@ FILL_HANDOFF_INPUTS = $(TOP_FILL)/evp_top.gds $(LANE_FILL)/evp_lane.gds \
     $(FILL_SIGNOFF_TOP)/report.json $(FILL_SIGNOFF_LANE)/report.json \
     $(TOP_FILL)/evp_top_fill.rpt $(LANE_FILL)/evp_lane_fill.rpt \
     $(FILL_FLAT)/fill_timing.rpt $(FILL_FLAT)/flat_timing.rpt $(FILL_FLAT_PLAIN)/flat_timing.rpt \
-    $(addprefix $(FILL_HANDOFF_GRID)/,tap_map.csv ir_flat.rpt ir_drop.png tm2_spacing.rpt channels.rpt) \
-    $(SPARE_MAP)
+    $(addprefix $(FILL_HANDOFF_GRID)/,tap_map.csv ir_flat.rpt ir_drop.png tm2_spacing.rpt channels.rpt)
 
 # ------------------------------------------------------------------------------
 # Timing views
@@ -91,7 +104,7 @@ $(FILL_VIEWS)/lane/evp_lane_%_hold.lib: FORCE
 # sets of parasitics, setup and hold views, constraints by mode, the tap map
 # and the reports. Each model library is renamed after its file, so that a
 # setup and a hold model can be loaded side by side.
-fill-handoff-set:
+fill-handoff-set: fill-handoff-spares
 	@for file in $(FILL_HANDOFF_INPUTS); do \
 	    test -s $$file || { echo "fill-handoff: $$file is missing"; exit 1; }; done
 	@grep -q '^RESULT PASS' $(FILL_FLAT)/fill_timing.rpt \
@@ -100,7 +113,6 @@ fill-handoff-set:
 	    && grep -q '^RESULT evp_lane: 0 targets missed' $(LANE_FILL)/evp_lane_fill.rpt \
 	    || { echo "fill-handoff: the fill misses a density target"; exit 1; }
 	$(if $(filter $(FILL_GRID),$(FILL_HANDOFF_GRID)),,@echo "fill-handoff: $(FILL_GRID) holds no tap map, the grid reports come from $(GRID_BUILD)")
-	$(if $(strip $(SPARE_MAP)),,@echo "fill-handoff: SPARE_MAP names no file, the set holds no spare-cell map")
 
 	@rm -rf $(FILL_VIEWS) && mkdir -p $(FILL_VIEWS)/hold/final $(FILL_VIEWS)/setup/final $(FILL_VIEWS)/setup/views $(FILL_VIEWS)/setup/logs
 	cp $(TOP)/final/evp_top.v $(FILL_VIEWS)/hold/final/
@@ -217,7 +229,8 @@ check-fill-handoff: fill-handoff-links
 
 # The release's three bad inputs on each kind of view, and the set's own:
 # the other kind's parasitics, which must fail against the flat timing. The
-# comparisons' bad inputs run once, the top's on the hold set.
+# comparisons' bad inputs run once, the top's on the hold set, and so does
+# the spare-cell map's.
 FILL_SWAPPED_setup := no_fill
 FILL_SWAPPED_hold  := grounded_fill
 
@@ -225,6 +238,7 @@ check-fill-handoff-fault: fill-handoff-links
 	$(call fill_check,setup) check-handoff-fault fill-handoff-swapped
 	$(call fill_check,hold) check-handoff-fault fill-handoff-swapped
 	$(MAKE) --no-print-directory HANDOFF=$(FILL_HANDOFF_CHECK)/hold/set HANDOFF_CHECK=$(FILL_HANDOFF_CHECK) compare-models-fault
+	$(MAKE) --no-print-directory fill-handoff-spares-fault
 
 fill-handoff-swapped:
 	@test -n "$(FILL_SWAPPED_$(FILL_CHECK_KIND))" || { echo "fill-handoff-swapped: FILL_CHECK_KIND must be setup or hold"; exit 1; }
