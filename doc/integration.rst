@@ -661,13 +661,14 @@ The SRAMs' fast view is characterized at -55 C.
 8.2 Files
 ---------
 
-``make fill-handoff`` writes the hand-off set of release 1.2 into one folder
+``make fill-handoff`` writes the hand-off set of release 2.0 into one folder
 (``build/handoff_fill``) with a manifest, from the fill stage and the sign-off
-runs of the filled levels. ``make eco-handoff`` and ``make handoff`` still
-write the sets of releases 1.1 and 1.0. The files of release 1.2 are listed
-below. Each parasitics file and timing view comes twice, as section 7.2
-describes: ``no_fill`` parasitics and ``hold`` views without fill, and
-``grounded_fill`` parasitics and ``setup`` views with the fill taken as
+runs of the filled levels. It holds the files of the release 1.2 set and the
+spare-cell map of each level, and stops if a file that it names is missing.
+``make handoff`` still writes the set of release 1.0 without fill. The files
+are listed below. Each parasitics file and timing view comes twice, as
+section 7.2 describes: ``no_fill`` parasitics and ``hold`` views without fill,
+and ``grounded_fill`` parasitics and ``setup`` views with the fill taken as
 grounded metal.
 
 ===================================================== ============================================ ================
@@ -690,6 +691,8 @@ File                                                  Content                   
                                                       its functional constraints                   func
 ``evp_top_taps.csv``                                  tap map of section 6.1                       1.25 times the
                                                                                                    workload power
+``evp_{top,lane}_spares.tsv``                         spare cells of each level as routed, by      none
+                                                      instance, cell, level, location and group
 ``reports/``                                          sign-off reports of both filled levels,      none
                                                       the density reports of the fill, the flat
                                                       timing with and without fill and its
@@ -713,6 +716,22 @@ of the func model at its corner, it is left out of the set and listed in the
 manifest as not delivered, and the func model then serves mbist as well. No
 model covers scan capture. The arcs of the models count from the clock pins,
 so the insertion delay of the block is inside them.
+
+The lane views that the top's flow and sign-off read are not part of the set.
+Each is written from the lane's own extraction of its corner, which the lane
+flow makes from the final DEF with the sign-off rules and scaling, so that
+they never depend on a sign-off run. ``make compare-models`` shows that this
+extraction equals the sign-off parasitics of each corner net by net, in total
+capacitance and resistance within 0.01% of the sign-off value (0.001 fF and
+0.01 ohm on the smallest nets). It also times every port of the lane, in every
+mode and at every corner, once through these views and once through the
+lane's netlist and sign-off parasitics, and the top's models against the
+netlists of the block. A model may read a slack at most 0.020 ns better and
+0.050 ns worse than the netlists. ``make check-fill-handoff`` runs these
+comparisons and compares the set's lane views in the same way, each kind on
+its own parasitics. ``make compare-models-fault`` must fail on the typical
+extraction against the sign-off's slow parasitics and on the typical lane
+view and top model against the netlists at the slow corner.
 
 The chip's floorplan, routing and timing need the abstract, the constraints
 and the models of the top, and its layout merge needs ``evp_top.gds``. The
