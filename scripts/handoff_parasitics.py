@@ -43,10 +43,8 @@ def read_spef(path):
                     raise SpefError(f'{path}:{number}: {net} given twice')
                 nets[net] = [float(words[2]) * cap_scale, 0.0]
                 section = None
-            elif head in ('*CONN', '*CAP'):
+            elif head in ('*CONN', '*CAP', '*RES'):
                 section = head
-            elif head == '*RES':
-                section = '*RES'
             elif head == '*END':
                 net = None
                 section = None
@@ -65,7 +63,6 @@ def read_spef(path):
 
 def compare(flow, signoff, relative, absolute_ff, absolute_ohm):
     faults = []
-    rows = []
     for name in sorted(set(signoff) - set(flow)):
         faults.append(f'{name}: in the sign-off parasitics only')
     for name in sorted(set(flow) - set(signoff)):
@@ -85,8 +82,7 @@ def compare(flow, signoff, relative, absolute_ff, absolute_ohm):
                 worst[kind] = (difference, name)
             if abs(difference) > max(relative * abs(theirs), floor) + 1e-12:
                 faults.append(f'{name}: {kind} {ours:.4f} {unit} against {theirs:.4f} {unit}')
-    rows = (len(set(flow) & set(signoff)), totals, worst)
-    return faults, rows
+    return faults, (len(set(flow) & set(signoff)), totals, worst)
 
 
 def main():
