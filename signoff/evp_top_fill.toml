@@ -60,6 +60,8 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
+# The lane's views of each corner are written from the lane flow's own
+# extraction of that corner, never from the lane's sign-off folder.
 [[macro]]
 name = "evp_lane"
 lef  = "build/evp_lane/views/evp_lane.lef"
