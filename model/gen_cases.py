@@ -366,6 +366,19 @@ def main():
 
     chosen, check = sweep_group(image_a, image_b, rng)
     coverage("sweep", check.results)
+
+    # the write edge sweep scores each swept half-word of template 0 with the
+    # template's own three patches, the first sweep candidates
+    image_m = list(image_a)
+    for a in chosen:
+        image_m[a] = image_b[a]
+    own = check.results[:3]
+    for a in (a for a in chosen if a >> 3 == 0):
+        variant = list(image_m)
+        variant[a] = image_a[a]
+        fitter_v = m.Fitter(*m.templates_from_image(variant))
+        if all(fitter_v.fit(pixels)[0] == result for pixels, result, _ in own):
+            raise SystemExit("sweep: half-word %d of set A changes no result of template 0's patches" % a)
     write_hex(os.path.join(args.out, "sweep_addresses.hex"),
               "address count, then the half-word addresses written from set B by the reset sweeps",
               [len(chosen)] + chosen, 4)
