@@ -1,6 +1,6 @@
 # ==============================================================================
 # proofs.mk
-# Proofs for the mutants that no test can see
+# Proofs of what the benches cannot show
 # ==============================================================================
 
 PROOF_BUILD     ?= build/mut_work/proofs
@@ -9,19 +9,18 @@ PROOF_THREADS   ?= 2
 PROOF_WORK      := $(abspath $(PROOF_BUILD))
 PROOF_GENERATED := $(PROOF_WORK)/generated
 
-# Every proof reads its RTL and bench from this tree, the checkout unless a
-# patched copy is named.
+# Tree whose RTL and proofs are read
 PROOF_ROOT      ?= .
 
 LANE_PROOF_RTL  := rtl/common/evp_clock_gate.sv rtl/lane/evp_lane_pkg.sv
 
 .PHONY: check-proofs check-proofs-fault proof-sources \
-        proof-interpolator-product proof-template-bus-reset proof-top-reset-copies \
+        proof-interpolator-product proof-template-bus-reset proof-template-bus-ack proof-top-reset-copies \
         proof-sequencer-write-reset proof-lane-write-fanout proof-lane-decision \
         proof-lane-write-block proof-top-lane-inputs proof-lane-read-next \
         proof-correlator-read-data
 
-check-proofs: proof-interpolator-product proof-template-bus-reset proof-top-reset-copies \
+check-proofs: proof-interpolator-product proof-template-bus-reset proof-template-bus-ack proof-top-reset-copies \
               proof-sequencer-write-reset proof-lane-write-fanout proof-lane-decision \
               proof-lane-write-block proof-top-lane-inputs proof-lane-read-next \
               proof-correlator-read-data
@@ -44,6 +43,9 @@ proof-sources:
 	    --rename evp_template_bus=evp_template_bus_mutant \
 	    --replace "always_ff @(posedge clk_core or negedge rst_core_n) begin\n    if (!rst_core_n) begin\n      tw_valid_q <= 1'b0;\n    end else begin\n      tw_valid_q <= apply;\n    end" \
 	              "always_ff @(posedge clk_core) begin\n      tw_valid_q <= apply;"
+	$(PROOF_MUTATE) rtl/top/evp_template_bus.sv $(PROOF_GENERATED)/evp_template_bus_take_ack.sv \
+	    --replace "end else if (verdict_delay_q != 2'b00) begin\n      ack_q <= verdict_delay_q;" \
+	              "end else if (take) begin\n      ack_q <= {~apply, apply};"
 	$(PROOF_MUTATE) rtl/lane/evp_sequencer.sv $(PROOF_GENERATED)/evp_sequencer_read_next.sv \
 	    --rename evp_sequencer=evp_sequencer_read_next \
 	    --replace "assign read_next = ((state_next == COARSE) | (state_next == FINE)) & ~half_next;" \
@@ -90,6 +92,9 @@ proof-interpolator-product: proof-sources
 proof-template-bus-reset: proof-sources
 	$(call sby_proof,template_bus_reset,proof,pass)
 
+proof-template-bus-ack: proof-sources
+	$(call sby_proof,template_bus_ack,proof,pass)
+
 proof-top-reset-copies: proof-sources
 	$(call sby_proof,top_reset_copies,,pass)
 
@@ -128,11 +133,15 @@ proof-correlator-read-data:
 # ------------------------------------------------------------------------------
 
 # Each proof below runs once on a broken variant and must fail: the template
-# crossing miter asking tw_valid to agree inside a reset too, the lane
+# crossing miter asking tw_valid to agree inside a reset too, a crossing that
+# acknowledges at the take, before the lanes write the word, the lane
 # decision proof without its BIST allowance, and the correlator passing read
 # data one cycle early.
 check-proofs-fault: proof-sources
 	$(call sby_proof,template_bus_reset,fault,fail)
+	$(call sby_proof,template_bus_ack,fault,fail)
+	@grep -q "summary: *failed assertion template_bus_ack.ack_with_write" $(PROOF_WORK)/template_bus_ack_fault.log \
+	    || { echo "template_bus_ack fault: ack_with_write did not fail"; exit 1; }
 	$(call sby_proof,lane_decision,fault,fail)
 	@cd $(PROOF_ROOT) && PROOF_THREADS=$(PROOF_THREADS) bash $(CURDIR)/tools/equivalence_proof.sh $(PROOF_WORK)/correlator_read_data_fault \
 	    correlator_read_data_early correlator_read_data_candidate clk_core rst_n $(CORRELATOR_PROOF_RTL) \
