@@ -13,6 +13,9 @@ from pathlib import Path
 TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
 FLOP = re.compile(r"^sg13g2_s?df")
 
+# Inputs tied high; every other input is tied low, the flops' clocks too
+HIGH_PINS = {"RESET_B"}
+
 
 def read_pin_directions(paths):
     directions = {}
@@ -104,8 +107,10 @@ def main():
     # Connections
     # ------------------------------------------------------------------------------
 
-    # A spare's inputs reach only its group's tie cells and other spares'
-    # inputs, and its outputs drive nothing: no spare serves the function yet.
+    # A spare's inputs reach only tie cells of the spares and other spares'
+    # inputs, low but for the flops' reset, and its outputs drive nothing: no
+    # spare serves the function yet, and no spare flop is clocked or held in
+    # reset.
     ties = {name for name, parts in found.items() if TIE.match(parts[0])}
     for name, (master, *_) in sorted(found.items()):
         if TIE.match(master):
@@ -130,6 +135,10 @@ def main():
             strangers = [pair for pair in others if pair[0] not in found]
             if len(drivers) != 1 or drivers[0] not in ties or strangers:
                 fail(f"{name}/{pin} is on net {net}, not on a tie cell of the spares alone")
+                continue
+            level = "hi" if pin in HIGH_PINS else "lo"
+            if TIE.match(found[drivers[0]][0]).group(1) != level:
+                fail(f"{name}/{pin} is tied {'low' if level == 'hi' else 'high'}")
 
     # ------------------------------------------------------------------------------
     # Map and count

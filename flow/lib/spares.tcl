@@ -121,7 +121,9 @@ proc spares_limit {} {
     return 0
 }
 
-# Each tie cell of a group drives at most the fanout limit of its pins.
+# Each tie cell of a group drives at most the fanout limit of its pins. A net
+# never takes its cell's name: Yosys, which reads the final netlist for
+# sign-off, refuses the clash.
 proc spares_tie {group level master pins} {
     set block [ord::get_db_block]
     set ties {}
@@ -129,7 +131,8 @@ proc spares_tie {group level master pins} {
     for {set first 0} {$first < [llength $pins]} {incr first $::spare_tie_fanout} {
         set name [format "%s%02d_tie%s_%d" $::spare_prefix $group $level $count]
         set tie  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-        set net  [odb::dbNet_create $block $name]
+        set net  [odb::dbNet_create $block [format "%s%02d_%s_%d" $::spare_prefix $group \
+            [dict get {lo low hi high} $level] $count]]
         foreach mterm [[$tie getMaster] getMTerms] {
             if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
                 [$tie findITerm [$mterm getName]] connect $net
