@@ -12,8 +12,19 @@ read_db $::env(FLOW_BUILD)/3_place.odb
 checks_watch_queries
 read_sdc $sdc
 
+# Spare flops as placed
+set spare_flops {}
+set spares [open $::env(FLOW_BUILD)/spares/inserted.tsv]
+foreach line [lrange [split [read -nonewline $spares] \n] 1 end] {
+    lassign [split $line \t] name cell
+    if {[string match sg13g2_sdf* $cell]} {
+        lappend spare_flops $name
+    }
+}
+close $spares
+
 checks_unmatched_constraints
-checks_unconstrained
+checks_unconstrained $spare_flops
 puts "checks: [checks_macros] macros"
 checks_supplies {VDD VSS}
 

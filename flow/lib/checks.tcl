@@ -47,9 +47,21 @@ proc checks_unmatched_constraints {} {
 # Unconstrained endpoints
 # ------------------------------------------------------------------------------
 
-proc checks_unconstrained {} {
-    if {![check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock]} {
-        checks_fail "unconstrained endpoints, ports without delay or unclocked registers (listed above)"
+# Spare flops, whose clocks are tied low, are the only registers that may go
+# without a clock.
+proc checks_unconstrained {{spare_flops {}}} {
+    if {![check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay]} {
+        checks_fail "unconstrained endpoints or ports without delay (listed above)"
+    }
+    set unclocked {}
+    foreach pin [all_registers -clock_pins] {
+        set name [get_full_name [get_property $pin instance]]
+        if {![llength [get_property $pin clocks]] && $name ni $spare_flops} {
+            lappend unclocked $name
+        }
+    }
+    if {[llength $unclocked]} {
+        checks_fail "[llength $unclocked] registers without a clock, such as [lindex $unclocked 0]"
     }
 }
 
