@@ -796,139 +796,6 @@ module evp_tb;
     write_edge_sweep(1'b1);
   endtask
 
-  // ---------------------------------------------------------------------------
-  // Core reset between the take and the lanes' write edge
-  // ---------------------------------------------------------------------------
-
-  // The core side takes a template write at the third clk_core edge after the
-  // clk_reg edge E that takes the request, and the lanes write the word two
-  // edges later. E is chosen so that its first clk_core edge comes late, and
-  // the capture edge E + 40 ns then falls between the take and the write edge.
-  // A register side that captured an acknowledge raised at the take would
-  // lose the word to a reset between those two edges.
-  localparam real WRITE_EDGE_FIRST = -0.875;
-  localparam real WRITE_EDGE_STEP  = 0.25;
-  localparam real WRITE_EDGE_AFTER = 1.0;
-
-  string WRITE_EDGE_CLASSES[4] = '{"before the take", "before the capture edge",
-                                   "between the capture edge and the write edge", "after the write edge"};
-  int    write_edge_classes[4];
-
-  function automatic realtime first_core_lag(input longint e);
-    return core_edge_time(core_edge_after(reg_edge_at(e))) - reg_edge_at(e);
-  endfunction
-
-  function automatic bit late_phase(input longint e);
-    realtime lag = first_core_lag(e);
-    return lag > 40.0 - 4.0 * period_ns + 0.5 && lag < period_ns - 0.3;
-  endfunction
-
-  // Of the ten clk_reg edges from e, the one whose first clk_core edge comes
-  // latest, with the clk_core edge before it at least 0.3 ns ahead
-  function automatic longint latest_phase(input longint e);
-    longint best = -1;
-    for (longint c = e; c < e + 10; c++)
-      if (late_phase(c) && (best < 0 || first_core_lag(c) > first_core_lag(best))) best = c;
-    if (best < 0) fail("bench: no clk_reg edge with a late clk_core edge");
-    return best;
-  endfunction
-
-  // Half-word addr holds set A, and the write of set B meets a core reset
-  // that asserts offset ns after the take and lasts the minimum 16 cycles
-  task automatic write_edge_step(input int step, input real offset, input int addr);
-    longint      take_reg;
-    realtime     take_at;
-    realtime     capture_at;
-    realtime     write_at;
-    realtime     reset_at;
-    logic [31:0] data;
-    string       where;
-    string       base_name = test_name;
-    int          kind;
-    int          latency;
-
-    take_reg   = latest_phase(reg_cycle + 3);
-    take_at    = core_edge_time(core_edge_after(reg_edge_at(take_reg)) + 2);
-    capture_at = reg_edge_after(take_at);
-    write_at   = take_at + 2.0 * period_ns;
-    reset_at   = take_at + offset;
-    if (!(capture_at > take_at + 0.5 && capture_at < write_at - 0.5))
-      fail("bench: no clk_reg edge between the take and the write edge");
-    kind = (reset_at < take_at) ? 0 : (reset_at < capture_at) ? 1 : (reset_at < write_at) ? 2 : 3;
-    where = $sformatf("reset %0.3f ns after the take, %0.3f ns after the clk_reg edge that follows it",
-                      offset, reset_at - capture_at);
-    test_name = $sformatf("%s step=%0d", base_name, step);
-
-    fork
-      begin
-        #(reset_at - $realtime) rst_core_n = 1'b0;
-        #(16.0 * period_ns) rst_core_n = 1'b1;
-      end
-      begin
-        reg_until(take_reg - 2);
-        write_template_word(1'b1, addr);
-      end
-    join
-
-    // reg_ack must report the word applied, and the events show it written
-    latency = last_access_cycles;
-    reg_rd(ERROR, data);
-    if (data[0] !== 1'b0) fail($sformatf("%s: ERROR.TW_DROPPED %b after its reg_ack", where, data[0]));
-    $display("INFO write edge step %0d: %s, %s, reg_ack after %0d clk_reg cycles",
-             step, where, WRITE_EDGE_CLASSES[kind], latency);
-    write_edge_classes[kind]++;
-    poll_status(STATUS_IDLE | STATUS_LOAD_ACTIVE, STATUS_IDLE | STATUS_LOAD_ACTIVE, {"after the reset, ", where});
-    reg_wr(CONTROL, 32'h0);
-    ready_mode = READY_HIGH;
-    for (int round = 0; round < 4; round++)
-      for (int c = 0; c < 3; c++) push_candidate(G_SWEEP, c);
-    drain({"candidates of the written template, ", where});
-    reg_wr(CONTROL, 32'h1);
-    poll_status(STATUS_IDLE | STATUS_LOAD_ACTIVE, STATUS_IDLE | STATUS_LOAD_ACTIVE, {"load state, ", where});
-    test_name = base_name;
-  endtask
-
-  // The swept half-words of template 0 come first in the sweep list, and the
-  // first three sweep candidates are the patches of template 0, which the case
-  // generator checks against a loss of each of them. Each step rewrites its
-  // half-word from set A first, so that the step starts from the swept state
-  // with that one word changed, and a lost write shows as a wrong event.
-  task automatic write_edge_sweep(input bit swept_loaded);
-    int   words[$];
-    int   first = 0;
-    int   last;
-    int   steps;
-    bit   swept[2048];
-    real  offset;
-
-    for (int i = 0; i < int'(sweep_list[0]); i++) begin
-      swept[sweep_list[1 + i]] = 1'b1;
-      if (sweep_list[1 + i] < 16'd8) words.push_back(int'(sweep_list[1 + i]));
-    end
-    if (words.size() == 0) fail("bench: template 0 has no swept half-word");
-    void'($value$plusargs("first_step=%d", first));
-
-    reg_wr(CONTROL, 32'h1);
-    poll_status(STATUS_IDLE | STATUS_LOAD_ACTIVE, STATUS_IDLE | STATUS_LOAD_ACTIVE, "load state");
-    if (!swept_loaded) begin
-      for (int a = 0; a < 2048; a++) write_template_word(swept[a], a);
-      scores_known = 1'b1;
-    end
-
-    steps = int'($floor((2.0 * period_ns + WRITE_EDGE_AFTER - WRITE_EDGE_FIRST) / WRITE_EDGE_STEP)) + 1;
-    last  = steps - 1;
-    void'($value$plusargs("last_step=%d", last));
-    for (int step = first; step <= last; step++) begin
-      offset = WRITE_EDGE_FIRST + WRITE_EDGE_STEP * step;
-      write_template_word(1'b0, words[step % words.size()]);
-      write_edge_step(step, offset, words[step % words.size()]);
-    end
-    reg_expect(ERROR, 32'h1, 32'h0, "ERROR after the write edge sweep");
-    $display("INFO write edge sweep: %0d steps, %0d %s, %0d %s, %0d %s, %0d %s", last + 1 - first,
-             write_edge_classes[0], WRITE_EDGE_CLASSES[0], write_edge_classes[1], WRITE_EDGE_CLASSES[1],
-             write_edge_classes[2], WRITE_EDGE_CLASSES[2], write_edge_classes[3], WRITE_EDGE_CLASSES[3]);
-  endtask
-
   // Each reset alone in traffic and during loading, with an access in the
   // first cycle after each reset
   task automatic run_reset_traffic();
@@ -2145,6 +2012,139 @@ module evp_tb;
           points++;
         end
     $display("INFO %0d lock points", points);
+  endtask
+
+  // ===========================================================================
+  // Core reset between the take and the lanes' write edge
+  // ===========================================================================
+
+  // The core side takes a template write at the third clk_core edge after the
+  // clk_reg edge E that takes the request, and the lanes write the word two
+  // edges later. E is chosen so that its first clk_core edge comes late, and
+  // the capture edge E + 40 ns then falls between the take and the write edge.
+  // A register side that captured an acknowledge raised at the take would
+  // lose the word to a reset between those two edges.
+  localparam real WRITE_EDGE_FIRST = -0.875;
+  localparam real WRITE_EDGE_STEP  = 0.25;
+  localparam real WRITE_EDGE_AFTER = 1.0;
+
+  string WRITE_EDGE_CLASSES[4] = '{"before the take", "before the capture edge",
+                                   "between the capture edge and the write edge", "after the write edge"};
+  int    write_edge_classes[4];
+
+  function automatic realtime first_core_lag(input longint e);
+    return core_edge_time(core_edge_after(reg_edge_at(e))) - reg_edge_at(e);
+  endfunction
+
+  function automatic bit late_phase(input longint e);
+    realtime lag = first_core_lag(e);
+    return lag > 40.0 - 4.0 * period_ns + 0.5 && lag < period_ns - 0.3;
+  endfunction
+
+  // Of the ten clk_reg edges from e, the one whose first clk_core edge comes
+  // latest, with the clk_core edge before it at least 0.3 ns ahead
+  function automatic longint latest_phase(input longint e);
+    longint best = -1;
+    for (longint c = e; c < e + 10; c++)
+      if (late_phase(c) && (best < 0 || first_core_lag(c) > first_core_lag(best))) best = c;
+    if (best < 0) fail("bench: no clk_reg edge with a late clk_core edge");
+    return best;
+  endfunction
+
+  // Half-word addr holds set A, and the write of set B meets a core reset
+  // that asserts offset ns after the take and lasts the minimum 16 cycles
+  task automatic write_edge_step(input int step, input real offset, input int addr);
+    longint      take_reg;
+    realtime     take_at;
+    realtime     capture_at;
+    realtime     write_at;
+    realtime     reset_at;
+    logic [31:0] data;
+    string       where;
+    string       base_name = test_name;
+    int          kind;
+    int          latency;
+
+    take_reg   = latest_phase(reg_cycle + 3);
+    take_at    = core_edge_time(core_edge_after(reg_edge_at(take_reg)) + 2);
+    capture_at = reg_edge_after(take_at);
+    write_at   = take_at + 2.0 * period_ns;
+    reset_at   = take_at + offset;
+    if (!(capture_at > take_at + 0.5 && capture_at < write_at - 0.5))
+      fail("bench: no clk_reg edge between the take and the write edge");
+    kind = (reset_at < take_at) ? 0 : (reset_at < capture_at) ? 1 : (reset_at < write_at) ? 2 : 3;
+    where = $sformatf("reset %0.3f ns after the take, %0.3f ns after the clk_reg edge that follows it",
+                      offset, reset_at - capture_at);
+    test_name = $sformatf("%s step=%0d", base_name, step);
+
+    fork
+      begin
+        #(reset_at - $realtime) rst_core_n = 1'b0;
+        #(16.0 * period_ns) rst_core_n = 1'b1;
+      end
+      begin
+        reg_until(take_reg - 2);
+        write_template_word(1'b1, addr);
+      end
+    join
+
+    // reg_ack must report the word applied, and the events show it written
+    latency = last_access_cycles;
+    reg_rd(ERROR, data);
+    if (data[0] !== 1'b0) fail($sformatf("%s: ERROR.TW_DROPPED %b after its reg_ack", where, data[0]));
+    $display("INFO write edge step %0d: %s, %s, reg_ack after %0d clk_reg cycles",
+             step, where, WRITE_EDGE_CLASSES[kind], latency);
+    write_edge_classes[kind]++;
+    poll_status(STATUS_IDLE | STATUS_LOAD_ACTIVE, STATUS_IDLE | STATUS_LOAD_ACTIVE, {"after the reset, ", where});
+    reg_wr(CONTROL, 32'h0);
+    ready_mode = READY_HIGH;
+    for (int round = 0; round < 4; round++)
+      for (int c = 0; c < 3; c++) push_candidate(G_SWEEP, c);
+    drain({"candidates of the written template, ", where});
+    reg_wr(CONTROL, 32'h1);
+    poll_status(STATUS_IDLE | STATUS_LOAD_ACTIVE, STATUS_IDLE | STATUS_LOAD_ACTIVE, {"load state, ", where});
+    test_name = base_name;
+  endtask
+
+  // The swept half-words of template 0 come first in the sweep list, and the
+  // first three sweep candidates are the patches of template 0, which the case
+  // generator checks against a loss of each of them. Each step rewrites its
+  // half-word from set A first, so that the step starts from the swept state
+  // with that one word changed, and a lost write shows as a wrong event.
+  task automatic write_edge_sweep(input bit swept_loaded);
+    int   words[$];
+    int   first = 0;
+    int   last;
+    int   steps;
+    bit   swept[2048];
+    real  offset;
+
+    for (int i = 0; i < int'(sweep_list[0]); i++) begin
+      swept[sweep_list[1 + i]] = 1'b1;
+      if (sweep_list[1 + i] < 16'd8) words.push_back(int'(sweep_list[1 + i]));
+    end
+    if (words.size() == 0) fail("bench: template 0 has no swept half-word");
+    void'($value$plusargs("first_step=%d", first));
+
+    reg_wr(CONTROL, 32'h1);
+    poll_status(STATUS_IDLE | STATUS_LOAD_ACTIVE, STATUS_IDLE | STATUS_LOAD_ACTIVE, "load state");
+    if (!swept_loaded) begin
+      for (int a = 0; a < 2048; a++) write_template_word(swept[a], a);
+      scores_known = 1'b1;
+    end
+
+    steps = int'($floor((2.0 * period_ns + WRITE_EDGE_AFTER - WRITE_EDGE_FIRST) / WRITE_EDGE_STEP)) + 1;
+    last  = steps - 1;
+    void'($value$plusargs("last_step=%d", last));
+    for (int step = first; step <= last; step++) begin
+      offset = WRITE_EDGE_FIRST + WRITE_EDGE_STEP * step;
+      write_template_word(1'b0, words[step % words.size()]);
+      write_edge_step(step, offset, words[step % words.size()]);
+    end
+    reg_expect(ERROR, 32'h1, 32'h0, "ERROR after the write edge sweep");
+    $display("INFO write edge sweep: %0d steps, %0d %s, %0d %s, %0d %s, %0d %s", last + 1 - first,
+             write_edge_classes[0], WRITE_EDGE_CLASSES[0], write_edge_classes[1], WRITE_EDGE_CLASSES[1],
+             write_edge_classes[2], WRITE_EDGE_CLASSES[2], write_edge_classes[3], WRITE_EDGE_CLASSES[3]);
   endtask
 
   // ===========================================================================
