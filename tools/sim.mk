@@ -87,23 +87,30 @@ check-sims-fault: $(SIM_SPARES)
 # BIST across held streams
 # ------------------------------------------------------------------------------
 
-# The bench is a test patch, applied by the script to a copy of tb/netlist.
-# NETLIST_TOP selects the top, and the bad input is the release 1.0 top,
-# which has no quiet window.
+# NETLIST_TOP selects the top. The bad input is a top synthesized by the top's
+# recipe from a copy of the RTL whose BIST controller neither stops the
+# streams nor raises the quiet flag, so the block has no quiet window.
 NETLIST_TOP     ?= $(SIM_TOP_NETLIST)
-STREAMS_PATCH   ?= eco/netlist_bench.patch
-STREAMS_BAD_TOP ?= build/evp_top/final/evp_top.v
+STREAMS_BAD     ?= $(NETSIM)/quiet_off_top
+STREAMS_BAD_TOP ?= $(STREAMS_BAD)/synth/synth.v
 
 STREAMS_SIM = python3 scripts/netlist_sim.py --work $(NETSIM) --timeout $(SIM_TIMEOUT) \
               --four-state '$(FOUR_STATE_SIM)' --lane-netlist $(SIM_LANE_NETLIST) \
-              --top-netlist '$(NETLIST_TOP)' --lane-views $(SIM_LANE_BUILD)/views \
-              --bench-patch $(STREAMS_PATCH)
+              --top-netlist '$(NETLIST_TOP)' --lane-views $(SIM_LANE_BUILD)/views
+
+$(STREAMS_BAD)/synth/synth.v: $(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(LANE_SLOW_VIEW) tb/proofs/mutate.py
+	@rm -rf $(STREAMS_BAD)/rtl && mkdir -p $(STREAMS_BAD)
+	cp -r rtl $(STREAMS_BAD)/rtl
+	python3 tb/proofs/mutate.py rtl/top/evp_mbist.sv $(STREAMS_BAD)/rtl/top/evp_mbist.sv \
+	    --replace "assign streams_stop  = begin_run | quiet_q;" "assign streams_stop  = 1'b0;" \
+	    --replace "assign streams_quiet = quiet_q;" "assign streams_quiet = 1'b0;"
+	$(call synthesize,evp_top,$(patsubst rtl/%,$(STREAMS_BAD)/rtl/%,$(TOP_RTL)),,$(TOP_SDC),$(STREAMS_BAD)/synth,$(TOP_LIBERTY),$(TECH_LEF),$(DONT_USE))
 
 .PHONY: check-mbist-streams check-mbist-streams-fault
 
 check-mbist-streams:
 	$(STREAMS_SIM) mbist-streams
 
-check-mbist-streams-fault:
-	$(call expect_failure,streams_release_1_0,edge 3: beat transferred,mbist-streams --top-netlist $(STREAMS_BAD_TOP) --bench-patch $(STREAMS_PATCH) --work $(NETSIM)/release_1_0)
-	$(call expect_failure,streams_stuck,run 2: mbist_fail 1,mbist-streams --top-netlist '$(NETLIST_TOP)' --bench-patch $(STREAMS_PATCH) --fault-stuck u_lane1.u_sram0:300:17)
+check-mbist-streams-fault: $(STREAMS_BAD_TOP)
+	$(call expect_failure,streams_quiet_off,edge 3: beat transferred,mbist-streams --top-netlist $(STREAMS_BAD_TOP) --work $(NETSIM)/quiet_off)
+	$(call expect_failure,streams_stuck,run 2: mbist_fail 1,mbist-streams --top-netlist '$(NETLIST_TOP)' --fault-stuck u_lane1.u_sram0:300:17)
