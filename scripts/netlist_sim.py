@@ -831,33 +831,18 @@ def bist_problems(result):
 STREAMS_RUNS = 2
 
 
-def patched_bench(patch, work):
-    """Copy of the netlist benches with a test patch applied."""
-    patch = require(patch).resolve()
-    if shutil.which("patch") is None:
-        raise CheckFailure("patch not found")
-    tree = (work / "bench").resolve()
-    if tree.exists():
-        shutil.rmtree(tree)
-    shutil.copytree(BENCH, tree / "tb" / "netlist")
-    run(f"patch -p1 --batch --forward -d {shlex.quote(str(tree))} -i {shlex.quote(str(patch))}",
-        work / "bench_patch.log", 60)
-    return tree / "tb" / "netlist"
-
-
 def check_mbist_streams(options, work):
     if not options.top_netlist:
         raise CheckFailure("no top netlist given")
     lane_path = require(options.lane_netlist)
     top_path = top_netlist(options.top_netlist, options.lane_views, work)
-    bench = patched_bench(options.bench_patch, work) if options.bench_patch else BENCH
     kit_cells = [require(f) for f in CELL_MODELS]
     if options.fault_stuck:
         models, plusargs = stuck_models(work), stuck_arguments(options.fault_stuck)
     else:
         models, plusargs = [require(f) for f in SRAM_MODELS], ""
-    files = kit_cells + models + [lane_path, top_path, require(bench / "evp_bist_guard.sv"),
-                                  require(bench / "evp_mbist_streams_tb.sv")]
+    files = kit_cells + models + [lane_path, top_path, require(BENCH / "evp_bist_guard.sv"),
+                                  require(BENCH / "evp_mbist_streams_tb.sv")]
 
     # The bench ends with $error on a failed check, so a failing exit with its
     # own verdict in the log is read like a passing one
@@ -938,8 +923,6 @@ def main():
                         help="hold one lane macro's functional memory enable high")
     parser.add_argument("--detect", default="u_lane2.u_sram1:37:5",
                         help="stuck cell PATH:ADDRESS:BIT that BIST must find")
-    parser.add_argument("--bench-patch",
-                        help="test patch applied to a copy of the netlist benches before the run")
     options = parser.parse_args()
 
     work = Path(options.work) / options.check
