@@ -19,13 +19,15 @@ proc spares_matches {name patterns} {
     return 0
 }
 
-# Centers of this level's registers, spares left out
+# Centers of this level's registers, spares left out, each with the region
+# group that holds it, if any
 proc spares_registers {} {
     set points {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string match $::spare_prefix* [$inst getName]]} continue
         if {[spares_matches [[$inst getMaster] getName] $::spare_registers]} {
-            lappend points [spares_center $inst]
+            set group [$inst getGroup]
+            lappend points [concat [spares_center $inst] [list [expr {$group eq "NULL" ? "" : [$group getName]}]]]
         }
     }
     return $points
@@ -148,7 +150,8 @@ proc spares_tie {group level master pins} {
 }
 
 # The groups' cells are laid out in short rows around each site and left to
-# the legalizer. Every input is tied; outputs stay open. Gates, buffers and
+# the legalizer. A site inside a region takes its cells into the region's
+# group, since the legalizer keeps every other cell out of a region. Every input is tied; outputs stay open. Gates, buffers and
 # ties are kept by dont_touch, which would stop the clock tree builder on a
 # flop, so the flops are left free: with their clocks tied low they are no
 # sink of the tree, and nothing reads them for repair to remove.
@@ -197,7 +200,12 @@ proc spares_insert {} {
         lappend members {*}[spares_tie $group lo $::spare_tie_low $low]
         lappend members {*}[spares_tie $group hi $::spare_tie_high $high]
 
-        lassign $site x y
+        lassign $site x y region
+        if {$region ne ""} {
+            foreach inst $members {
+                [$block findGroup $region] addInst $inst
+            }
+        }
         set row_height [[[lindex $members 0] getMaster] getHeight]
         set left [expr {$x - $row_width / 2}]
         set at_x $left
