@@ -151,10 +151,11 @@ proc spares_tie {group level master pins} {
 
 # The groups' cells are laid out in short rows around each site and left to
 # the legalizer. A site inside a region takes its cells into the region's
-# group, since the legalizer keeps every other cell out of a region. Every input is tied; outputs stay open. Gates, buffers and
-# ties are kept by dont_touch, which would stop the clock tree builder on a
-# flop, so the flops are left free: with their clocks tied low they are no
-# sink of the tree, and nothing reads them for repair to remove.
+# group, since the legalizer keeps every other cell out of a region. Every
+# input is tied; outputs stay open. Gates, buffers and ties are kept by
+# dont_touch, which would stop the clock tree builder on a flop, so the flops
+# are left free: with their clocks tied low they are no sink of the tree, and
+# nothing reads them for repair to remove.
 proc spares_insert {} {
     set db    [ord::get_db]
     set block [ord::get_db_block]
