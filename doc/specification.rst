@@ -1201,6 +1201,116 @@ is on Metal2 under a Metal4 pin, which packs three pins into two tracks. The
 pins thus span x = 815.04 to 923.52 um, all within 110.4 um of the corner and
 east of the south SRAM's halo.
 
+13.5 Spare cells
+----------------
+
+Both levels carry groups of spare cells, so that a fault found after sign-off
+can be mended by a change of the metal layers alone. Each group holds what one
+such fix needs, and the groups are spread over each level's logic so that every
+register lies within 150 um of a group.
+
+The cells of one group are listed below. The flops are scan flops with reset,
+of the family that the design's own registers use, with both ``Q`` and
+``Q_N``, so that a fix can add a register with its reset.
+
+===================== ====== ====================================================
+Cell                  Count  Use in a fix
+===================== ====== ====================================================
+``sg13g2_sdfrbp_1``   2      state bits of a 2-bit state machine, request or
+                             acknowledge of a handshake, a datapath register
+``sg13g2_inv_1``      3      polarity of inputs and outputs
+``sg13g2_nand2_1``    3      next-state and enable terms
+``sg13g2_nor2_1``     2      next-state and enable terms
+``sg13g2_a21oi_1``    2      set-or-hold term of a state bit
+``sg13g2_o21ai_1``    2      clear-or-hold term of a state bit
+``sg13g2_mux2_1``     2      hold multiplexer of a register, datapath select
+``sg13g2_xor2_1``     1      sum or parity bit
+``sg13g2_xnor2_1``    1      compare bit
+``sg13g2_buf_4``      2      a net driven back over the distance, or a slow net
+                             repaired
+``sg13g2_tielo``      6      every input but the flops' ``RESET_B``, at most 8
+                             pins each
+``sg13g2_tiehi``      1      the flops' ``RESET_B``
+===================== ====== ====================================================
+
+The next-state logic of a 2-bit state machine with two inputs takes one AOI or
+OAI and one NAND or NOR for each state bit, beside its two flops, whose
+``Q_N`` outputs save most inverters. A handshake takes one flop and two or
+three gates, and a datapath bit an XOR, a MUX2 and a flop. A group therefore
+serves one state machine, or one handshake and one datapath bit. It has 20
+spare cells of 321 um^2 and 7 tie cells of 51 um^2, 372 um^2 in all. The tie
+cells drive at most 8 pins each, the fanout limit of the cells' Liberty.
+
+The distance runs from a register's center to the mean of the centers of a
+group's cells, along x plus along y. A fix joins spares to the nets that it
+changes, so each net that it reroutes grows by up to the distance. At 150 um
+that is about 26 fF of wire (0.173 fF/um in the flow platform's estimate),
+which takes an ``sg13g2_nand2_1`` from 0.16 to 0.33 ns and an
+``sg13g2_buf_4`` from 0.21 to 0.24 ns, in the kit's slow Liberty at an input
+slew of 0.2 ns. A fix of two gates in series thus costs about 0.35 ns, 4% of
+the 8.51 ns period.
+
+Groups are placed after global placement and scan stitching and before
+detailed placement, in the lane after the placement step's timing repair and
+in the top after the tie fanout repair. Their sites follow the placed
+registers. The first site is the register nearest the registers' mean. Each
+register joins its nearest site, each site moves to the register nearest its
+cluster's mean, and the register farthest from every site starts the next one,
+until every register lies within 130 um of a site. The 20 um left to the
+distance cover the spread of a group and its legalization. A group's cells are
+set in short rows at its site and legalized with the other cells. A site in a
+correlator strip (section 13.2) puts its group into the strip's region, since
+the legalizer keeps other cells out of it. The placement step fails if a
+register lies farther than 150 um from every group once the cells are legal.
+
+Every input of a spare is tied low, but for the flops' ``RESET_B``, which is
+tied high. A spare flop therefore has its clock held low, off the clock tree,
+and its reset inactive. The groups are placed after the chains are stitched,
+so no spare flop is on a chain. Outputs are left open. Gates, buffers and tie
+cells carry ``dont_touch``, which keeps them through every later repair. The
+flops carry none, because a ``dont_touch`` flop stops the clock tree builder.
+They have no load and no clock, so no later step changes them, and the count
+after routing shows that each one remains.
+
+The groups of the build of both levels at commit fe4f8fc, with every group
+placed, are listed below. A lane's figures hold for each of the four lanes.
+
+=========== ======== ============= ============ ============ =========== ===================
+Level       Groups   Spare cells   Of them      Tie cells    Area        Farthest register
+                                   flops
+=========== ======== ============= ============ ============ =========== ===================
+lane        31       620           62           217          11,530 um^2 128.9 um
+top         30       600           60           210          11,159 um^2 134.4 um
+=========== ======== ============= ============ ============ =========== ===================
+
+The block holds 4 x 837 + 810 = 4,158 spare and tie cells. With every group
+the placed lane's utilization (section 13.1) is 0.573, against 0.550 with a
+single group.
+
+Each level's spare cell map lists every spare and tie cell with the columns
+below. It is written from the placed layout and again from the routed one,
+and the routed maps (``evp_lane_spares.tsv`` and ``evp_top_spares.tsv``) are
+part of the hand-off set.
+
+=============== ===============================================================
+Column          Content
+=============== ===============================================================
+instance        instance name within its level
+cell            cell name
+level           ``evp_lane`` or ``evp_top``
+x_um, y_um      origin of the cell in the level's own DEF, in um
+orientation     orientation as in the DEF
+group           number of the group
+=============== ===============================================================
+
+A map is written only if every cell that placement inserted is present,
+placed and unused, with each input on a tie cell of the spares at its level
+and no output loaded. The per-unit cell counts list the spare cells apart from
+the function. The scan checks of the placed lane and of the netlists leave out
+exactly the flops of the maps, and fail on a map flop that sits on a chain and
+on a functional flop taken off its chain. The top's placement check admits a
+register without a clock only among the spare flops.
+
 14 Clocking
 ===========
 
