@@ -340,6 +340,8 @@ signoff: gds-lane lane-abstract gds-top fill
 	$(MAKE) flat-timing flat-timing-fault
 	$(MAKE) check-ir-flat check-tm2-spacing check-channels check-grid-faults
 	$(MAKE) check-outline-layers check-outline-layers-fault
+	$(MAKE) count-spares count-spares-fault check-floorplan-lane check-floorplan-spares-bad
+	$(MAKE) compare-models compare-models-fault
 	$(MAKE) check-proofs check-proofs-fault
 
 include flow/handoff.mk

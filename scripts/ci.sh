@@ -41,6 +41,7 @@ step lane-flow     make ci-lane
 step lane-equiv   make equiv-lane
 step lane-targets  make check-floorplan-lane
 step targets-fault make check-floorplan-bad
+step spares-fault  make check-floorplan-spares-bad
 
 # The density report on its bad inputs
 step density-fault make check-density-faults
