@@ -1929,6 +1929,46 @@ module evp_tb;
     poll_status(STATUS_IDLE | STATUS_LOAD_ACTIVE, STATUS_IDLE | STATUS_LOAD_ACTIVE, {"load state again, ", where});
   endtask
 
+  // Outside load state the write taken again after a core reset must be
+  // dropped and flagged. The reset is held past its minimum until a clk_reg
+  // edge falls in the first clk_core cycle after the core logic leaves reset,
+  // where the register side would take a stray acknowledge for the outcome.
+  task automatic retake_unloaded_point(input int k, input int addr);
+    longint      take_reg;
+    longint      reset_edge;
+    longint      release_edge;
+    logic [31:0] data;
+    string       where;
+
+    where = $sformatf("template write outside load state pending at a core reset %0d clk_core edges after clk_reg took it",
+                      k);
+    reg_wr(CONTROL, 32'h0);
+    poll_status(STATUS_LOAD_ACTIVE, 0, {"LOAD cleared, ", where});
+
+    take_reg     = latest_phase(reg_cycle + 3);
+    reset_edge   = core_edge_after(reg_edge_at(take_reg)) + k - 1;
+    release_edge = reset_edge + 16;
+    while (!reg_edge_within(core_edge_time(release_edge + 4) + 0.5, core_edge_time(release_edge + 5) - 0.5))
+      release_edge++;
+    fork
+      begin
+        core_until(reset_edge);
+        #1 rst_core_n = 1'b0;
+        core_until(release_edge);
+        #1 rst_core_n = 1'b1;
+      end
+      begin
+        reg_until(take_reg - 2);
+        write_template_word(1'b1, addr);
+      end
+    join
+    reg_rd(ERROR, data);
+    if (data[0] !== 1'b1) fail($sformatf("%s: ERROR.TW_DROPPED %b after its reg_ack", where, data[0]));
+    reg_wr(ERROR, 32'h1);
+    reg_wr(CONTROL, 32'h1);
+    poll_status(STATUS_IDLE | STATUS_LOAD_ACTIVE, STATUS_IDLE | STATUS_LOAD_ACTIVE, {"load state, ", where});
+  endtask
+
   // The scored half-words are the sweep's first two, which change some sweep
   // event whatever value a whole run leaves in them
   task automatic run_template_retake();
@@ -1942,7 +1982,10 @@ module evp_tb;
                    steps[i] == 1 || steps[i] == 4);
       points += 2;
     end
-    $display("INFO %0d closing reset points, %0d events checked, %0d quiet edges checked",
+    retake_unloaded_point(1, 800);
+    retake_unloaded_point(4, 801);
+    points += 2;
+    $display("INFO %0d reset points, %0d events checked, %0d quiet edges checked",
              points, events_checked, quiet_edges);
   endtask
 
