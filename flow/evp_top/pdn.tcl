@@ -250,27 +250,42 @@ foreach strap $tm2_straps {
     add_shape $name $layer_tm2 $left [expr {$name eq "VDD" ? $vdd_bar_y0 : $vss_strap_y0}] $right $die_h
 }
 
-# Wide TopMetal2 lines keep 5 um apart over parallel runs beyond 50 um. A
-# signal wire between two straps needs 5 um on both sides, which the router
-# does not know, so narrower gaps are closed to it by a blockage.
+# Wide TopMetal2 lines keep 5 um apart over parallel runs beyond 50 um, which
+# the router does not know. A band of 5 um along each side of every strap is
+# closed to signal wires, and a gap too narrow for a wire between two bands
+# is closed whole.
 set wire_min [expr {[$layer_tm2 getWidth] / double($dbu)}]
 set closed   0
+set banded   0
 set previous ""
-foreach strap $tm2_straps {
+foreach strap [concat $tm2_straps [list [list edge $die_w $die_w]]] {
     lassign $strap name left right
-    if {$previous ne ""} {
-        set gap [expr {$left - [lindex $previous 2]}]
-        if {$gap < 5.0} {
-            error [format "pdn: TopMetal2 straps at %.2f and %.2f are closer than 5 um" [lindex $previous 2] $left]
-        }
-        if {$gap < 10.0 + $wire_min} {
-            odb::dbObstruction_create $block $layer_tm2 [dbu [lindex $previous 2]] [dbu $vdd_bar_y0] [dbu $left] [dbu $die_h]
+    set gap_left [expr {$previous eq "" ? 0.0 : [lindex $previous 2]}]
+    if {$previous ne "" && $name ne "edge" && $left - $gap_left < 5.0} {
+        error [format "pdn: TopMetal2 straps at %.2f and %.2f are closer than 5 um" $gap_left $left]
+    }
+    set band_left  [expr {$previous eq "" ? 0.0 : 5.0}]
+    set band_right [expr {$name eq "edge" ? 0.0 : 5.0}]
+    if {$left - $gap_left < $band_left + $band_right + $wire_min} {
+        if {$left > $gap_left} {
+            odb::dbObstruction_create $block $layer_tm2 [dbu $gap_left] [dbu $vdd_bar_y0] [dbu $left] [dbu $die_h]
             incr closed
+        }
+    } else {
+        if {$band_left > 0} {
+            odb::dbObstruction_create $block $layer_tm2 [dbu $gap_left] [dbu $vdd_bar_y0] \
+                [dbu [expr {$gap_left + $band_left}]] [dbu $die_h]
+            incr banded
+        }
+        if {$band_right > 0} {
+            odb::dbObstruction_create $block $layer_tm2 [dbu [expr {$left - $band_right}]] [dbu $vdd_bar_y0] \
+                [dbu $left] [dbu $die_h]
+            incr banded
         }
     }
     set previous $strap
 }
-puts "pdn: $closed gaps between TopMetal2 straps closed to signal wires"
+puts "pdn: $closed gaps between TopMetal2 straps closed to signal wires, $banded bands of 5 um beside straps"
 
 # ------------------------------------------------------------------------------
 # Taps
