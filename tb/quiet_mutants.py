@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# mutants.py
-# Mutants of the release 1.1 RTL change against the bench
+# quiet_mutants.py
+# Mutants of the quiet window and template acknowledge
 # ==============================================================================
 
 import argparse
@@ -19,9 +19,13 @@ ROOT = Path(__file__).resolve().parent.parent
 
 CASES = ["quiet_candidates", "load_lock", "bist_core_reset", "bist_reg_reset",
          "quiet_events", "quiet_end", "bist_reload", "bist_early_reset", "bist_flag_reset",
-         "template_retake", "template_at_start"]
+         "template_retake", "template_at_start", "write_edge_reset"]
 
 TREE = ["rtl", "tb", "model", "tests", "designs"]
+
+# The frozen RTL, which this commit still holds under rtl/. Every line of
+# logic added since must have a mutant.
+REFERENCE = "c055082"
 
 RUN_SECONDS = 300
 
@@ -29,9 +33,9 @@ RUN_SECONDS = 300
 # Mutants
 # ------------------------------------------------------------------------------
 
-# Each mutant replaces one snippet, which must occur exactly once in the
-# patched file. Neighbour lines are part of a snippet only where a port
-# connection is repeated in another instance.
+# Each mutant replaces one snippet, which must occur exactly once in its file.
+# Neighbour lines are part of a snippet only where a port connection is
+# repeated in another instance.
 TOP_INPUT_STOP  = "    .cand_ready         (cand_ready),\n    .streams_stop       (streams_stop),"
 TOP_BUFFER_STOP = "    .evt_ready        (evt_ready),\n    .streams_stop     (streams_stop),"
 
@@ -154,6 +158,44 @@ MUTANTS = [
     ("tb_apply_quiet", "rtl/top/evp_template_bus.sv",
      "assign apply = take & ~run_sync & block_idle & ~bist_quiet;",
      "assign apply = take & ~run_sync & block_idle & bist_quiet;"),
+    ("tb_take_no_ack", "rtl/top/evp_template_bus.sv",
+     "assign take  = request_sync & (ack_q == 2'b00) & (verdict_q == 2'b00) & (verdict_delay_q == 2'b00);",
+     "assign take  = request_sync & (verdict_q == 2'b00) & (verdict_delay_q == 2'b00);"),
+    ("tb_take_no_verdict", "rtl/top/evp_template_bus.sv",
+     "assign take  = request_sync & (ack_q == 2'b00) & (verdict_q == 2'b00) & (verdict_delay_q == 2'b00);",
+     "assign take  = request_sync & (ack_q == 2'b00) & (verdict_delay_q == 2'b00);"),
+    ("tb_take_no_delay", "rtl/top/evp_template_bus.sv",
+     "assign take  = request_sync & (ack_q == 2'b00) & (verdict_q == 2'b00) & (verdict_delay_q == 2'b00);",
+     "assign take  = request_sync & (ack_q == 2'b00) & (verdict_q == 2'b00);"),
+    ("tb_verdict_reset_applied", "rtl/top/evp_template_bus.sv",
+     "verdict_q       <= 2'b00;", "verdict_q       <= 2'b01;"),
+    ("tb_verdict_reset_dropped", "rtl/top/evp_template_bus.sv",
+     "verdict_q       <= 2'b00;", "verdict_q       <= 2'b10;"),
+    ("tb_delay_reset_applied", "rtl/top/evp_template_bus.sv",
+     "verdict_delay_q <= 2'b00;", "verdict_delay_q <= 2'b01;"),
+    ("tb_verdict_swapped", "rtl/top/evp_template_bus.sv",
+     "verdict_q       <= take ? {~apply, apply} : 2'b00;", "verdict_q       <= take ? {apply, ~apply} : 2'b00;"),
+    ("tb_verdict_applied", "rtl/top/evp_template_bus.sv",
+     "verdict_q       <= take ? {~apply, apply} : 2'b00;", "verdict_q       <= take ? 2'b01 : 2'b00;"),
+    ("tb_verdict_dropped", "rtl/top/evp_template_bus.sv",
+     "verdict_q       <= take ? {~apply, apply} : 2'b00;", "verdict_q       <= take ? 2'b10 : 2'b00;"),
+    ("tb_verdict_held", "rtl/top/evp_template_bus.sv",
+     "verdict_q       <= take ? {~apply, apply} : 2'b00;", "verdict_q       <= take ? {~apply, apply} : verdict_q;"),
+    ("tb_delay_skipped", "rtl/top/evp_template_bus.sv",
+     "verdict_delay_q <= verdict_q;", "verdict_delay_q <= take ? {~apply, apply} : 2'b00;"),
+    ("tb_delay_0", "rtl/top/evp_template_bus.sv",
+     "verdict_delay_q <= verdict_q;", "verdict_delay_q <= 2'b00;"),
+    ("tb_ack_early", "rtl/top/evp_template_bus.sv",
+     "end else if (verdict_delay_q != 2'b00) begin\n      ack_q <= verdict_delay_q;",
+     "end else if (verdict_q != 2'b00) begin\n      ack_q <= verdict_q;"),
+    ("tb_ack_load_never", "rtl/top/evp_template_bus.sv",
+     "end else if (verdict_delay_q != 2'b00) begin", "end else if (1'b0) begin"),
+    ("tb_ack_load_inverted", "rtl/top/evp_template_bus.sv",
+     "end else if (verdict_delay_q != 2'b00) begin", "end else if (verdict_delay_q == 2'b00) begin"),
+    ("tb_ack_applied", "rtl/top/evp_template_bus.sv",
+     "ack_q <= verdict_delay_q;", "ack_q <= 2'b01;"),
+    ("tb_ack_swapped", "rtl/top/evp_template_bus.sv",
+     "ack_q <= verdict_delay_q;", "ack_q <= {verdict_delay_q[0], verdict_delay_q[1]};"),
 
     # top connections
     *connection("top_input_stop", "rtl/top/evp_top.sv", TOP_INPUT_STOP, "streams_stop"),
@@ -169,7 +211,7 @@ MUTANTS = [
 # clock, reset and output pins, and the BIST controller's two outputs at the
 # top, which the mutants of their drivers cover.
 UNMUTATED = re.compile(r"^((input|output)\s+logic\b|logic\b|always_ff\b|begin$|end$|end else begin$|"
-                       r"if \(!rst_n\) begin$|\);$|\.(clk|rst_n|data_out)\s*\(|"
+                       r"if \(!rst(_core)?_n\) begin$|\);$|\.(clk|rst_n|data_out)\s*\(|"
                        r"\.streams_quiet\s+\(streams_quiet\),$)")
 
 # ------------------------------------------------------------------------------
@@ -192,23 +234,39 @@ def run(command, cwd, output, timeout):
             return None
 
 
-def patch_tree(tree, patch):
-    command = ["patch", "-p1", "-s", "--fuzz=0", "--batch", "--no-backup-if-mismatch", "-i", str(patch)]
-    result = subprocess.run(command, cwd=tree, capture_output=True, text=True)
-    if result.returncode != 0:
-        sys.exit(f"mutants: {patch} does not apply:\n{result.stdout}{result.stderr}")
+def git(*arguments):
+    try:
+        result = subprocess.run(["git", *arguments], cwd=ROOT, capture_output=True, text=True)
+    except FileNotFoundError:
+        sys.exit("mutants: git is not installed, and the added lines need the frozen RTL")
+    return result
 
 
-def added_lines(patch):
+def added_lines(reference):
+    """Lines of logic in rtl/ that the frozen RTL at the reference commit lacks."""
+    if git("cat-file", "-e", f"{reference}^{{commit}}").returncode != 0:
+        sys.exit(f"mutants: commit {reference} is not in this checkout's history, "
+                 "and the added lines need the frozen RTL (fetch the whole history)")
+    listing = git("ls-tree", "-r", "--name-only", reference, "--", "rtl")
+    if listing.returncode != 0 or not listing.stdout.strip():
+        sys.exit(f"mutants: no RTL at commit {reference}:\n{listing.stderr}")
+    frozen = set(listing.stdout.split())
+
     lines = {}
-    current = None
-    for line in Path(patch).read_text().splitlines():
-        if line.startswith("+++ "):
-            current = line[4:].split("\t")[0].removeprefix("b/")
-        elif line.startswith("+") and current:
-            text = line[1:].strip()
-            if text and not text.startswith("//"):
-                lines.setdefault(current, []).append(text)
+    for path in sorted((ROOT / "rtl").rglob("*.sv")):
+        name = path.relative_to(ROOT).as_posix()
+        before = []
+        if name in frozen:
+            shown = git("show", f"{reference}:{name}")
+            if shown.returncode != 0:
+                sys.exit(f"mutants: cannot read {name} at {reference}:\n{shown.stderr}")
+            before = shown.stdout.splitlines()
+        after = path.read_text().splitlines()
+        for line in difflib.unified_diff(before, after, lineterm="", n=0):
+            if line.startswith("+") and not line.startswith("+++"):
+                text = line[1:].strip()
+                if text and not text.startswith("//"):
+                    lines.setdefault(name, []).append(text)
     return lines
 
 
@@ -218,12 +276,12 @@ def mutated_lines(find, replace):
     return {line[2:] for line in difflib.ndiff(before, after) if line.startswith("- ")}
 
 
-def uncovered(patch):
+def uncovered(reference):
     covered = {}
     for _name, file, find, replace in MUTANTS:
         covered.setdefault(file, set()).update(mutated_lines(find, replace))
     missing = []
-    for file, lines in added_lines(patch).items():
+    for file, lines in added_lines(reference).items():
         for text in lines:
             if not UNMUTATED.match(text) and text not in covered.get(file, set()):
                 missing.append(f"{file}: {text}")
@@ -284,10 +342,9 @@ def run_case(tree, binary, case, logs):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Mutants of the RTL change against the bench")
-    parser.add_argument("--work", type=Path, default=ROOT / "build" / "eco_mutants")
-    parser.add_argument("--rtl-patch", type=Path, default=ROOT / "eco" / "rtl.patch")
-    parser.add_argument("--bench-patch", type=Path, default=ROOT / "eco" / "bench.patch")
+    parser = argparse.ArgumentParser(description="Mutants of the quiet window and template acknowledge")
+    parser.add_argument("--work", type=Path, default=ROOT / "build" / "quiet_mutants")
+    parser.add_argument("--reference", default=REFERENCE, help="commit of the frozen RTL")
     parser.add_argument("--cases", default=",".join(CASES))
     parser.add_argument("--only", default="", help="comma list of mutant names")
     parser.add_argument("--jobs", type=int, default=4)
@@ -298,38 +355,33 @@ def main():
     mutants = [m for m in MUTANTS if not chosen or m[0] in chosen]
     if chosen and len(mutants) != len(chosen):
         sys.exit(f"mutants: unknown names in --only {options.only}")
-    for patch in (options.rtl_patch, options.bench_patch):
-        if not patch.is_file():
-            sys.exit(f"mutants: {patch} missing")
 
-    # every line of logic in the change has a mutant
-    missing = uncovered(options.rtl_patch)
+    # every line of logic added since the frozen RTL has a mutant
+    missing = uncovered(options.reference)
     if missing:
         log("mutants: added lines without a mutant:")
         for line in missing:
             log(f"  {line}")
         return 1
 
-    # patched tree
+    # copy of the tree
     work = options.work.resolve()
     base = work / "base"
     shutil.rmtree(base, ignore_errors=True)
     base.mkdir(parents=True)
     for name in TREE:
         shutil.copytree(ROOT / name, base / name)
-    patch_tree(base, options.rtl_patch)
-    patch_tree(base, options.bench_patch)
 
     # the unmutated design passes every case
     start = time.time()
     binary = build(base, work / "obj" / "base", options.jobs)
     if binary is None:
-        log(f"mutants: the patched tree does not build, see {work / 'obj' / 'base'}")
+        log(f"mutants: the tree does not build, see {work / 'obj' / 'base'}")
         return 1
     for case in cases:
         passed, reason = run_case(base, binary, case, work / "obj" / "base")
         if not passed:
-            log(f"mutants: {case} fails on the patched tree: {reason}")
+            log(f"mutants: {case} fails without a mutant: {reason}")
             return 1
     log(f"base: {len(cases)} cases pass ({time.time() - start:.0f} s)")
 
