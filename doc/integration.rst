@@ -284,10 +284,10 @@ event. The input stage counts beats from 0 again, the framing count returns to
 0, and the BIST state and ``mbist_done`` and ``mbist_fail`` clear. A template
 write that the register side still holds, because it had not yet captured the
 acknowledge, is taken again after the reset and writes the same word once
-more. A write whose acknowledge the register side had captured is not taken
-again. If the reset asserts in the 2.6 ns before the lanes write such a word,
-the word is lost although ``reg_ack`` reported it applied, so a host that
-resets the core during a load must load every template again. The SRAM
+more. The acknowledge rises only at the edge at which the lanes write the
+word, so a write whose acknowledge the register side had captured is already
+in the SRAMs and is not taken again, and an applied ``reg_ack`` always means
+the word is written. The SRAM
 contents and ``CONTROL.LOAD`` are unchanged. The reset also ends the quiet
 window of a BIST run (section 4.2), and a write of 0 to ``LOAD`` takes effect
 again from the third ``clk_reg`` edge after ``rst_core_n`` falls (the fourth
