@@ -1,21 +1,21 @@
 name,figure,value
 evp_lane,bench_cycles_per_candidate,37.25
 evp_lane,bench_lane_cycles_per_candidate,149
-evp_lane,bench_traffic_end_ns,759071
-evp_lane,bench_traffic_start_ns,657113
+evp_lane,bench_traffic_end_ns,787188
+evp_lane,bench_traffic_start_ns,685233
 evp_lane,bench_turnaround_cycles,6
-evp_lane,cell_area_um2,283397
+evp_lane,cell_area_um2,295869
 evp_lane,core_area_um2,832592
 evp_lane,die_area_um2,843057
 evp_lane,excepted_endpoints,0
 evp_lane,exceptions,6
-evp_lane,hold_slack_ns,0.010463
+evp_lane,hold_slack_ns,0.029028
 evp_lane,period_ns,8.51
-evp_lane,power_mw,22.4196
-evp_lane,setup_slack_ns,0.609711
+evp_lane,power_mw,22.1121
+evp_lane,setup_slack_ns,0.756348
 evp_lane,synth_cells,15766
 evp_lane,timed_endpoints,19512
-evp_lane,wire_length_um,1.15759e+06
+evp_lane,wire_length_um,1.18628e+06
 evp_lane_fill,bench_cycles_per_candidate,37.25
 evp_lane_fill,bench_lane_cycles_per_candidate,149
 evp_lane_fill,bench_traffic_end_ns,759071
@@ -35,22 +35,22 @@ evp_lane_fill,timed_endpoints,19512
 evp_lane_fill,wire_length_um,1.15759e+06
 evp_top,bench_cycles_per_candidate,37.25
 evp_top,bench_lane_cycles_per_candidate,149
-evp_top,bench_traffic_end_ns,759071
-evp_top,bench_traffic_start_ns,657113
+evp_top,bench_traffic_end_ns,787188
+evp_top,bench_traffic_start_ns,685233
 evp_top,bench_turnaround_cycles,6
-evp_top,cell_area_um2,172372
-evp_top,core_area_um2,4.13059e+06
+evp_top,cell_area_um2,185439
+evp_top,core_area_um2,4.12851e+06
 evp_top,die_area_um2,4.24613e+06
-evp_top,excepted_endpoints,1450
+evp_top,excepted_endpoints,1456
 evp_top,exceptions,54
-evp_top,hold_slack_ns,0.066322
+evp_top,hold_slack_ns,0.040641
 evp_top,max_delays_ns,8.5
 evp_top,period_ns,8.51
-evp_top,power_mw,91.7833
-evp_top,setup_slack_ns,0.931003
-evp_top,synth_cells,5257
-evp_top,timed_endpoints,18363
-evp_top,wire_length_um,1.04741e+06
+evp_top,power_mw,91.3116
+evp_top,setup_slack_ns,1.42561
+evp_top,synth_cells,5309
+evp_top,timed_endpoints,18423
+evp_top,wire_length_um,1.06805e+06
 evp_top_eco,bench_cycles_per_candidate,37.25
 evp_top_eco,bench_lane_cycles_per_candidate,149
 evp_top_eco,bench_traffic_end_ns,759071
