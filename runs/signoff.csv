@@ -51,24 +51,6 @@ evp_top,setup_slack_ns,1.42561
 evp_top,synth_cells,5309
 evp_top,timed_endpoints,18423
 evp_top,wire_length_um,1.06805e+06
-evp_top_eco,bench_cycles_per_candidate,37.25
-evp_top_eco,bench_lane_cycles_per_candidate,149
-evp_top_eco,bench_traffic_end_ns,759071
-evp_top_eco,bench_traffic_start_ns,657113
-evp_top_eco,bench_turnaround_cycles,6
-evp_top_eco,cell_area_um2,172762
-evp_top_eco,core_area_um2,4.13059e+06
-evp_top_eco,die_area_um2,4.24613e+06
-evp_top_eco,excepted_endpoints,1456
-evp_top_eco,exceptions,54
-evp_top_eco,hold_slack_ns,0.029915
-evp_top_eco,max_delays_ns,8.5
-evp_top_eco,period_ns,8.51
-evp_top_eco,power_mw,92.4959
-evp_top_eco,setup_slack_ns,0.522209
-evp_top_eco,synth_cells,5278
-evp_top_eco,timed_endpoints,18391
-evp_top_eco,wire_length_um,1.0541e+06
 evp_top_fill,bench_cycles_per_candidate,37.25
 evp_top_fill,bench_lane_cycles_per_candidate,149
 evp_top_fill,bench_traffic_end_ns,759071
