@@ -39,6 +39,10 @@ FLAT_HOLD_WNS_NS      ?=
 FLAT_ADVANCE_MIN_NS   ?=
 FLAT_ADVANCE_MAX_NS   ?=
 
+# Set by the fill's checks: clock pins and the paths within this many ns of
+# the worst are written beside each run's figures.
+FLAT_PATH_WINDOW_NS   ?=
+
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)/$(corner)/figures.tsv))
 
 # ------------------------------------------------------------------------------
@@ -57,6 +61,7 @@ $(FLAT)/%/figures.tsv: FORCE
 	FLAT_LIBERTY="$(call FLAT_LIBERTY,$(*F))" \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call FLAT_TOP_SPEF,$(*F)) \
 	FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(call FLAT_LANE_SPEF,$(*F)) \
+	FLAT_PATH_WINDOW_NS=$(FLAT_PATH_WINDOW_NS) \
 	$(FLAT_TIMER) $(FLAT_SCRIPT) > $(@D)/timing.log 2>&1; \
 	status=$$?; test $$status -eq 0 || echo "fault	session ended with status $$status, see $(@D)/timing.log" >> $@
 	@echo "flat timing $*: $$(grep -cw '^fault' $@) faults"

@@ -21,6 +21,7 @@ set limits {
 }
 
 source [file join [file dirname [info script]] flat_session.tcl]
+source [file join [file dirname [info script]] fill_paths.tcl]
 
 # ==============================================================================
 # Timing of one mode at one corner
@@ -105,6 +106,11 @@ proc time_run {} {
     set folder [file dirname $::env(FLAT_FIGURES)]
     report_checks -path_delay max -format full_clock_expanded -digits 3 > $folder/setup.rpt
     report_checks -path_delay min -format full_clock_expanded -digits 3 > $folder/hold.rpt
+
+    # Clock pins and the paths near the worst, for the fill's bounds
+    if {[info exists ::env(FLAT_PATH_WINDOW_NS)] && $::env(FLAT_PATH_WINDOW_NS) ne ""} {
+        write_fill_paths $folder $::env(FLAT_PATH_WINDOW_NS)
+    }
 
     # --------------------------------------------------------------------------
     # Clock insertion

@@ -130,9 +130,10 @@ def read_nets(tech_file, map_file, lefs, def_file, wanted):
 
 
 def def_facts(def_file):
-    """Die area, clock nets and pin count from the DEF's text."""
+    """Die area, clock nets and every net's name from the DEF's text."""
     die = None
     clocks = set()
+    names = set()
     net = None
     section = None
     with open(def_file) as stream:
@@ -150,11 +151,12 @@ def def_facts(def_file):
             elif section == "NETS":
                 if words[0] == "-":
                     net = words[1]
+                    names.add(net.replace("\\", ""))
                 if "USE" in words and words[words.index("USE") + 1] == "CLOCK":
-                    clocks.add(net)
+                    clocks.add(net.replace("\\", ""))
     if die is None:
         fail(f"{def_file} has no DIEAREA")
-    return die, clocks
+    return die, clocks, names
 
 
 def layer_region(layout, cell, number, datatypes=None, skip=()):
@@ -351,20 +353,19 @@ def fill_metal(layout, top, name, outline, settings, owned, nets, skip):
     if not trans.is_empty():
         blocked += trans.sized(um(layout, to_trans))
 
-    # Clock nets keep fill beyond the extractor's reach: laterally on their own
-    # layer and the next ones, and off their footprint further up and down.
+    # Clock nets and the nets of the paths near the worst keep fill beyond the
+    # extractor's reach on their own layer, and off their footprint above and
+    # below. Each list runs from the wire's own layer outwards, its last entry
+    # serving every layer further away.
     here = METAL_ORDER.index(name)
-    for other in METAL_ORDER:
-        clock = nets["clock"].get(other)
-        if clock is None or clock.is_empty():
-            continue
-        steps = abs(METAL_ORDER.index(other) - here)
-        reach = clearance["clock_top_metal" if other.startswith("Top") else "clock"]
-        reach = reach[min(steps, len(reach) - 1)]
-        blocked += clock.sized(um(layout, reach))
-    critical = nets["critical"].get(name)
-    if critical is not None and not critical.is_empty():
-        blocked += critical.sized(um(layout, clearance["critical"]))
+    for kind, top_kind in (("clock", "clock_top_metal"), ("critical", "critical"), ("closest", "closest")):
+        for other in METAL_ORDER:
+            wires = nets.get(kind, {}).get(other)
+            if wires is None or wires.is_empty():
+                continue
+            reach = clearance[top_kind if other.startswith("Top") else kind]
+            reach = reach[min(abs(METAL_ORDER.index(other) - here), len(reach) - 1)]
+            blocked += wires.sized(um(layout, reach))
 
     free = inner - blocked
     free.merge()
@@ -428,7 +429,8 @@ def main():
     parser.add_argument("--map", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--critical", help="nets of the worst paths, one a line")
+    parser.add_argument("--critical", help="nets of the paths near the worst: name, and setup slack "
+                                           "above the worst in ns or 'hold', one a line")
     parser.add_argument("--block", action="append", default=[], help="NAME=GDS of a filled block")
     parser.add_argument("--out", required=True)
     parser.add_argument("--filled-def", required=True, help="the level's DEF with the metal fill")
@@ -445,23 +447,44 @@ def main():
         fail(f"{args.gds} has no cell {args.top}")
     top = layout.cell(args.top)
 
-    die, clock_names = def_facts(args.def_file)
+    die, clock_names, net_names = def_facts(args.def_file)
     outline = db.Region(die)
     if not clock_names:
         fail(f"{args.def_file} marks no net as a clock")
+    # Nets of setup paths within closest_slack_ns of the worst keep the wider
+    # closest clearance, the rest the critical one.
     critical_names = set()
+    closest_names = set()
     if args.critical:
-        critical_names = {line.strip() for line in open(args.critical) if line.strip()}
+        closest_ns = settings["clearance"].get("closest_slack_ns")
+        for number, line in enumerate(open(args.critical), 1):
+            fields = line.split()
+            if len(fields) != 2:
+                fail(f"{args.critical}:{number} is not a net and its slack")
+            critical_names.add(fields[0])
+            if fields[1] != "hold":
+                try:
+                    margin = float(fields[1])
+                except ValueError:
+                    fail(f"{args.critical}:{number} holds no slack")
+                if closest_ns is not None and margin <= closest_ns:
+                    closest_names.add(fields[0])
         if not critical_names:
             fail(f"{args.critical} names no net")
+        unknown = sorted(critical_names - net_names)
+        if unknown:
+            fail(f"{args.critical} names {len(unknown)} nets that the DEF lacks, such as {unknown[0]}")
     lefs = [str(Path(path).resolve()) for path in args.lef]
     clock_shapes, def_dbu = read_nets(args.tech, str(Path(args.map).resolve()), lefs, args.def_file, clock_names)
     critical_shapes = {}
+    closest_shapes = {}
     if critical_names:
         critical_shapes, _ = read_nets(args.tech, str(Path(args.map).resolve()), lefs, args.def_file, critical_names)
+    if closest_names:
+        closest_shapes, _ = read_nets(args.tech, str(Path(args.map).resolve()), lefs, args.def_file, closest_names)
     if abs(def_dbu - layout.dbu) > 1e-9:
         fail(f"the DEF's unit {def_dbu} differs from the GDS's {layout.dbu}")
-    nets = {"clock": clock_shapes, "critical": critical_shapes}
+    nets = {"clock": clock_shapes, "critical": critical_shapes, "closest": closest_shapes}
 
     # Filled blocks bring their own fill into their cells.
     for entry in args.block:

@@ -5,7 +5,9 @@
 
 # The extractor reads no fill, so the fill shapes of the filled DEF are made
 # the wires of one ground net. Every signal wire beside them then gets their
-# capacitance to ground, which bounds floating fill from above.
+# capacitance to ground, which bounds floating fill from above. With
+# FILL_PLAIN set the level's DEF without fill is extracted as it stands, for
+# the choice of the nets that fill keeps further off.
 set_thread_count $::env(FLOW_THREADS)
 
 foreach lef $::env(FILL_LEF) {
@@ -14,23 +16,29 @@ foreach lef $::env(FILL_LEF) {
 read_def $::env(FILL_DEF)
 
 set block [ord::get_db_block]
-set ground [odb::dbNet_create $block fill_ground]
-$ground setSpecial
-$ground setSigType GROUND
-set wire [odb::dbSWire_create $ground ROUTED]
-
-set count 0
-foreach fill [$block getFills] {
-    set box [$fill getRect]
-    odb::dbSBox_create $wire [$fill getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] FILLWIRE
-    odb::dbFill_destroy $fill
-    incr count
+set plain [expr {[info exists ::env(FILL_PLAIN)] && $::env(FILL_PLAIN) eq "1"}]
+set count [llength [$block getFills]]
+if {$plain && $count} {
+    puts "fill_parasitics: $::env(FILL_DEF) holds fill already"
+    exit 1
 }
-if {$count == 0} {
+if {!$plain && !$count} {
     puts "fill_parasitics: $::env(FILL_DEF) holds no fill"
     exit 1
 }
-puts "fill_parasitics: $count fill shapes grounded"
+
+if {!$plain} {
+    set ground [odb::dbNet_create $block fill_ground]
+    $ground setSpecial
+    $ground setSigType GROUND
+    set wire [odb::dbSWire_create $ground ROUTED]
+    foreach fill [$block getFills] {
+        set box [$fill getRect]
+        odb::dbSBox_create $wire [$fill getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] FILLWIRE
+        odb::dbFill_destroy $fill
+    }
+    puts "fill_parasitics: $count fill shapes grounded"
+}
 
 # Extraction as at sign-off: the kit's rules, with the technology LEF's cut
 # resistances, which the DEF reader leaves unset.
@@ -41,3 +49,6 @@ dict for {layer ohms} $cuts {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FILL_RULES)
 write_spef $::env(FILL_SPEF)
+if {$plain} {
+    puts "fill_parasitics: $::env(FILL_DEF) extracted without fill"
+}
