@@ -299,15 +299,19 @@ fill_case = mkdir -p $(FILL_CASES)/$(1) && $(FILL_PYTHON) $(FILL_SCRIPT) --gds $
 fill_case_extract = FLOW_THREADS=$(THREADS) FILL_LEF="$(LANE_FILL_LEF)" FILL_DEF=$(1) FILL_RULES=$(FILL_RULES) \
     FILL_SPEF=$(2) $(FILL_EXTRACTOR) -exit flow/lib/fill_parasitics.tcl
 
-# The lane's fill against a Metal2 target it cannot reach; a DEF without fill
-# for the grounded extraction; the worst setup path's capture clock moved by
-# 10 ns, flat and in the lane alone; the lane held to a setup cost of 0 ns; a
-# flat run that is missing.
+# The lane's fill against a Metal2 target it cannot reach, and with its
+# GatPoly fill set in by less than the end cap; a DEF without fill for the
+# grounded extraction; the worst setup path's capture clock moved by 10 ns,
+# flat and in the lane alone; the lane held to a setup cost of 0 ns; a flat
+# run that is missing.
 fill-faults: $(LANE_FILL)/nets.txt fill-clock-arrivals fill-lane-timing
 	@rm -rf $(FILL_CASES) && mkdir -p $(FILL_CASES)
 	sed 's/^Metal2    = { global_min = 35.5,/Metal2    = { global_min = 45.0,/' $(LANE_FLOW)/settings/fill.toml > $(FILL_CASES)/target.toml
 	@grep -q 'global_min = 45.0' $(FILL_CASES)/target.toml
 	$(call expect_fill_failure,target,$(call fill_case,target),MISS Metal2 global_min)
+	sed 's/^inset = 0.2$$/inset = 0.1/' $(LANE_FLOW)/settings/fill.toml > $(FILL_CASES)/gatpoly.toml
+	@grep -q '^inset = 0.1$$' $(FILL_CASES)/gatpoly.toml
+	$(call expect_fill_failure,gatpoly,$(call fill_case,gatpoly),GatPoly fill breaks the)
 	$(call expect_fill_failure,no_fill,$(call fill_case_extract,$(LANE)/final/evp_lane.def,$(FILL_CASES)/no_fill.spef),holds no fill)
 	$(call fill_moved_capture,$(FILL_FLAT),$(FILL_CASES)/moved)
 	$(call expect_fill_failure,moved,$(FILL_BOUNDS) --clock-figures --with $(FILL_CASES)/moved --without $(FILL_FLAT_PLAIN) --report $(FILL_CASES)/moved.rpt,MISS func slow_1p08V_125C setup bound -)

@@ -55,9 +55,17 @@ ACTIV_KEEPOFF = [((ACTIV, 0), 0.42), ((CONT, 0), 1.1), ((GATPOLY, 0), 1.1),
                  ((NWELL, 0), 1.0), ((NBULAY, 0), 1.0), ((TRANS, 0), 1.0),
                  (PWELL_BLOCK, 1.5)]
 
-# GatPoly:nofill may cover at most 400 um by 400 um in one piece (GFil.i).
-GATPOLY_NOFILL_PIECE = 399.5
-GATPOLY_NOFILL_GAP   = 0.5
+# GatPoly fill: 0.7 to 5 um wide (GFil.b, GFil.a), 0.8 um apart (GFil.c),
+# 1.1 um from Activ, GatPoly, Cont, pSD, nSD:block and SalBlock (GFil.d),
+# from NWell and nBuLay (GFil.e) and from TRANS (GFil.f). It lies inside the
+# Activ fill, at least the end cap of GFil.j in from its edges, so that no
+# Activ fill edge runs under it.
+GATPOLY_WIDTH = 0.7
+GATPOLY_SPACE = 0.8
+GATPOLY_END_CAP = 0.18
+GATPOLY_KEEPOFF = [((ACTIV, 0), 1.1), ((GATPOLY, 0), 1.1), ((CONT, 0), 1.1), ((PSD, 0), 1.1),
+                   (NSD_BLOCK, 1.1), ((SALBLOCK, 0), 1.1), ((NWELL, 0), 1.1), ((NBULAY, 0), 1.1),
+                   ((TRANS, 0), 1.1)]
 
 DEVICE_LAYERS = [(ACTIV, 0), (GATPOLY, 0), (NWELL, 0)]
 
@@ -401,19 +409,38 @@ def fill_activ(layout, top, outline, settings, skip):
     return fill
 
 
-def gatpoly_nofill(layout, outline):
-    box = outline.bbox()
-    piece = um(layout, GATPOLY_NOFILL_PIECE)
-    gap = um(layout, GATPOLY_NOFILL_GAP)
-    region = db.Region()
-    y = box.bottom
-    while y < box.top:
-        x = box.left
-        while x < box.right:
-            region.insert(db.Box(x, y, min(x + piece, box.right), min(y + piece, box.top)))
-            x += piece + gap
-        y += piece + gap
-    return region
+def fill_gatpoly(layout, top, activ_fill, settings, skip):
+    """GatPoly fill inside the Activ fill pieces, set in from their edges."""
+    inset = um(layout, settings["layers"]["GatPoly"]["inset"])
+    free = activ_fill.sized(-inset)
+    blocked = db.Region()
+    widest = max(distance for _, distance in GATPOLY_KEEPOFF)
+    for instance in top.each_inst():
+        if instance.cell_index in skip:
+            blocked.insert(instance.bbox().enlarged(um(layout, widest), um(layout, widest)))
+
+    # Only the drawn shapes within reach of the Activ fill matter
+    reach = free.sized(um(layout, widest) + 1)
+    for (number, datatype), distance in GATPOLY_KEEPOFF:
+        region = layer_region(layout, top, number, datatypes=(datatype,), skip=skip) & reach
+        if not region.is_empty():
+            blocked += region.sized(um(layout, distance))
+    free -= blocked
+    free.merge()
+    fill = open_to(layout, free, GATPOLY_WIDTH)
+    for _ in range(2):
+        bad = violations(layout, fill, GATPOLY_WIDTH, GATPOLY_SPACE)
+        if bad.is_empty():
+            break
+        fill = open_to(layout, fill - on_grid_boxes(layout, bad, GATPOLY_SPACE), GATPOLY_WIDTH)
+    fill = fill.not_interacting(violations(layout, fill, GATPOLY_WIDTH, GATPOLY_SPACE))
+
+    # The rules once more, on what is drawn
+    faults = violations(layout, fill, GATPOLY_WIDTH, GATPOLY_SPACE).count()
+    faults += (fill & blocked).count() + (fill - activ_fill.sized(-um(layout, GATPOLY_END_CAP))).count()
+    if faults:
+        fail(f"GatPoly fill breaks the kit's GFil rules at {faults} places")
+    return fill
 
 
 # ------------------------------------------------------------------------------
@@ -514,6 +541,11 @@ def main():
         if name == "Activ":
             fill = fill_activ(layout, top, outline, settings, skip)
             number = ACTIV
+        elif name == "GatPoly":
+            if "Activ" not in fills:
+                fail("GatPoly fill needs the Activ fill, listed before it")
+            fill = fill_gatpoly(layout, top, fills["Activ"], settings, skip)
+            number = GATPOLY
         else:
             fill = fill_metal(layout, top, name, outline, settings, owned, nets, skip)
             number = METALS[name][0]
@@ -550,8 +582,6 @@ def main():
     if settings.get("markers"):
         for number in settings["markers"]["layers"]:
             top.shapes(layout.layer(number, NOFILL_DATATYPE)).insert(die)
-        if settings["markers"].get("gatpoly_pieces"):
-            top.shapes(layout.layer(GATPOLY, NOFILL_DATATYPE)).insert(gatpoly_nofill(layout, outline))
 
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
@@ -574,7 +604,7 @@ def write_filled_def(def_file, fills, path):
     """The level's DEF with the metal fill as its FILLS, for the timing copy."""
     rows = []
     for name, fill in fills.items():
-        if name == "Activ":
+        if name in ("Activ", "GatPoly"):
             continue
         for part in fill.decompose_trapezoids_to_region(0).each():
             box = part.bbox()
