@@ -1776,10 +1776,10 @@ also at the fast corner.
 =======
 
 Both levels are filled to the kit's density rules before hand-off, so that
-the chip draws no fill inside the block's outline. The fill is a stage of its
-own on the release databases: the lane's of release 1.0 and the top's after
-the ECO of release 1.1. It adds shapes only, on the kit's filler datatype
-(22), and moves or changes no cell, wire or via.
+the chip draws no fill inside the block's outline. The fill is a stage of
+each level's flow after routing, on the level's final database. It adds
+shapes only, on the kit's filler datatype (22), and moves or changes no cell,
+wire or via.
 
 17.1 Density rules and targets
 ------------------------------
@@ -1795,7 +1795,7 @@ from what it can reach and what the block needs from it.
 Layer      Global rule     Window rule     Lane target             Block target
 =========  ==============  ==============  ======================  ======================
 Activ      35 to 55        25 to 65        37 to 50, window 35     37 to 50, window 33
-GatPoly    15 minimum      none            18 minimum, no fill     18 minimum, no fill
+GatPoly    15 minimum      none            18 minimum              18 minimum
 Metal1     35 to 60        25 to 75        40 to 55, window 35     40 to 55, window 35
 Metal2     35 to 60        25 to 75        35.5 to 55, window 30   37 to 55, window 27
 Metal3     35 to 60        25 to 75        35.5 to 55, window 30   37 to 55, window 27
@@ -1813,16 +1813,18 @@ no fill may go, and the kit's SRAM layouts leave the bit cells empty, so that
 area reads low on those layers. The lane's Metal2 and Metal3 therefore reach
 their global rule by only half a point, and the block's margin on these
 layers comes from the top's own area, which has no SRAM array over most of
-it. GatPoly reads 21.1% from the cells alone and is not filled.
+it. GatPoly reads 21.1% from the cells alone, above its rule. It is filled
+all the same (section 17.2), so that the block needs no GatPoly no-fill
+marker (section 17.6).
 TopMetal1 reads 30.8% from the straps and TopMetal2 59.5% from the top's
 grid, and neither is filled. TopMetal2 leaves no room, and TopMetal1 fill
 would lie within the extractor's reach of the TopMetal1 clock trunks.
 
 The Activ figure comes from two sources. The cells' own diffusion gives 34.0%
-of the lane and 33.0% of the block. Activ fill goes only where no cell lies,
-which is the halo of each SRAM, the gaps between the lane's rows and its
-edges, and the top's channels and edges. No device layer is drawn over any
-cell.
+of the lane and 33.0% of the block. Activ and GatPoly fill go only where no
+cell lies, which is the halo of each SRAM, the gaps between the lane's rows
+and its edges, and the top's channels and edges. No device layer is drawn
+over any cell.
 
 17.2 Shapes
 -----------
@@ -1844,7 +1846,13 @@ MnFil.a2      Metal1 to Metal5 fill width, maximum                 5.0 um
 MnFil.b       Metal fill to metal fill                             0.42 um
 MnFil.c       Metal fill to drawn metal of its layer               0.42 um
 MnFil.d       Metal fill to TRANS                                  1.0 um
-GFil.i        GatPoly no-fill shape, largest side                  400 um
+GFil.b, a     GatPoly fill width                                   0.7 to 5 um
+GFil.c        GatPoly fill to GatPoly fill                         0.8 um
+GFil.d        GatPoly fill to Activ, GatPoly, Cont, pSD,           1.1 um
+              nSD:block and SalBlock
+GFil.e        GatPoly fill to NWell and nBuLay                     1.1 um
+GFil.f        GatPoly fill to TRANS                                1.1 um
+GFil.j        GatPoly fill end cap over Activ fill                 0.18 um
 ============  ===================================================  ==========
 
 On each layer the free area is the outline less the keep-offs of section
@@ -1856,8 +1864,14 @@ neighbours, and fills narrow gaps between wires that a grid of whole squares
 would miss. Where a neck or a staircase of a piece breaks the width or space
 rule, measured as the kit's deck measures it, the piece is cut around the
 fault on the 5 nm drawing grid, and dropped if still at fault after two cuts.
-Activ fill is cut the same way. No GatPoly fill is drawn, so none
-lies over Activ or Activ fill.
+Activ fill is cut the same way.
+
+GatPoly fill is each Activ fill piece set in by 0.2 um, less 1.1 um around
+the drawn shapes of GFil.d, GFil.e and GFil.f, and every part narrower than
+0.7 um is dropped. GatPoly pieces in neighbouring Activ pieces then lie
+0.82 um apart, and no Activ fill edge runs under GatPoly fill, so that the
+end cap of GFil.j never arises. The stage checks its GatPoly fill against
+these rules and stops on any fault.
 
 17.3 Keep-offs
 --------------
@@ -1885,27 +1899,65 @@ settings for a later change.
 17.4 Timing clearance
 ---------------------
 
-Fill is floating metal beside signal wires. The clearance from wires is
-chosen for timing as follows.
+Fill is floating metal beside signal wires, and its clearance from a wire
+follows the sign-off extractor's rules. Along the wire's own layer their
+coupling tables reach 2.16 um on Metal1, 2.52 um on Metal2 to Metal5 and
+19.68 um on TopMetal1. Toward the layers above and below the rules hold no
+diagonal coupling, so that a shape there counts only where it overlaps or
+touches the wire's footprint. A clearance past the tables on the own layer
+and 1.0 um beyond the footprint on every other layer therefore keep a wire's
+extraction nearly free of fill. Test lines extracted by the same extractor
+show what remains: with fill on both sides within 3.4 um on the own layer
+and fill on a neighbouring layer, the extractor still adds a small fringe
+term, and in those lines 3.5 um on the own layer with 2.6 um on the next
+layers removed it. These wider clearances serve where the density allows
+them.
 
-=========================================================  ===========================
-Wire                                                       Clearance of fill
-=========================================================  ===========================
-any signal or supply wire, own layer                       0.42 um (MnFil.c)
-net of the 200 worst setup and 200 worst hold paths        1.0 um, own layer
-clock wire on Metal1 to Metal5                             2.6 um on its own layer and
-                                                           the next ones, 1.0 um two
-                                                           layers away, 0.5 um further
-clock wire on TopMetal1                                    20 um on TopMetal1 and
-                                                           Metal5, 3.0 um on Metal4,
-                                                           1.0 um further
-=========================================================  ===========================
+The nets kept off are those of the paths within a window of the worst slack
+in every mode, each mode and check timed in a session of its own. Each level
+is timed as sign-off times it, from its final netlist, the kit's Liberty and
+an extraction of its routed DEF by the sign-off extractor with its rules,
+scaled to the corner. The top is timed flat with its four lanes, since its
+port budgets count from a register clock pin that may lie in a lane, and
+only the top's own nets are taken. A net is taken when the worst path
+through its driver lies within the window. The windows are listed below.
 
-The extractor's coupling tables end at 2.16 um on Metal1, 2.52 um on Metal2
-to Metal5 and 19.68 um on TopMetal1, and the clock clearances lie beyond them
-on the clock wire's own layer and the next. The worst paths are taken on each
-level's release database, setup at the slow corner and hold at the fast one,
-each in a session of its own.
+=======  ============  ========  ==================
+Check    Corner        Window    Modes
+=======  ============  ========  ==================
+setup    slow          0.3 ns    func, shift, mbist
+hold     fast          0.05 ns   func, shift, mbist
+=======  ============  ========  ==================
+
+On the release 1.2 lane filled by this stage, the endpoints outside the
+setup window (func, up to 3 ns above the worst) lost at most 0.30 ns to
+grounded fill and kept at least 0.23 ns above the worst, so that the window
+holds every path that fill can make the worst. Hold is judged without fill
+(section 17.5), and the hold nets are kept off only to spare the paths with
+least hold margin the coupling through floating fill.
+
+The clearances are listed below. On other layers the clearance is measured
+from the wire's footprint.
+
+=========================================  ==========  ===========================
+Wire                                       Own layer   Other layers
+=========================================  ==========  ===========================
+any signal or supply wire                  0.42 um     none
+lane net within a window                   2.6 um      1.0 um
+lane setup net within 0.1 ns of the worst  2.6 um      2.6 um on the next layers,
+                                                       1.0 um further
+top net within a window                    3.5 um      2.6 um on the next layers,
+                                                       1.0 um further
+lane clock wire on Metal1 to Metal5        2.6 um      1.0 um
+top clock wire on Metal1 to Metal5         2.6 um      2.6 um on the next layers,
+                                                       1.0 um two layers away,
+                                                       0.5 um further
+clock wire on TopMetal1                    20 um       20 um on Metal5, 3.0 um on
+                                                       Metal4, 1.0 um further
+=========================================  ==========  ===========================
+
+The lane's Metal2 and Metal3 leave room for the wider clearances on its
+closest nets only, and its clock wires keep 1.0 um on the next layers.
 
 17.5 Timing with fill
 ---------------------
@@ -1916,17 +1968,35 @@ extracted by the same extractor with the same rules and cut resistances, and
 scaled to each corner as sign-off scales its own. Grounded fill bounds
 floating fill from above on every wire beside it.
 
-The flat block is timed twice from the sign-off netlists: with the grounded
-copies of both levels, and with the sign-off parasitics without fill. Every
-clock arrival, early and late, at every register and SRAM clock pin is
-compared between the two, and the largest move is taken off both checks.
-Setup is bounded by the run with fill less that move, since the capture clock
-can be no earlier than without fill. Hold is bounded by the run without fill
-less that move, since the capture clock can be no later than with fill. What
-the bounds leave out is the coupling of a floating fill piece between two
-signal wires, which can carry one wire's switching to the other. The timing
-views of the hand-off are written the same way: setup views from the grounded
-copy, hold views from the parasitics without fill.
+The lane alone and the flat block are each timed twice from the sign-off
+netlists, in every mode at the slow and fast corners: with the grounded
+copies, and with the sign-off parasitics without fill. Each run lists the
+early and late clock arrival at every clock pin of a register, SRAM or clock
+gate, and every path within 0.1 ns of its worst setup and hold slack with
+its launch and capture pins. The launch or capture of a port is the register
+clock pin that its budget counts from in that run.
+
+Each path is bounded by the clock moves at its own two pins. Setup takes the
+slack with fill, less any amount by which the capture clock arrives earlier
+without fill or the launch clock later. Hold takes the slack without fill,
+less any amount by which the capture clock arrives later with fill or the
+launch clock earlier. The bound of a check is the lowest over its paths, and
+the largest move at any clock pin is reported beside it. A run whose path
+lists span less than twice that move fails, since a path outside them could
+then bound lower. The limits are listed below.
+
+======================================  ====================================
+Bound                                   Limit
+======================================  ====================================
+setup and hold, every mode and corner   0 ns or more
+setup at the slow corner, every mode    at most 30 ps under the setup slack
+                                        without fill, at both levels
+======================================  ====================================
+
+What the bounds leave out is the coupling of a floating fill piece between
+two signal wires, which can carry one wire's switching to the other. The
+timing views of the hand-off are written the same way: setup views from the
+grounded copy, hold views from the parasitics without fill.
 
 17.6 Markers and boundary
 -------------------------
@@ -1936,24 +2006,31 @@ layer through the whole hierarchy, so that a chip without its own would be
 judged over the block alone, while at the block it would change the density
 area by only 0.03%. The block's top cell draws the kit's no-fill marker
 (datatype 23) over its outline on Activ, Metal1 to Metal5, TopMetal1 and
-TopMetal2, so that the chip's fill keeps out. GatPoly no-fill may cover at
-most 400 um by 400 um in one piece (GFil.i), so it is drawn as squares of
-399.5 um with gaps of 0.5 um, which is less than the narrowest GatPoly fill
-(0.7 um, GFil.b). The chip's poly fill therefore finds no room inside the
-outline.
+TopMetal2, so that the chip's fill keeps out. GatPoly has no marker. A
+GatPoly no-fill shape may cover at most 400 um by 400 um (GFil.i), and the
+block draws its own GatPoly fill wherever the cells leave room (section
+17.2).
+
+The chip's poly fill may still enter the outline wherever the kit's GatPoly
+fill rules allow it. GFil.c keeps it 0.8 um from the block's GatPoly fill,
+and GFil.d to GFil.f keep it 1.1 um from the diffusion, poly, contacts,
+implants, wells and TRANS of the cells and SRAMs. Where it overlaps the
+block's Activ fill, it must give that fill the end cap of GFil.j. A fill
+tool that keeps GatPoly fill off Activ no-fill shapes, as the kit's filler
+does, draws none inside the outline.
 
 17.7 Database and tools
 -----------------------
 
 The router's own fill command keeps one spacing for every shape on a layer
 and draws only routing layers, so it cannot keep the clearances of section
-17.4 or draw Activ fill. The fill is drawn by a script in the open layout
+17.4 or draw Activ and GatPoly fill. The fill is drawn by a script in the open layout
 tool, which finds the free area of each layer by query. The metal fill is
 also written into a copy of each level's DEF as its fill, which is the
-database that the fill's sign-off reads. Against the release database the
+database that the fill's sign-off reads. Against the routed database the
 fill's sign-off keeps ports, netlist, clock tree, logic, placement, base
 layers, pins, pin order, outline, and the wires and vias of every via layer,
 TopMetal1 and TopMetal2. Metal1 to Metal5 hold the fill and are not compared,
 and the decks hold the GDS's wires and vias on them to the database. The
 sign-off counts the fill as one rerouted net, so its goals allow one, and add
-no cell. Activ fill lies in the GDS alone.
+no cell. Activ and GatPoly fill lie in the GDS alone.
