@@ -577,31 +577,35 @@ The block is delivered filled, and the chip must draw no fill inside its
 outline. Both levels are filled by the stage of the Farnham-EVP Specification,
 section 17: the lane once in its own cell, so that the four placements are
 equal, and the top in its own cell around the lanes. The fill lies on the
-kit's filler datatype (22) of Activ and Metal1 to Metal5. GatPoly, TopMetal1
-and TopMetal2 are not filled. Every fill piece is floating.
+kit's filler datatype (22) of Activ, GatPoly and Metal1 to Metal5, and
+TopMetal1 and TopMetal2 are not filled. Every fill piece is floating.
 
-The densities of the block with its fill, from the fill stage of run 020, are
-listed below against the kit's rules and the plan's targets. The windows are
-squares of 800 um, 400 um apart, clipped at the outline.
+The densities of the block with its fill are listed below against the kit's
+rules and the plan's targets. They come from this fill stage run on the
+routed layouts of run 020. The windows are squares of 800 um, 400 um apart,
+clipped at the outline.
 
 =========== ================ =============== ================ =================== ==============================
 Layer       Global min, max  Window min, max Target, global   Block, global       Block, windows
 =========== ================ =============== ================ =================== ==============================
 Activ       35%, 55%         25%, 65%        37% to 50%       38.11%              34.60% to 41.51%
-GatPoly     15%              none            18% minimum      21.13% (no fill)    19.51% to 23.71%
-Metal1      35%, 60%         25%, 75%        40% to 55%       45.08%              40.44% to 48.26%
-Metal2      35%, 60%         25%, 75%        37% to 55%       38.80%              29.64% to 44.44%
-Metal3      35%, 60%         25%, 75%        37% to 55%       38.67%              29.17% to 42.73%
-Metal4      35%, 60%         25%, 75%        40% to 55%       43.65%              34.73% to 48.79%
-Metal5      35%, 60%         25%, 75%        45% to 56%       52.15%              33.25% to 67.95%
+GatPoly     15%              none            18% minimum      25.36%              22.43% to 27.81%
+Metal1      35%, 60%         25%, 75%        40% to 55%       43.86%              38.15% to 47.51%
+Metal2      35%, 60%         25%, 75%        37% to 55%       37.07%              27.97% to 41.36%
+Metal3      35%, 60%         25%, 75%        37% to 55%       37.96%              27.95% to 42.85%
+Metal4      35%, 60%         25%, 75%        40% to 55%       42.59%              33.75% to 47.69%
+Metal5      35%, 60%         25%, 75%        45% to 56%       50.93%              30.50% to 68.35%
 TopMetal1   25%, 70%         none            28% to 65%       30.76% (no fill)    27.58% to 35.85%
 TopMetal2   25%, 70%         none            28% to 65%       59.51% (no fill)    59.10% to 59.88%
 =========== ================ =============== ================ =================== ==============================
 
 The sign-off of the filled block runs the kit's density deck on the whole
-block, and its figures are those of the sign-off report. The lane alone
-reaches 36.21% on Metal2 and 36.62% on Metal3, because its SRAMs own Metal1 to
-Metal4 over a third of its area.
+block. Run on the filled block of the same layouts, the deck passes all 37 of
+its rules. The lane alone reaches 35.52% on Metal2 and 36.76% on Metal3, because
+its SRAMs own Metal1 to Metal4 over a third of its area, against its targets
+of 35.5%. Fill kept off the nets of the paths near the worst costs the block
+0.7 to 1.7 points on Metal1 to Metal5 against release 1.2, and Metal2 keeps
+0.07 points above its target.
 
 7.1 Keep-offs and markers
 -------------------------
@@ -620,12 +624,15 @@ around each pin                              2.0 um              1.1 um
 
 TopMetal1 and TopMetal2 hold no fill. The block's top cell draws the kit's
 no-fill marker (datatype 23) over the whole outline on Activ, Metal1 to
-Metal5, TopMetal1 and TopMetal2. The GatPoly no-fill marker may not exceed
-400 um by 400 um in one piece, so it is drawn as squares of 399.5 um with gaps
-of 0.5 um over the outline. No GatPoly fill fits in a gap, since the kit's
-narrowest is 0.7 um, so the chip's poly fill cannot enter the outline. Neither
-GDS draws a ``prBoundary`` shape, so the chip's density deck judges the block
-within the chip's own boundary.
+Metal5, TopMetal1 and TopMetal2. GatPoly has no marker, because the block
+draws its own GatPoly fill inside its Activ fill. The chip's poly fill may
+enter the outline wherever the kit's GatPoly fill rules allow it: 0.8 um from
+the block's GatPoly fill (GFil.c), 1.1 um from the diffusion, poly, contacts,
+implants, wells and TRANS of the cells and SRAMs (GFil.d to GFil.f), and with
+the end cap of GFil.j where it overlaps the block's Activ fill. The kit's own
+filler keeps GatPoly fill off Activ no-fill shapes, so it draws none inside
+the outline. Neither GDS draws a ``prBoundary`` shape, so the chip's density
+deck judges the block within the chip's own boundary.
 
 7.2 Timing with the fill
 ------------------------
@@ -633,11 +640,31 @@ within the chip's own boundary.
 The extractor reads no fill, so the sign-off runs time the block without it.
 The fill's effect is bounded as the Farnham-EVP Specification, section 17.5,
 states: setup with the fill taken as grounded metal, hold without fill, each
-less the largest clock arrival move between the two, which is 16.8 ps at the
-slow corner and 6.3 ps at the fast one (run 020). Setup and hold are met with
-those bounds in every mode at both corners (section 2.5). The hand-off's setup
-views are written with grounded fill and its hold views without fill
-(section 8.2).
+path less the clock arrival moves at its own launch and capture pins. The
+lane is timed alone (``make fill-lane-timing``) and the block flat (``make
+fill-clock-arrivals``), in every mode at the slow and fast corners. The
+hand-off's setup views are written with grounded fill and its hold views
+without fill (section 8.2).
+
+The setup slack at the slow corner is listed below without fill, with the
+fill of release 1.2 and with the fill of this stage, both bounded path by
+path on the routed layouts of run 020. Func and mbist time the same paths.
+
+======= ======= =========== ============ ============ ============ ============
+Level   Mode    No fill     1.2, fill    1.2, bound   Fill         Bound
+======= ======= =========== ============ ============ ============ ============
+lane    func    +0.610 ns   +0.484 ns    +0.483 ns    +0.596 ns    +0.595 ns
+lane    shift   +18.208 ns  +18.025 ns   +18.024 ns   +18.200 ns   +18.194 ns
+block   func    +0.570 ns   +0.462 ns    +0.452 ns    +0.570 ns    +0.563 ns
+block   shift   +3.475 ns   +3.387 ns    +3.373 ns    +3.464 ns    +3.457 ns
+======= ======= =========== ============ ============ ============ ============
+
+Grounded fill therefore costs the block 7 ps in func and 18 ps in shift, and
+the lane 15 ps and 14 ps, within the specification's 30 ps. The largest
+clock arrival move at the slow corner is 11.1 ps in the block (16.8 ps with
+the fill of release 1.2), at ``core_idle_q`` of the top, and 5.1 ps in the
+lane. Hold at the fast corner is bounded by +0.047 ns in the block and
++0.010 ns in the lane, against +0.051 ns and +0.011 ns without fill.
 
 8 Hand-off
 ==========
