@@ -321,3 +321,16 @@ fill-faults: $(LANE_FILL)/nets.txt fill-clock-arrivals fill-lane-timing
 	$(call expect_fill_failure,missing,$(FILL_BOUNDS) --clock-figures --with $(FILL_CASES)/absent --without $(FILL_FLAT_PLAIN) --report $(FILL_CASES)/missing.rpt,is missing or empty)
 
 include flow/fill_handoff.mk
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+# The filled block without the grid's TopMetal1 and TopMetal2, whose straps
+# would hide the lanes, the arm's logic and the SRAMs.
+.PHONY: picture-fill
+picture-fill: $(TOP_FILL)/evp_top_filled.png
+
+$(TOP_FILL)/evp_top_filled.png: $(TOP_FILL)/evp_top.def
+	PICTURE_HIDE="TopMetal1 TopMetal2 TopVia1 TopVia2" $(call layout_picture,$(TOP_LEF),$<,$(@:.png=_full.png))
+	convert $(@:.png=_full.png) -resize 800x800 $@
