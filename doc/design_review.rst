@@ -13,8 +13,9 @@ failing case are recorded. A second review, of the revised design, added the
 cases S1 to S4, and a review of the signed-off design added the cases C1 to
 C6 and, for the hand-off, H1 to H5. The review of release 1.0 and of its
 first ECO added E1 to E3, Q1 to Q5 and V1 to V7 (section 5), and the review
-of release 1.1 added F1 to F3 (section 6). Every fix is part of the
-specification.
+of release 1.1 added F1 to F3 (section 6), and the review of release 1.2
+and of the order for release 2.0 added K1 to K7 (section 7). Every fix is
+part of the specification.
 
 The column "Covered by" names the bench runs by their test and the physical
 items by the sign-off check that covers them. The column "Result" gives what
@@ -526,3 +527,115 @@ The findings below were made on release 1.1 and are answered for release 1.2.
      - pass on the lane of release 1.1 in 3 s, and the bad input not
        equivalent at ``res_x[0]``; both run by ``make signoff`` from release
        1.2 on
+
+7 Release 2.0 findings
+======================
+
+The findings below were made on release 1.2 and on the order for release
+2.0, the block's next implementation from its RTL, and are answered in
+release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 28 17 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - K1
+     - The GatPoly no-fill marker was drawn as squares of 399.5 um with gaps
+       of 0.5 um, narrower than the narrowest GatPoly fill. Each square kept
+       GFil.i, and the whole closed the block to poly fill.
+     - moderate
+     - Each level draws its own GatPoly fill inside its Activ fill, set in by
+       0.2 um and kept 1.1 um from diffusion, poly, contacts, implants, wells
+       and TRANS, and the block draws no GatPoly marker. The integration notes
+       (section 7) say what the chip's poly fill may still do inside the
+       outline.
+     - the kit's density and extra rules in the sign-off of the filled block;
+       ``make fill-faults`` (a piece set in by 0.1 um)
+     - block GatPoly 25.03% with fill (run 026)
+   * - K2
+     - A ``clk_core`` reset that asserts after the register side has captured
+       a template write's acknowledge and before the lanes write the word
+       loses the word while ``reg_ack`` reports it applied.
+     - serious
+     - The core side's verdict follows the word to the lanes' write edge,
+       two ``clk_core`` edges after the take, and becomes the acknowledge
+       there. No take starts while a verdict is in flight. A reset before the
+       write edge cuts both the write and the acknowledge, and the request is
+       taken again after the reset. Specification sections 2.4 and 8.3 and
+       the interface, section 6, state it. The lane's RTL is unchanged.
+     - ``write_edge_reset`` in ``reset_transfer``: a minimum-length core
+       reset in 76 steps of 0.25 ns from 0.875 ns before the take to 0.855 ns
+       after the write edge, judged by ``reg_ack`` and the scored events;
+       proof ``template_bus_ack``; the quiet mutants
+     - 76 of 76 steps pass on release 2.0; on release 1.2's RTL steps 66 to
+       71, between the capture and the write edge, give wrong events; the
+       proof holds and fails on a crossing that acknowledges at the take;
+       72 of 72 quiet mutants caught (``tb/README.rst``)
+   * - K3
+     - Grounded fill took 0.108 ns from the block's worst setup path and
+       0.126 ns from the lane's, because the worst paths' nets kept fill off
+       on their own layer only, and the bound took the block's largest clock
+       move off every path.
+     - moderate
+     - The nets kept off are those of every path within 0.3 ns of the worst
+       setup slack at the slow corner and 0.05 ns of the worst hold at the
+       fast corner, in every mode. They keep fill off on their own layer and
+       off their footprint on every other layer. Each path is bounded by the
+       clock moves at its own launch and capture pins, the block's largest
+       move is reported beside it, and setup with fill may fall at most 30 ps
+       under its slack without fill. ``make fill-lane-timing`` times the lane
+       alone.
+     - ``make fill-checks``, ``make fill-faults``, ``make fill-lane-timing``
+     - on the release 1.2 layouts the cost fell from 118 to 7 ps flat and
+       from 127 to 15 ps in the lane (run 024); release 2.0 in run 026
+   * - K4
+     - Spare cells change the netlist that several checks compare, the
+       project's scan checks among them, and a ``dont_touch`` on a spare flop
+       stops the clock tree builder.
+     - moderate
+     - A trial with one group per level ran the sign-off's logic and layout
+       checks and the project's netlist checks before the full set was
+       placed. The scan checks leave out exactly the flops of each level's
+       spare map and still fail on a functional register taken off its
+       chain. Spare flops carry no ``dont_touch`` and have neither load nor
+       clock. Every spare is counted after routing.
+     - run 022; ``make check-floorplan-spares-bad``, the netlist scan run's
+       bad input, ``make count-spares`` and ``count-spares-fault``
+     - all checks passed on the trial after two script fixes, none of them a
+       spare removed; 837 cells per lane and 810 at the top found after
+       routing
+   * - K5
+     - The first wording of K2's case swept the reset from the take to the
+       capture of the acknowledge, which release 1.2 already retakes
+       correctly, so the case could not fail there.
+     - minor
+     - The sweep runs from before the take to past the write edge, with the
+       capture edge inside it.
+     - ``write_edge_reset``
+     - 8 of the 76 steps fall between the capture and the write edge
+   * - K6
+     - K2 moves the edge at which ``template_retake`` expects a write dropped
+       rather than taken again, so that case could not pass unchanged.
+     - minor
+     - The expectation moves with the specification: a reset at the sixth
+       ``clk_core`` edge after the register side's edge now expects the write
+       taken again and applied (was dropped), and a new point at the tenth
+       edge expects it dropped. The bench record lists both.
+     - ``template_retake`` in ``bist_window``
+     - pass on release 2.0; the new sixth-edge point fails on release 1.2
+   * - K7
+     - Lane views written from the sign-off's own parasitics would make the
+       top's flow wait on a lane sign-off, whose folder every run empties.
+     - minor
+     - The lane's flow extracts each corner with the sign-off's rules, cut
+       resistances and corner scaling, and writes each corner's view from
+       that extraction in a session of its own.
+     - ``make compare-models`` and ``compare-models-fault``
+     - on the release 1.2 lane the extraction equals the sign-off's net by
+       net, and the views read within 8 ps of the lane's netlist timing
