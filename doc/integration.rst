@@ -34,12 +34,12 @@ lower left corner (run 015). The block is placed at R0, as built, with the
 supply taps facing the chip's core ring on the south side. Every side and
 position in this document is given for that orientation.
 
-The layout reaches slightly beyond the outline at the ends of the standard
-cell rows. NWell and pSD extend 0.24 um past the west edge along the west
-channel (y = 56.5 to 2,219.0 um), and NWell 0.24 um and pSD 0.07 um past the
-east edge along the arm (y = 971.3 to 1,304.3 um), as read from the GDS of run
-015. The abstract does not show these shapes, so the chip must keep its own
-wells and implants clear of them by the kit's spacing rules.
+Every shape of every layer of both GDS, the lane's and the top's, lies within
+its level's outline. The top's rows stop one site (0.48 um) short of the west
+and east edges, so the cells' NWell and pSD, which reach 0.24 um past a row's
+end, stay 0.24 um inside the outline, and the lane's rows start 1.92 um inside
+its own. ``make check-outline-layers`` measures the bounding box of every
+layer of both levels, routed and filled, against the outline (run 023).
 
 1.2 Pins
 --------
