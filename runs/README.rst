@@ -31,6 +31,11 @@ Run  Level and flow state     Stage         WNS (ns)  TNS (ns)   Hold (ns)   Ove
 018  all, release 1.1         release       +0.522    0          +0.030      0                   0          as run 017
 019  both, fill               sign-off      +0.609    0          +0.010      0                   0          lane as run 007, filled
 020  all, release 1.2         release       +0.522    0          +0.030      0                   0          as run 017, filled
+021  lane, kit Liberty flow   sign-off      +0.756    0          +0.029      0                   0          295,869 cells
+022  both, spare-cell trial   checks        +1.159    0          not timed   0                   n/a        one group per level
+023  top, rows set back       sign-off      +1.426    0          +0.041      0                   0          185,439 cells
+024  both, fill on 1.2        fill checks   +0.563    0          +0.047      n/a                 n/a        layouts of run 020
+025  all, release 1.2 again   sign-off      as 020    0          as 020      0                   0          as run 020
 ===  =======================  ============  ========  =========  ==========  ==================  =========  ======================
 
 The records are listed below.
@@ -75,6 +80,17 @@ The records are listed below.
 * ``020-release-1.2.rst``: ``make signoff`` from a clean checkout with all
   three releases, the release runs of the filled levels and the hand-off set
   of release 1.2.
+
+* ``021-lane-kit-liberty.rst``: the lane's flow on the kit's cell Liberty,
+  and its fast-corner hold before and after.
+* ``022-spare-cell-trial.rst``: the spare-cell plan, the trial with one group
+  per level through every netlist check, and the full placement.
+* ``023-rows-set-back.rst``: every layer inside the outlines, and the
+  TopMetal2 bands beside the straps.
+* ``024-fill-margin.rst``: fill kept off the nets near the worst on every
+  layer, the bound path by path, and GatPoly fill.
+* ``025-release-1.2-rebuilt.rst``: releases 1.0 to 1.2 rebuilt from their
+  commit by ``make rebuild-release-1.2``.
 
 ``signoff.csv`` holds the figures of the recorded sign-off runs, and
 ``reports/`` short excerpts of the reports, those of run 018 at its top and
