@@ -18,21 +18,21 @@ evp_lane,timed_endpoints,19512
 evp_lane,wire_length_um,1.18628e+06
 evp_lane_fill,bench_cycles_per_candidate,37.25
 evp_lane_fill,bench_lane_cycles_per_candidate,149
-evp_lane_fill,bench_traffic_end_ns,759071
-evp_lane_fill,bench_traffic_start_ns,657113
+evp_lane_fill,bench_traffic_end_ns,787188
+evp_lane_fill,bench_traffic_start_ns,685233
 evp_lane_fill,bench_turnaround_cycles,6
-evp_lane_fill,cell_area_um2,283397
+evp_lane_fill,cell_area_um2,295869
 evp_lane_fill,core_area_um2,832592
 evp_lane_fill,die_area_um2,843057
 evp_lane_fill,excepted_endpoints,0
 evp_lane_fill,exceptions,6
-evp_lane_fill,hold_slack_ns,0.010463
+evp_lane_fill,hold_slack_ns,0.029028
 evp_lane_fill,period_ns,8.51
-evp_lane_fill,power_mw,22.4196
-evp_lane_fill,setup_slack_ns,0.609711
+evp_lane_fill,power_mw,22.1121
+evp_lane_fill,setup_slack_ns,0.756348
 evp_lane_fill,synth_cells,15766
 evp_lane_fill,timed_endpoints,19512
-evp_lane_fill,wire_length_um,1.15759e+06
+evp_lane_fill,wire_length_um,1.18628e+06
 evp_top,bench_cycles_per_candidate,37.25
 evp_top,bench_lane_cycles_per_candidate,149
 evp_top,bench_traffic_end_ns,787188
@@ -53,19 +53,19 @@ evp_top,timed_endpoints,18423
 evp_top,wire_length_um,1.06805e+06
 evp_top_fill,bench_cycles_per_candidate,37.25
 evp_top_fill,bench_lane_cycles_per_candidate,149
-evp_top_fill,bench_traffic_end_ns,759071
-evp_top_fill,bench_traffic_start_ns,657113
+evp_top_fill,bench_traffic_end_ns,787188
+evp_top_fill,bench_traffic_start_ns,685233
 evp_top_fill,bench_turnaround_cycles,6
-evp_top_fill,cell_area_um2,172762
-evp_top_fill,core_area_um2,4.13059e+06
+evp_top_fill,cell_area_um2,185439
+evp_top_fill,core_area_um2,4.12851e+06
 evp_top_fill,die_area_um2,4.24613e+06
 evp_top_fill,excepted_endpoints,1456
 evp_top_fill,exceptions,54
-evp_top_fill,hold_slack_ns,0.029915
+evp_top_fill,hold_slack_ns,0.040641
 evp_top_fill,max_delays_ns,8.5
 evp_top_fill,period_ns,8.51
-evp_top_fill,power_mw,92.4959
-evp_top_fill,setup_slack_ns,0.522209
-evp_top_fill,synth_cells,5278
-evp_top_fill,timed_endpoints,18391
-evp_top_fill,wire_length_um,1.0541e+06
+evp_top_fill,power_mw,91.3116
+evp_top_fill,setup_slack_ns,1.42561
+evp_top_fill,synth_cells,5309
+evp_top_fill,timed_endpoints,18423
+evp_top_fill,wire_length_um,1.06805e+06
