@@ -14,17 +14,14 @@ on the east edge, and the clocks, resets, register port, test pins and supply
 taps are on the south edge. The function, ports and registers are given in the
 Farnham-EVP Specification and the Farnham-EVP Interface Specification.
 
-This issue of the notes covers release 1.2, which is release 1.1 with both
-levels filled to the kit's density rules (section 7). Release 1.1 is release
-1.0 with one functional ECO of the top (the quiet window after a BIST start,
-section 4.2). Every figure below names the run it comes from. Run 020 is
-release 1.2: a clean rebuild of releases 1.0 and 1.1, the fill of both
-levels, the sign-off and release runs and the hand-off set. Run 015 is
-release 1.0. The fill moved no cell, wire or via, the ECO added 16 cells to
-the top and moved none, and the lane's database is that of release 1.0, so
-the figures of run 015 that this issue keeps (outline, pins, layers, clock
-tree) hold for release 1.2. The timing, power and grid figures are those of
-run 020.
+This issue of the notes covers release 2.0, the block implemented again from
+its RTL with the function of release 1.1 and the template acknowledge at the
+lanes' write edge, spare cells at both levels, every layer inside the
+outlines and fill that keeps the timing margin. The outline, pins, lane
+places, channels and power grid are those of release 1.2. Every figure below
+names the run it comes from. Where a section still gives a figure of run 020,
+release 1.2, release 2.0 has no figure of its own yet, and the README lists
+those items as open.
 
 1.1 Outline and orientation
 ---------------------------
