@@ -36,6 +36,7 @@ Run  Level and flow state     Stage         WNS (ns)  TNS (ns)   Hold (ns)   Ove
 023  top, rows set back       sign-off      +1.426    0          +0.041      0                   0          185,439 cells
 024  both, fill on 1.2        fill checks   +0.563    0          +0.047      n/a                 n/a        layouts of run 020
 025  all, release 1.2 again   sign-off      as 020    0          as 020      0                   0          as run 020
+026  all, release 2.0 clean   sign-off      +0.756    0          +0.029      0                   0          lane 295,869, top 185,439
 ===  =======================  ============  ========  =========  ==========  ==================  =========  ======================
 
 The records are listed below.
@@ -91,6 +92,8 @@ The records are listed below.
   layer, the bound path by path, and GatPoly fill.
 * ``025-release-1.2-rebuilt.rst``: releases 1.0 to 1.2 rebuilt from their
   commit by ``make rebuild-release-1.2``.
+* ``026-release-2.0.rst``: the clean build of release 2.0 and the verdicts of
+  its four sign-off runs.
 
 ``signoff.csv`` holds the figures of the recorded sign-off runs, and
 ``reports/`` short excerpts of the reports, those of run 018 at its top and
