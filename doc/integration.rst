@@ -587,11 +587,11 @@ Layer       Global min, max  Window min, max Target, global   Block, global     
 =========== ================ =============== ================ =================== ==============================
 Activ       35%, 55%         25%, 65%        37% to 50%       38.11%              34.60% to 41.51%
 GatPoly     15%              none            18% minimum      25.36%              22.43% to 27.81%
-Metal1      35%, 60%         25%, 75%        40% to 55%       43.88%              38.15% to 47.59%
-Metal2      35%, 60%         25%, 75%        36.5% to 55%     37.08%              27.97% to 41.36%
-Metal3      35%, 60%         25%, 75%        37% to 55%       37.99%              27.95% to 42.85%
-Metal4      35%, 60%         25%, 75%        40% to 55%       42.61%              33.75% to 47.69%
-Metal5      35%, 60%         25%, 75%        45% to 56%       50.96%              30.50% to 68.35%
+Metal1      35%, 60%         25%, 75%        40% to 55%       43.86%              38.15% to 47.51%
+Metal2      35%, 60%         25%, 75%        36.5% to 55%     37.07%              27.97% to 41.36%
+Metal3      35%, 60%         25%, 75%        37% to 55%       37.96%              27.95% to 42.85%
+Metal4      35%, 60%         25%, 75%        40% to 55%       42.59%              33.75% to 47.69%
+Metal5      35%, 60%         25%, 75%        45% to 56%       50.93%              30.50% to 68.35%
 TopMetal1   25%, 70%         none            28% to 65%       30.76% (no fill)    27.58% to 35.85%
 TopMetal2   25%, 70%         none            28% to 65%       59.51% (no fill)    59.10% to 59.88%
 =========== ================ =============== ================ =================== ==============================

@@ -1922,8 +1922,7 @@ an extraction of its routed DEF by the sign-off extractor with its rules,
 scaled to the corner. The top is timed flat with its four lanes, since its
 port budgets count from a register clock pin that may lie in a lane, and
 only the top's own nets are taken. A net is taken when the worst path
-through one of its pins on the level's own cells lies within the window. The
-windows are listed below.
+through its driver lies within the window. The windows are listed below.
 
 =======  ============  ========  ==================
 Check    Corner        Window    Modes

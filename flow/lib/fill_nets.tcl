@@ -36,33 +36,32 @@ if {$worst > 1e6} {
 set limit [expr {$worst + $window}]
 
 # A net lies on a path within the window exactly when the worst path
-# through one of its pins does. The top's nets are judged at the pins of its
-# own cells and ports, since a lane's pins carry no slack in the flat session.
-# Clock nets keep their own clearance.
+# through its driver does. Clock nets keep their own clearance.
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
         dict set clock_ports [get_full_name $source] 1
     }
 }
-
 # Each net with its setup slack above the worst, or hold
 set names {}
 foreach net [get_nets *] {
-    set name [get_full_name $net]
-    if {[dict exists $clock_ports $name]} continue
-    set slack 1e30
-    set clock 0
-    foreach pin [get_pins -quiet -of_objects $net] {
-        if {[get_property [get_cells -of_objects $pin] is_hierarchical]} continue
-        if {[sta::is_clock $pin]} {
-            set clock 1
-            break
-        }
-        set slack [expr {min($slack, [get_property $pin slack_$side])}]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set clock [expr {[llength $drivers] && [sta::is_clock [lindex $drivers 0]]}]
+    if {![llength $drivers]} {
+        set drivers [get_ports -quiet [get_full_name $net] -filter "direction == input"]
+        set clock [dict exists $clock_ports [get_full_name $net]]
     }
-    if {$clock || $slack > $limit} continue
-    dict set names $name [expr {$check eq "hold" ? "hold" : [format %.3f [expr {$slack - $worst}]]}]
+    if {$clock} continue
+    foreach driver $drivers {
+        set slack [get_property $driver slack_$side]
+        if {$slack > $limit} continue
+        set name [get_full_name $net]
+        set margin [expr {$check eq "hold" ? "hold" : [format %.3f [expr {$slack - $worst}]]}]
+        if {![dict exists $names $name] || ($check eq "setup" && $margin < [dict get $names $name])} {
+            dict set names $name $margin
+        }
+    }
 }
 
 set ends [llength [find_timing_paths -path_delay $side -slack_max $limit -group_path_count 1000000 -endpoint_path_count 1]]
