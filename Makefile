@@ -324,11 +324,12 @@ include tb/proofs/proofs.mk
 
 .PHONY: signoff handoff
 
-# Every level from a clean checkout to GDS and the fill of both levels, the
-# sign-off command at each level and on each filled level (each lane run
-# first, since the top's levels check reads it), then the project's own checks
-# of what the command does not measure.
-signoff: gds-lane lane-abstract gds-top fill
+# Every level from a clean checkout to GDS, the top's abstract and views for
+# the hand-off set, and the fill of both levels, the sign-off command at each
+# level and on each filled level (each lane run first, since the top's levels
+# check reads it), then the project's own checks of what the command does not
+# measure.
+signoff: gds-lane lane-abstract gds-top views-top fill
 	signoff run signoff/evp_lane.toml
 	signoff run signoff/evp_top.toml
 	signoff run signoff/evp_lane_fill.toml
