@@ -83,6 +83,9 @@ HANDOFF_SHORT_fast_1p32V_m40C := fast
 FLAT_SRAM_CORNER_typ_1p20V_25C := typ_1p20V_25C
 
 HANDOFF_FLAT = $(if $(filter typ_%,$(2)),$(HANDOFF_CHECK)/flat,$(FLAT))/$(1)/$(2)/figures.tsv
+# The spare flops of these maps are the only registers allowed without a clock.
+HANDOFF_SPARE_MAPS ?= $(LANE_SPARES) $(TOP_SPARES)
+
 HANDOFF_RUNS := $(foreach mode,$(TOP_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/runs/$(mode)/$(corner)/figures.tsv))
 
 # $(call handoff_time,FIGURES,MODE,CORNER,SDC,TOP_SPEF,LANE_SPEF)
@@ -93,7 +96,7 @@ define handoff_time
 	CHECK_LIBERTY="$(call FLAT_LIBERTY,$(3))" CHECK_SDC=$(abspath $(4)) \
 	CHECK_TOP_NETLIST=$(abspath $(HANDOFF)/evp_top.v) CHECK_LANE_NETLIST=$(abspath $(HANDOFF)/evp_lane.v) \
 	CHECK_TOP_SPEF=$(abspath $(5)) CHECK_LANE_SPEF=$(abspath $(6)) \
-	CHECK_FLAT=$(abspath $(call HANDOFF_FLAT,$(2),$(3))) \
+	CHECK_FLAT=$(abspath $(call HANDOFF_FLAT,$(2),$(3))) CHECK_SPARES="$(abspath $(HANDOFF_SPARE_MAPS))" \
 	$(HANDOFF_TIMER) $(abspath scripts/handoff_check.tcl) > timing.log 2>&1; \
 	status=$$?; test $$status -eq 0 || echo "fault	session ended with status $$status, see $(dir $(1))timing.log" >> $(abspath $(1))
 	@echo "hand-off timing $(2)/$(3): $$(grep -cw '^fault' $(1)) faults"

@@ -30,6 +30,32 @@ set sdc_commands {
     all_inputs all_outputs all_clocks all_registers list
 }
 
+# Clock pins of the spare flops in each level's spare-cell map, the lane's
+# once for each lane instance
+proc spare_clock_pins {} {
+    set pins {}
+    if {![info exists ::env(CHECK_SPARES)]} {
+        return $pins
+    }
+    foreach file $::env(CHECK_SPARES) {
+        set stream [open $file]
+        gets $stream
+        while {[gets $stream line] >= 0} {
+            lassign [split $line \t] instance cell level
+            if {![string match *sdf* $cell]} continue
+            if {$level eq "evp_lane"} {
+                foreach lane $::env(CHECK_LANES) {
+                    dict set pins $lane/$instance/CLK 1
+                }
+            } else {
+                dict set pins $instance/CLK 1
+            }
+        }
+        close $stream
+    }
+    return $pins
+}
+
 proc check_alone {file} {
     set stream [open $file]
     set lines [split [read $stream] \n]
@@ -142,7 +168,28 @@ proc time_run {} {
         fault "constraints: $line"
     }
 
-    set notes [warnings [captured {check_setup -verbose}]]
+    # The spare flops of the spare-cell maps have their clocks tied low, so
+    # exactly those clock pins may stand unclocked. Any other pin, or a count
+    # that the listed spares do not make up, is a fault.
+    set spares [spare_clock_pins]
+    set notes {}
+    set unclocked 0
+    set listed 0
+    foreach line [warnings [captured {check_setup -verbose}]] {
+        if {[regexp {There are (\d+) unclocked register/latch pins} $line -> count]} {
+            set unclocked $count
+            continue
+        }
+        if {[dict exists $spares $line]} {
+            incr listed
+            continue
+        }
+        lappend notes $line
+    }
+    if {$unclocked != $listed} {
+        lappend notes "$unclocked unclocked register pins, of which $listed are spare flops of the maps"
+    }
+    emit spare_clock_pins $listed
     emit check_setup_lines [llength $notes]
     foreach line [lrange $notes 0 9] {
         fault "check_setup: $line"
