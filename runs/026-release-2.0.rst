@@ -65,11 +65,46 @@ Metal2 keeps 1.98 points to the kit's 35% rule, 0.02 points under the plan's
 margin of 2 points, and the block's Metal2 target of the stage is 36.5%
 (commit 3700695).
 
-3. Not in this record
+3. Release runs
+===============
+
+``signoff run --release`` ran on this run's build, each configuration with an
+``--out`` folder of its own, beside the run's own checks. All four gave
+``SIGNOFF PASS`` with nothing open: ``evp_lane`` (30 passed) and
+``evp_lane_fill`` (31) ended at 10:48, ``evp_top`` (31) at 10:58 and
+``evp_top_fill`` (32) at 11:03. The lines are in
+``reports/026/release_runs.txt``.
+
+4. Own checks and hand-off set
+==============================
+
+The fill's checks passed: no bound missed, the largest clock move 9.40 ps in
+the block and 7.30 ps in the lane, setup with the fill's bound 29 ps under
+the slack without fill in the block (+0.756 to +0.727 ns) and 28 ps in the
+lane (+0.756 to +0.728 ns), hold bounded by +0.015 ns in the block and
++0.028 ns in the lane at the fast corner. Every bad input of ``make
+fill-faults`` failed as it must, and the final lane netlist was proved equal
+to the RTL with its bad input not equivalent.
+
+``make fill-handoff`` first stopped on the top's abstract, which ``make
+signoff`` did not build. After ``make views-top`` the set was written, and
+its check failed on the 312 clock pins of the spare flops, which are tied
+low. The check was changed to leave out exactly the clock pins of the spare
+flops of both maps (commit c08ae24), copied into this checkout with the make
+file that passes the maps, and run again with ``make -k``. It then missed at
+two points. Through the setup views at the fast corner, in func and mbist,
+hold reads +0.031 ns against the flat timing's +0.016 ns, beyond the 10 ps
+tolerance. The top's timing models read five ``clk_reg`` port slacks at the
+slow corner 21 to 27 ps better than the netlists, beyond the 20 ps allowed.
+The lane's views passed, every bad input of the set's checks failed as it
+must, and the check of the hold views did not run after the first miss.
+Both misses stand in ``signoff/pending``. The report lines are in
+``reports/026/handoff_check_setup.txt``.
+
+5. Not in this record
 =====================
 
-This record was written when the four sign-off runs had ended. The project's
-own checks of the same run (fill checks and bounds, flat timing, grid,
-netlist simulations, proofs, quiet mutants, outline layers, spare counts,
-model comparison), the release runs (``signoff run --release``) and ``make
-fill-handoff`` are not part of it.
+The rest of the run's own checks (netlist simulations, flat timing, grid,
+proofs, quiet mutants, outline layers, spare counts and model comparison)
+had not ended when this record was written, and their results are not part
+of it.
