@@ -593,7 +593,9 @@ release 2.0.
        alone.
      - ``make fill-checks``, ``make fill-faults``, ``make fill-lane-timing``
      - on the release 1.2 layouts the cost fell from 118 to 7 ps flat and
-       from 127 to 15 ps in the lane (run 024); release 2.0 in run 026
+       from 127 to 15 ps in the lane (run 024); on release 2.0 it is 29 ps
+       flat and 28 ps in the lane, with the largest clock move 9.4 ps, and
+       every bad input fails (run 026)
    * - K4
      - Spare cells change the netlist that several checks compare, the
        project's scan checks among them, and a ``dont_touch`` on a spare flop
