@@ -342,7 +342,7 @@ signoff: gds-lane lane-abstract gds-top views-top fill
 	$(MAKE) check-ir-flat check-tm2-spacing check-channels check-grid-faults
 	$(MAKE) check-outline-layers check-outline-layers-fault
 	$(MAKE) count-spares count-spares-fault check-floorplan-lane check-floorplan-spares-bad
-	$(MAKE) compare-models compare-models-fault
+	$(MAKE) compare-lane-parasitics compare-lane-views
 	$(MAKE) check-proofs check-proofs-fault
 
 include flow/handoff.mk
