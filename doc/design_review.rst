@@ -610,7 +610,7 @@ release 2.0.
      - run 022; ``make check-floorplan-spares-bad``, the netlist scan run's
        bad input, ``make count-spares`` and ``count-spares-fault``
      - all checks passed on the trial after two script fixes, none of them a
-       spare removed; 837 cells per lane and 810 at the top found after
+       spare removed; 837 cells per lane and 864 at the top found after
        routing
    * - K5
      - The first wording of K2's case swept the reset from the take to the

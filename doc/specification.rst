@@ -1272,18 +1272,18 @@ flops carry none, because a ``dont_touch`` flop stops the clock tree builder.
 They have no load and no clock, so no later step changes them, and the count
 after routing shows that each one remains.
 
-The groups of the build of both levels at commit fe4f8fc, with every group
-placed, are listed below. A lane's figures hold for each of the four lanes.
+The groups of the clean build of release 2.0 (run 026) are listed below. A
+lane's figures hold for each of the four lanes.
 
 =========== ======== ============= ============ ============ =========== ===================
 Level       Groups   Spare cells   Of them      Tie cells    Area        Farthest register
                                    flops
 =========== ======== ============= ============ ============ =========== ===================
 lane        31       620           62           217          11,530 um^2 128.9 um
-top         30       600           60           210          11,159 um^2 134.4 um
+top         32       640           64           224          11,902 um^2 131.3 um
 =========== ======== ============= ============ ============ =========== ===================
 
-The block holds 4 x 837 + 810 = 4,158 spare and tie cells. With every group
+The block holds 4 x 837 + 864 = 4,212 spare and tie cells. With every group
 the placed lane's utilization (section 13.1) is 0.573, against 0.550 with a
 single group.
 

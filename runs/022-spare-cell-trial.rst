@@ -38,7 +38,7 @@ The trial build (one group per level, four threads) ran these checks.
    floorplan and scan targets (``check-floorplan-lane``)       pass      n/a
    placement checks of CI (``ci-lane``, ``ci-top``)            pass      pass
    scan shift, reset and four-state, BIST netlist runs         pass      pass
-   bad inputs of the netlist runs (``check-sims-fault``)       fail as they must
+   bad inputs of the netlist runs (``check-sims-fault``)       fail      fail
    final lane netlist against the RTL (``equiv-lane-final``)   pass      n/a
    spare count after routing (``count-spares``)                27 of 27  27 of 27
    ==========================================================  ========  ========
@@ -85,4 +85,8 @@ unconnected at its outputs. The block holds 4,158 of them. The lane's placed
 utilization rose from 0.550 to 0.573, and its worst setup path in sign-off
 from +1.083 to +0.756 ns (run 021). The same checks as on the trial passed
 again on the full build, with the sign-off's ``constrained``, ``electrical``
-and ``clocks`` added at both levels.
+and ``clocks`` added at both levels. The table is that of the full build at
+commit fe4f8fc. The clean build of release 2.0 (run 026), whose top was placed
+again after its TopMetal2 bands, holds 32 groups and 864 cells at the top,
+every register within 131.3 um, and ``make count-spares`` found every spare
+and tie cell of both levels after routing.
