@@ -770,21 +770,20 @@ and SRAM Liberty of the corner.
 8.3 Open items
 --------------
 
-The following were not checked or stay open at run 020.
+The following were not checked or stay open at run 026.
 
-* With the fill kept 2.6 um off clock wires on their own and the next
-  layers, the extractor still reads clock nets up to 4 fF heavier with
-  grounded fill, and clock arrivals move by up to 16.8 ps. The bounds take
-  that move off both checks (section 7.2), but the fill is not beyond every
-  clock net's reach on every layer.
+* The hand-off set's check reads hold through the setup views at the fast
+  corner 15 ps from the flat timing, beyond its 10 ps tolerance, and the
+  top's timing models read five ``clk_reg`` port slacks at the slow corner
+  up to 27 ps better than the netlists, beyond the 20 ps allowed. Both stand
+  open.
+* Clock arrivals move by up to 9.4 ps at the slow corner with grounded fill
+  in the block and 7.3 ps in the lane. Each path's bound takes the moves at
+  its own launch and capture pins off (section 7.2).
 * A floating fill piece between two signal wires couples them, which neither
-  bound covers.
-* Grounded fill costs the worst setup path 0.108 ns at func/slow (section
-  2.5). The worst paths' nets keep fill off on their own layer only.
-* A ``clk_core`` reset that asserts in the 2.6 ns between the register side
-  capturing a template write's acknowledge and the lanes writing the word
-  loses the word although ``reg_ack`` reported it applied (section 3.3). No
-  bench case covers it.
+  bound covers, and the typical corner has no bound.
+* Grounded fill costs the block's worst setup path 29 ps and the lane's
+  28 ps, within the 30 ps that the plan allows.
 * Only static drop was analysed. No dynamic drop figure exists.
 * The top's own drop in its sign-off run holds about 4.7 mV from the sign-off
   solver's mesh (section 6.2).
@@ -798,9 +797,10 @@ The following were not checked or stay open at run 020.
   answered by proofs, and the sign-off still counts them as survivors. Two of
   them change the lane only after a BIST run that no core reset has followed,
   while both streams are held quiet (section 4.2).
-* The lane's worst hold at the fast corner is +0.010 ns on the kit's cell
-  Liberty, and +0.008 ns with the lane's own clock arrival move under fill
-  (run 019).
+* The lane's worst hold at the fast corner is +0.029 ns, and +0.028 ns with
+  the lane's own clock arrival moves under fill. The block's flat hold at the
+  fast corner is +0.016 ns, on a candidate input against its port budget
+  (run 026).
 * The testbench lifts ``test_mode`` for 1 ns inside the power-up reset,
   because the simulator applies an asynchronous reset only on a falling edge
   (run 007). A gate-level simulation of the chip that starts from a random
