@@ -69,10 +69,10 @@ fill_views = $(MAKE) --no-print-directory THREADS=$(HANDOFF_THREADS) PNR="$(PNR)
     TOP=$(1) TOP_SIGNOFF=$(2) LANE_SIGNOFF=$(3) \
     $(addprefix -o ,$(1)/final/evp_top.v $(LANE)/final/evp_lane.v $(FILL_HANDOFF_SPEF) $(4)) mode-views-top
 
-# One constraint file per mode serves both views. It is resolved on the
-# parasitics without fill, as sign-off reads the block, and copied into the
-# setup folder before its models are written.
-FILL_SETUP_SDC = $(foreach mode,$(TOP_MODES),$(FILL_VIEWS)/setup/views/evp_top_$(mode).sdc)
+# One constraint file per mode and corner serves both views. It is resolved
+# on the parasitics without fill, as sign-off reads the block, and copied
+# into the setup folder before its models are written.
+FILL_SETUP_SDC = $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(FILL_VIEWS)/setup/views/evp_top_$(mode)_$(corner).sdc))
 
 # Lane views from the lane's own netlist, constraints and parasitics, one
 # corner a session.
@@ -118,7 +118,7 @@ fill-handoff-set: fill-handoff-spares
 	cp $(TOP)/final/evp_top.v $(FILL_VIEWS)/hold/final/
 	cp $(TOP)/final/evp_top.v $(FILL_VIEWS)/setup/final/
 	$(call fill_views,$(FILL_VIEWS)/hold,$(FILL_SIGNOFF_TOP),$(FILL_SIGNOFF_LANE))
-	cp $(foreach mode,$(TOP_MODES),$(FILL_VIEWS)/hold/views/evp_top_$(mode).sdc) $(FILL_VIEWS)/setup/views/
+	cp $(subst /setup/,/hold/,$(FILL_SETUP_SDC)) $(FILL_VIEWS)/setup/views/
 	$(call fill_views,$(FILL_VIEWS)/setup,$(TOP_FILL),$(LANE_FILL),$(FILL_SETUP_SDC))
 	$(MAKE) --no-print-directory $(FILL_LANE_VIEWS)
 
@@ -133,7 +133,7 @@ fill-handoff-set: fill-handoff-spares
 	    cp $(LANE_FILL)/parasitics/$$rc.spef $(FILL_HANDOFF)/evp_lane_$${corner}_grounded_fill.spef; \
 	    cp $(FILL_VIEWS)/lane/evp_lane_$${corner}_setup.lib $(FILL_VIEWS)/lane/evp_lane_$${corner}_hold.lib $(FILL_HANDOFF)/; \
 	done
-	for mode in $(TOP_MODES); do cp $(FILL_VIEWS)/hold/views/evp_top_$$mode.sdc $(FILL_HANDOFF)/; done
+	cp $(subst /setup/,/hold/,$(FILL_SETUP_SDC)) $(FILL_HANDOFF)/
 	for check in setup hold; do for mode in $(TOP_MODES); do for corner in $(TOP_CORNERS); do \
 	    views=$(FILL_VIEWS)/$$check/views; name=evp_top_$${mode}_$$corner; \
 	    if [ $$mode = mbist ] && sed 's/evp_top_mbist_/evp_top_func_/' $$views/$$name.lib \
@@ -197,7 +197,7 @@ fill-handoff-links:
 	@test -s $(FILL_HANDOFF)/MANIFEST.txt || { echo "fill-handoff: $(FILL_HANDOFF) holds no set, run make fill-handoff-set"; exit 1; }
 	@for check in setup hold; do \
 	    folder=$(FILL_HANDOFF_CHECK)/$$check/set; rm -rf $$folder && mkdir -p $$folder; \
-	    for file in evp_top.v evp_lane.v $(foreach mode,$(TOP_MODES),evp_top_$(mode).sdc); do \
+	    for file in evp_top.v evp_lane.v $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),evp_top_$(mode)_$(corner).sdc)); do \
 	        ln -s $(abspath $(FILL_HANDOFF))/$$file $$folder/$$file; done; \
 	    for corner in $(TOP_CORNERS); do \
 	        case $$check in setup) kind=$(FILL_PARASITICS_setup);; hold) kind=$(FILL_PARASITICS_hold);; esac; \
@@ -239,10 +239,11 @@ check-fill-handoff-fault: fill-handoff-links
 	$(call fill_check,hold) check-handoff-fault fill-handoff-swapped
 	$(MAKE) --no-print-directory HANDOFF=$(FILL_HANDOFF_CHECK)/hold/set HANDOFF_CHECK=$(FILL_HANDOFF_CHECK) compare-models-fault
 	$(MAKE) --no-print-directory fill-handoff-spares-fault
+	$(MAKE) --no-print-directory HANDOFF_CHECK=$(FILL_HANDOFF_CHECK) check-handoff-sdc-fault
 
 fill-handoff-swapped:
 	@test -n "$(FILL_SWAPPED_$(FILL_CHECK_KIND))" || { echo "fill-handoff-swapped: FILL_CHECK_KIND must be setup or hold"; exit 1; }
 	$(call handoff_time,$(HANDOFF_FAULTS)/swapped/$(HANDOFF_SLOW)/figures.tsv,func,slow_1p08V_125C,\
-	    $(HANDOFF)/evp_top_func.sdc,$(FILL_HANDOFF)/evp_top_slow_$(FILL_SWAPPED_$(FILL_CHECK_KIND)).spef,\
+	    $(HANDOFF)/evp_top_func_slow.sdc,$(FILL_HANDOFF)/evp_top_slow_$(FILL_SWAPPED_$(FILL_CHECK_KIND)).spef,\
 	    $(FILL_HANDOFF)/evp_lane_slow_$(FILL_SWAPPED_$(FILL_CHECK_KIND)).spef)
 	$(call expect_handoff_failure,swapped,against the flat timing's)

@@ -3,7 +3,7 @@
 # Views of the block for chip integration
 # ==============================================================================
 
-.PHONY: handoff check-handoff check-handoff-fault compare-models compare-models-fault \
+.PHONY: handoff check-handoff check-handoff-fault check-handoff-sdc-fault compare-models compare-models-fault \
         compare-top-models compare-lane-parasitics compare-lane-views
 
 HANDOFF         ?= build/handoff
@@ -46,7 +46,8 @@ handoff: check-ir-flat check-density
 	    cp $(LANE_SIGNOFF)/parasitics/$$rc.spef $(HANDOFF)/evp_lane_$$corner.spef; \
 	    cp $(LANE)/views/evp_lane_$$corner.lib $(HANDOFF)/; \
 	done
-	for mode in $(TOP_MODES); do cp $(HANDOFF_TOP)/views/evp_top_$$mode.sdc $(HANDOFF)/; done
+	for mode in $(TOP_MODES); do for corner in $(TOP_CORNERS); do \
+	    cp $(HANDOFF_TOP)/views/evp_top_$${mode}_$$corner.sdc $(HANDOFF)/; done; done
 	for mode in $(TOP_MODES); do for corner in $(TOP_CORNERS); do \
 	    if [ $$mode = mbist ] && sed 's/evp_top_mbist_/evp_top_func_/' $(HANDOFF_TOP)/views/evp_top_mbist_$$corner.lib \
 	        | cmp -s - $(HANDOFF_TOP)/views/evp_top_func_$$corner.lib; then continue; fi; \
@@ -71,9 +72,12 @@ handoff: check-ir-flat check-density
 # session of the timer run from an empty folder, and its worst setup and hold
 # slack must equal the flat timing's within the tolerance. The typical corner
 # has no flat run of its own in flat.mk, so it is timed here the same way.
-# The hand-off constraints take one reference register for all three corners
-# where the flat timing takes the best one at each, which moved port paths by
-# up to 7 ps, so the tolerance is 10 ps.
+# The hand-off constraints of each mode and corner are resolved as the flat
+# timing resolves them, each at its one corner. The filled set's constraints
+# are resolved without fill, so that one file serves its setup and hold
+# views, and a reference register's arrival then moves by its own share of
+# the fill's clock move against the flat timing with fill; the tolerance is
+# 10 ps.
 HANDOFF_TIMER        ?= sta -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
 HANDOFF_TOLERANCE_NS ?= 0.010
 HANDOFF_CORNERS      := $(foreach corner,$(TOP_CORNERS),$(TOP_RC_CORNER_$(corner)))
@@ -109,7 +113,7 @@ define handoff_report
 endef
 
 $(HANDOFF_CHECK)/runs/%/figures.tsv: FORCE
-	$(call handoff_time,$@,$(*D),$(*F),$(HANDOFF)/evp_top_$(*D).sdc,\
+	$(call handoff_time,$@,$(*D),$(*F),$(HANDOFF)/evp_top_$(*D)_$(HANDOFF_SHORT_$(*F)).sdc,\
 	    $(HANDOFF)/evp_top_$(HANDOFF_SHORT_$(*F)).spef,$(HANDOFF)/evp_lane_$(HANDOFF_SHORT_$(*F)).spef)
 
 .PHONY: handoff-flat-typ
@@ -132,9 +136,9 @@ HANDOFF_CASES  := tests/cases/handoff
 HANDOFF_FAULTS := $(HANDOFF_CHECK)/fault
 HANDOFF_SLOW   := func/slow_1p08V_125C
 
-$(HANDOFF_FAULTS)/%.sdc: $(HANDOFF_CASES)/%.sdc $(HANDOFF)/evp_top_func.sdc
+$(HANDOFF_FAULTS)/%.sdc: $(HANDOFF_CASES)/%.sdc $(HANDOFF)/evp_top_func_slow.sdc
 	@mkdir -p $(@D)
-	cat $(HANDOFF)/evp_top_func.sdc $< > $@
+	cat $(HANDOFF)/evp_top_func_slow.sdc $< > $@
 
 # $(1) case, $(2) message that the report must hold
 define expect_handoff_failure
@@ -157,8 +161,24 @@ check-handoff-fault: $(HANDOFF_FAULTS)/helper.sdc $(HANDOFF_FAULTS)/missing_port
 	    $(HANDOFF_FAULTS)/missing_port.sdc,$(HANDOFF)/evp_top_slow.spef,$(HANDOFF)/evp_lane_slow.spef)
 	$(call expect_handoff_failure,missing_port,not found)
 	$(call handoff_time,$(HANDOFF_FAULTS)/nominal/$(HANDOFF_SLOW)/figures.tsv,func,slow_1p08V_125C,\
-	    $(HANDOFF)/evp_top_func.sdc,$(HANDOFF_TOP)/views/evp_top_slow.spef,$(call LANE_FLOW_SPEF,typ))
+	    $(HANDOFF)/evp_top_func_slow.sdc,$(HANDOFF_TOP)/views/evp_top_slow.spef,$(call LANE_FLOW_SPEF,typ))
 	$(call expect_handoff_failure,nominal,against the flat timing's)
+
+# The resolver of the hand-off constraints must stop on drivers without
+# parasitics: here the lanes' parasitics are left out, and nothing is written.
+SDC_FAULT := $(HANDOFF_FAULTS)/unannotated
+
+check-handoff-sdc-fault:
+	@rm -rf $(SDC_FAULT) && mkdir -p $(SDC_FAULT)
+	@if SDC_LIBERTY="$(call FLAT_LIBERTY,$(TOP_RC_CORNER_slow))" SDC_LANES="" SDC_IN=constraints/evp_top/func.sdc \
+	    SDC_OUT=$(SDC_FAULT)/evp_top_func_slow.sdc SDC_TOP_NETLIST=$(TOP)/final/evp_top.v \
+	    SDC_LANE_NETLIST=$(LANE)/final/evp_lane.v SDC_TOP_SPEF=$(call TOP_SIGNOFF_SPEF,slow) \
+	    SDC_LANE_SPEF=$(call LANE_SIGNOFF_SPEF,slow) $(TOP_TIMER) scripts/handoff_sdc.tcl > $(SDC_FAULT)/resolve.log 2>&1; then \
+	    echo "unannotated: the resolver passed a bad input"; exit 1; fi
+	@test ! -e $(SDC_FAULT)/evp_top_func_slow.sdc || { echo "unannotated: the resolver wrote constraints"; exit 1; }
+	@grep -q 'handoff_sdc: fault: u_lane0: [0-9]* drivers without parasitics' $(SDC_FAULT)/resolve.log \
+	    || { echo "unannotated: the resolver failed without naming the lane"; tail -5 $(SDC_FAULT)/resolve.log; exit 1; }
+	@printf '%-16s fails as it must: ' unannotated; grep -m1 'handoff_sdc: fault:' $(SDC_FAULT)/resolve.log
 
 # ------------------------------------------------------------------------------
 # Timing models against the flat timing
@@ -177,7 +197,7 @@ TOP_MODEL_VIEW     ?= $(HANDOFF)/evp_top_$(1)_$(2).lib
 define model_side
 	cd $(1) && MODEL_LEVEL=evp_top MODEL_SIDE=$(2) MODEL_MODE=$(3) MODEL_CORNER=$(4) MODEL_OUT=$(abspath $(1))/$(2).tsv \
 	MODEL_LIBERTY="$(call FLAT_LIBERTY,$(4))" MODEL_LANES="$(FLAT_LANES)" \
-	MODEL_SDC=$(abspath $(HANDOFF)/evp_top_$(3).sdc) MODEL_VIEW=$(abspath $(call TOP_MODEL_VIEW,$(3),$(HANDOFF_SHORT_$(4)))) \
+	MODEL_SDC=$(abspath $(HANDOFF)/evp_top_$(3)_$(HANDOFF_SHORT_$(4)).sdc) MODEL_VIEW=$(abspath $(call TOP_MODEL_VIEW,$(3),$(HANDOFF_SHORT_$(4)))) \
 	MODEL_TOP_NETLIST=$(abspath $(HANDOFF)/evp_top.v) MODEL_LANE_NETLIST=$(abspath $(HANDOFF)/evp_lane.v) \
 	MODEL_TOP_SPEF=$(abspath $(HANDOFF)/evp_top_$(HANDOFF_SHORT_$(4)).spef) \
 	MODEL_LANE_SPEF=$(abspath $(HANDOFF)/evp_lane_$(HANDOFF_SHORT_$(4)).spef) \

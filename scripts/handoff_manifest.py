@@ -82,8 +82,9 @@ def main():
             entries.append((f'evp_lane_{short}_{check}.lib', f'{check} view', 'func', full,
                             f'{args.lane_views}/evp_lane_{short}_{check}.lib'))
     for mode in args.modes:
-        entries.append((f'evp_top_{mode}.sdc', 'constraints', mode, 'all',
-                        f'{args.views}/evp_top_{mode}.sdc (resolved)'))
+        for short, full in corners.items():
+            entries.append((f'evp_top_{mode}_{short}.sdc', 'constraints', mode, full,
+                            f'{args.views}/evp_top_{mode}_{short}.sdc (resolved at {full})'))
 
     # A mode whose model equals the functional one at every corner is left out
     models = [('', 'timing model', args.views)]

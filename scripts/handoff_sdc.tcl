@@ -1,30 +1,38 @@
 # ==============================================================================
 # handoff_sdc.tcl
-# Mode constraints of the top with every budget resolved
+# Constraints of the top at one mode and corner with every budget resolved
 # ==============================================================================
 
 # The constraints are read on the flat block, top and lanes with the sign-off
-# parasitics, at all three corners at once. Each budget's reference register
-# is then the one nearest the mean arrival over every flop of the block at
-# every corner, as in the flat timing.
-set corners $::env(SDC_CORNERS)
+# parasitics of one corner, in a session of its own, read as the flat timing
+# reads them. Each budget's reference register is then the one nearest the
+# mean arrival over every flop of the block at that corner, the register
+# that the flat timing takes at the same corner.
+#
+# A session that names its corners does not take the parasitics into the
+# corner's delays (every wire reads zero, run 027), so no corner is named
+# here, and a driver left without parasitics stops the step.
 
-define_corners {*}[dict keys $corners]
-dict for {corner files} $corners {
-    foreach lib [dict get $files liberty] {
-        read_liberty -corner $corner $lib
+source [file join [file dirname [info script]] flat_session.tcl]
+
+set step resolve
+set faults 0
+set fault_lines {}
+
+set blocks [read_design $::env(SDC_LIBERTY) $::env(SDC_LANE_NETLIST) $::env(SDC_TOP_NETLIST) evp_top $::env(SDC_LANES)]
+if {!$faults} {
+    read_parasitics $::env(SDC_TOP_SPEF) $::env(SDC_LANES) $::env(SDC_LANE_SPEF) 1
+}
+if {!$faults} {
+    dict for {level count} [unannotated_drivers $blocks] {
+        fault "$level: $count drivers without parasitics"
     }
 }
-
-read_verilog $::env(SDC_LANE_NETLIST)
-read_verilog $::env(SDC_TOP_NETLIST)
-link_design evp_top
-
-dict for {corner files} $corners {
-    read_spef -corner $corner [dict get $files top_spef]
-    foreach lane $::env(SDC_LANES) {
-        read_spef -corner $corner -path $lane [dict get $files lane_spef]
+if {$faults} {
+    foreach line $fault_lines {
+        puts "handoff_sdc: fault: $line"
     }
+    error "handoff_sdc: [file tail $::env(SDC_OUT)] not written, $faults faults"
 }
 
 set ::clock_tree_built 1

@@ -132,10 +132,10 @@ $(TOP)/views/evp_top.lef: $(TOP)/6_final.odb $(TOP_FLOW)/views.tcl
 $(TOP)/views/evp_top_%.lib: $(TOP)/6_final.odb $(TOP)/views/func_views.sdc $(TOP_FLOW)/views.tcl
 	$(call layout_step,$(TOP),$(TOP_FLOW)/views.tcl,views_$*,$*)
 
-# Hand-off constraints and timing models of every mode. Each mode's
-# constraints are written resolved from a timing session of the flat block on
-# the sign-off parasitics of all three corners, and each model from the flat
-# block and those constraints less set_driving_cell, one corner a session.
+# Hand-off constraints and timing models of every mode and corner. Each is
+# written from a timing session of the flat block on the sign-off parasitics
+# of its one corner: the constraints with every budget resolved, and the
+# model from those constraints less set_driving_cell.
 TOP_MODES          := func shift mbist
 TOP_SIGNOFF        ?= build/signoff/evp_top
 LANE_SIGNOFF       ?= build/signoff/evp_lane
@@ -146,30 +146,32 @@ TOP_RC_CORNER_fast := fast_1p32V_m40C
 TOP_SIGNOFF_SPEF    = $(TOP_SIGNOFF)/parasitics/$(TOP_RC_CORNER_$(1)).spef
 LANE_SIGNOFF_SPEF   = $(LANE_SIGNOFF)/parasitics/$(TOP_RC_CORNER_$(1)).spef
 TOP_VIEW_SPEF      := $(foreach corner,$(TOP_CORNERS),$(call TOP_SIGNOFF_SPEF,$(corner)) $(call LANE_SIGNOFF_SPEF,$(corner)))
-TOP_MODE_SDC       := $(foreach mode,$(TOP_MODES),$(TOP)/views/evp_top_$(mode).sdc)
+TOP_MODE_SDC       := $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(TOP)/views/evp_top_$(mode)_$(corner).sdc))
 TOP_MODEL_SDC      := $(TOP_MODE_SDC:.sdc=_model.sdc)
 TOP_MODE_LIBS       = $(foreach corner,$(TOP_CORNERS),$(TOP)/views/evp_top_$(1)_$(corner).lib)
-
-# Kit Liberty, the top's and the lane's sign-off parasitics by corner
-TOP_SDC_CORNERS = $(foreach corner,$(TOP_CORNERS),$(corner) {liberty {$(call FLAT_LIBERTY,$(TOP_RC_CORNER_$(corner)))} \
-                  top_spef $(call TOP_SIGNOFF_SPEF,$(corner)) lane_spef $(call LANE_SIGNOFF_SPEF,$(corner))})
 
 .PHONY: mode-views-top
 mode-views-top: $(TOP_MODE_SDC) $(foreach mode,$(TOP_MODES),$(call TOP_MODE_LIBS,$(mode)))
 
-$(TOP_MODE_SDC): $(TOP)/views/evp_top_%.sdc: constraints/evp_top/%.sdc $(TOP)/final/evp_top.v $(LANE)/final/evp_lane.v \
-    $(TOP_VIEW_SPEF) scripts/handoff_sdc.tcl
-	@mkdir -p $(@D) $(TOP)/logs
-	SDC_CORNERS="$(TOP_SDC_CORNERS)" SDC_LANES="$(FLAT_LANES)" SDC_IN=$< SDC_OUT=$@ \
+# $(call top_mode_sdc,MODE,CORNER)
+define top_mode_sdc
+$(TOP)/views/evp_top_$(1)_$(2).sdc: constraints/evp_top/$(1).sdc $(TOP)/final/evp_top.v $(LANE)/final/evp_lane.v \
+    $(call TOP_SIGNOFF_SPEF,$(2)) $(call LANE_SIGNOFF_SPEF,$(2)) scripts/handoff_sdc.tcl scripts/flat_session.tcl
+	@mkdir -p $$(@D) $(TOP)/logs
+	SDC_LIBERTY="$$(call FLAT_LIBERTY,$$(TOP_RC_CORNER_$(2)))" SDC_LANES="$$(FLAT_LANES)" SDC_IN=$$< SDC_OUT=$$@ \
 	SDC_TOP_NETLIST=$(TOP)/final/evp_top.v SDC_LANE_NETLIST=$(LANE)/final/evp_lane.v \
-	$(TOP_TIMER) scripts/handoff_sdc.tcl > $(TOP)/logs/views_sdc_$*.log 2>&1 || { tail -20 $(TOP)/logs/views_sdc_$*.log; exit 1; }
-	@grep '^handoff_sdc:' $(TOP)/logs/views_sdc_$*.log
+	SDC_TOP_SPEF=$(call TOP_SIGNOFF_SPEF,$(2)) SDC_LANE_SPEF=$(call LANE_SIGNOFF_SPEF,$(2)) \
+	$(TOP_TIMER) scripts/handoff_sdc.tcl > $(TOP)/logs/views_sdc_$(1)_$(2).log 2>&1 \
+	    || { tail -20 $(TOP)/logs/views_sdc_$(1)_$(2).log; exit 1; }
+	@grep '^handoff_sdc: .* written' $(TOP)/logs/views_sdc_$(1)_$(2).log
+endef
+$(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(eval $(call top_mode_sdc,$(mode),$(corner)))))
 
 $(TOP_MODEL_SDC): $(TOP)/views/evp_top_%_model.sdc: $(TOP)/views/evp_top_%.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 define top_mode_model
-$(call TOP_MODE_LIBS,$(1)): $(TOP)/views/evp_top_$(1)_%.lib: $(TOP)/views/evp_top_$(1)_model.sdc $(TOP)/final/evp_top.v \
+$(call TOP_MODE_LIBS,$(1)): $(TOP)/views/evp_top_$(1)_%.lib: $(TOP)/views/evp_top_$(1)_%_model.sdc $(TOP)/final/evp_top.v \
     $(LANE)/final/evp_lane.v $(TOP_VIEW_SPEF) scripts/handoff_model.tcl
 	MODEL_LIBERTY="$$(call FLAT_LIBERTY,$$(TOP_RC_CORNER_$$*))" MODEL_SDC=$$< MODEL_OUT=$$@ \
 	MODEL_NAME=evp_top_$(1)_$$* MODEL_LANES="$$(FLAT_LANES)" \
