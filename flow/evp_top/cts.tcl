@@ -63,24 +63,6 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # ------------------------------------------------------------------------------
-# clk_reg port buffer
-# ------------------------------------------------------------------------------
-
-# The clk_reg pin drives one buffer right behind it, and the tree builder
-# starts below that buffer. Without it the tree's root lands where the
-# registers are, 740 um up the west channel, and the port's net is a long
-# wire, which the top's timing models hold as a lumped capacitance at the
-# pin: their clk_reg arcs then come out 21 to 27 ps later than the
-# netlists' timing at the slow corner.
-set reg_port [$block findBTerm clk_reg]
-lassign [$reg_port getFirstPinLocation] found reg_x reg_y
-set reg_buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [[$reg_port getNet] getName] \
-    -location [list [expr {double($reg_x) / $dbu}] [expr {$south_y + 4.0}]] \
-    -buffer_name clk_reg_port -net_name clk_reg_port]
-set_dont_touch [get_cells [get_full_name $reg_buffer]]
-detailed_placement
-
-# ------------------------------------------------------------------------------
 # Register tree
 # ------------------------------------------------------------------------------
 
