@@ -36,7 +36,7 @@ fill-handoff-spares-fault:
 
 # Set and checks
 fill-handoff: fill-handoff-set
-	$(MAKE) --no-print-directory check-fill-handoff check-fill-handoff-fault
+	$(MAKE) -k --no-print-directory check-fill-handoff check-fill-handoff-fault
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -214,14 +214,25 @@ fill-handoff-links:
 # models and the lane's views against the netlists, for each kind of view.
 # The lane's extraction and the views that the top's flow and sign-off read
 # are compared once, on the lane without fill.
+# Every comparison runs, and the target fails at the end if any of them
+# failed; a report that a comparison did not write reads as missing.
+FILL_CHECK_REPORTS = $(foreach check,setup hold,$(addprefix $(FILL_HANDOFF_CHECK)/$(check)/,\
+                     handoff_check.rpt models/model_compare.rpt lane/lane_views.rpt)) \
+                     $(FILL_HANDOFF_CHECK)/lane/parasitics.rpt $(FILL_HANDOFF_CHECK)/lane/lane_views.rpt
+
 check-fill-handoff: fill-handoff-links
-	$(call fill_check,setup) check-handoff compare-top-models compare-lane-views
-	$(call fill_check,hold) check-handoff compare-top-models compare-lane-views
-	$(MAKE) --no-print-directory HANDOFF_CHECK=$(FILL_HANDOFF_CHECK) compare-lane-parasitics compare-lane-views
-	@for check in setup hold; do \
-	    echo "$$check views: $$(tail -1 $(FILL_HANDOFF_CHECK)/$$check/handoff_check.rpt), models $$(tail -1 $(FILL_HANDOFF_CHECK)/$$check/models/model_compare.rpt), lane views $$(tail -1 $(FILL_HANDOFF_CHECK)/$$check/lane/lane_views.rpt)"; \
-	done
-	@echo "lane parasitics: $$(tail -1 $(FILL_HANDOFF_CHECK)/lane/parasitics.rpt), lane flow views $$(tail -1 $(FILL_HANDOFF_CHECK)/lane/lane_views.rpt)"
+	@rm -f $(FILL_CHECK_REPORTS)
+	@status=0; \
+	$(call fill_check,setup) -k check-handoff compare-top-models compare-lane-views || status=1; \
+	$(call fill_check,hold) -k check-handoff compare-top-models compare-lane-views || status=1; \
+	$(MAKE) -k --no-print-directory HANDOFF_CHECK=$(FILL_HANDOFF_CHECK) compare-lane-parasitics compare-lane-views || status=1; \
+	last() { if [ -s $$1 ]; then tail -1 $$1; else echo "no report"; fi; }; \
+	for check in setup hold; do \
+	    echo "$$check views: $$(last $(FILL_HANDOFF_CHECK)/$$check/handoff_check.rpt), models $$(last $(FILL_HANDOFF_CHECK)/$$check/models/model_compare.rpt), lane views $$(last $(FILL_HANDOFF_CHECK)/$$check/lane/lane_views.rpt)"; \
+	done; \
+	echo "lane parasitics: $$(last $(FILL_HANDOFF_CHECK)/lane/parasitics.rpt), lane flow views $$(last $(FILL_HANDOFF_CHECK)/lane/lane_views.rpt)"; \
+	for report in $(FILL_CHECK_REPORTS); do test -s $$report || status=1; done; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Bad inputs
