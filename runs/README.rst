@@ -94,7 +94,12 @@ The records are listed below.
   commit by ``make rebuild-release-1.2``.
 * ``026-release-2.0.rst``: the clean build of release 2.0 and the verdicts of
   its four sign-off runs.
+* ``027-clk-reg-buffer.rst``: the hand-off constraints resolved per corner, a
+  buffer at the ``clk_reg`` pin, and the clean build with it that missed the
+  fill's setup bound.
+* ``028-release-2.0.rst``: the clean build of release 2.0 without that
+  buffer, its release runs and the hand-off set with its checks.
 
 ``signoff.csv`` holds the figures of the recorded sign-off runs, and
 ``reports/`` short excerpts of the reports, those of run 018 at its top and
-those of run 020 in ``reports/020/``.
+those of run 020 and later in ``reports/NNN/``.
