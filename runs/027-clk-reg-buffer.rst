@@ -1,6 +1,6 @@
-=======================================================
+========================================================
 Run 027: hand-off constraints per corner, clk_reg buffer
-=======================================================
+========================================================
 
 Run 026 left two misses in the checks of the hand-off set. This run traced
 both, changed the hand-off constraints, tried a buffer at the ``clk_reg``
