@@ -111,15 +111,24 @@ direction. The chip's constraints should keep these bounds rather than declare
 the clocks exclusive, because a clock group would make the crossing paths
 false and leave them unbounded.
 
+Inside the block the ``clk_reg`` pin's net runs about 740 um up the west
+channel to the root of the block's ``clk_reg`` tree. A timing model of the
+block holds the pin as a lumped capacitance, so the top's models time
+``clk_reg`` about 25 ps later than the netlists do at the slow corner (run
+028): setup at the ``clk_reg`` inputs and hold at the ``clk_reg`` outputs
+read up to 27 ps better through the models. The chip's timing of those ports
+through the models should keep that margin, or read the netlists and
+parasitics of the set (section 8).
+
 The block was timed with a setup uncertainty of 0.26 ns, a hold uncertainty
 of 50 ps and derates of 5% late and 5% early on cells and nets, in every mode.
 
 2.2 Insertion delay and skew
 ----------------------------
 
-The flat timing of run 015 times the top with its four lanes as netlists, on
+The flat timing of run 028 times the top with its four lanes as netlists, on
 the sign-off parasitics of both levels. It takes the arrival of the rising
-edge at each of the 9,633 ``clk_core`` flip-flops (1,617 of the top's own and
+edge at each of the 9,638 ``clk_core`` flip-flops (1,622 of the top's own and
 2,004 in each lane), midway between early and late, measured from the
 ``clk_core`` pin. The SRAM clock pins are not counted. The figures are listed
 below.
@@ -127,19 +136,19 @@ below.
 ============ ============ ============ ============ ============
 Corner       Minimum      Mean         Maximum      Skew
 ============ ============ ============ ============ ============
-slow         2.246 ns     2.384 ns     2.465 ns     0.218 ns
-fast         0.942 ns     1.007 ns     1.047 ns     0.105 ns
+slow         2.349 ns     2.463 ns     2.574 ns     0.226 ns
+fast         0.985 ns     1.037 ns     1.096 ns     0.110 ns
 ============ ============ ============ ============ ============
 
 The limits are 5.1 ns of insertion delay and 0.7 ns of skew. At the slow
-corner the top's own flip-flops are reached from 2.246 to 2.406 ns and the
-lanes' from 2.307 to 2.465 ns. The typical corner was not run in the flat
+corner the top's own flip-flops are reached from 2.455 to 2.574 ns and the
+lanes' from 2.349 to 2.552 ns. The typical corner was not run in the flat
 timing.
 
 The candidate finder and the event formatter of the chip exchange data with
 the top's own registers only. The chip's tree must therefore reach the
 ``clk_core`` pin earlier than the registers of those two units by the mean
-arrival at the top's registers, which is listed with the port budgets in
+arrival at the block's registers, which is listed with the port budgets in
 section 2.4. Any offset that is left counts against the chip's side of the
 port budgets.
 
@@ -148,18 +157,19 @@ port budgets.
 
 Inside the block every SRAM clock pin is driven through its own buffers ahead
 of the flip-flops of its level, so that the SRAM inputs meet their hold time
-without delay cells. At the slow corner the flat timing of run 015 reads each
-lane SRAM 0.836 ns ahead of the mean arrival at its lane's flip-flops, and
-the event SRAMs 0.942 to 0.943 ns ahead of the top's, against the range of
-0.7 to 1.0 ns of the Farnham-EVP Specification, section 14.3. At the fast
-corner the advance is 0.351 to 0.388 ns. The advance is fixed in the layout,
-and the chip has nothing to set for it.
+without delay cells. At the slow corner the flat timing of run 028 reads each
+lane SRAM 0.861 to 0.865 ns ahead of the mean arrival at its lane's
+flip-flops, and the event SRAMs 0.900 to 0.901 ns ahead of the top's, against
+the range of 0.7 to 1.0 ns of the Farnham-EVP Specification, section 14.3. At
+the fast corner the advance is 0.361 to 0.365 ns. The advance is fixed in the
+layout, and the chip has nothing to set for it.
 
 2.4 Port budgets
 ----------------
 
-Every port budget counts from the mean arrival of its clock at the top's own
-registers. An input delay is the time that the chip may take from that edge
+Every port budget counts from the mean arrival of its clock at the block's
+registers, those of the lanes included where the lanes are timed as netlists.
+The top's own sign-off, whose lanes are timing models, counts from its own. An input delay is the time that the chip may take from that edge
 to the block's pin, and an output delay is the time that the chip needs from
 the pin to its capturing edge. Every minimum delay is 0. The budgets are
 listed below by mode.
@@ -190,52 +200,60 @@ synchronized, and ``mbist_done`` and ``mbist_fail`` are quasi-static. The
 block was timed with each input driven by ``sg13g2_buf_4`` (the clocks by
 ``sg13g2_buf_8``) and each output loaded with 10 fF.
 
-The mean arrivals from which the budgets count are listed below, from the
-top's sign-off run of run 015. The hand-off constraints name one register per
-clock as the reference, the one whose arrival lies nearest the mean at every
-corner.
+The mean arrivals from which the budgets count are listed below, over every
+register of the block that the clock reaches, with the sign-off parasitics
+and the lanes as netlists, at each corner alone (the release 2.0 layout of
+run 028). The hand-off set holds the constraints of each mode once for each
+corner, and each file names one register per clock as the reference, the one
+whose arrival lies nearest the mean at that corner, as the flat timing takes
+it. The sign-off runs read a mode's constraints with the three corners loaded
+and take the register nearest the mean at every corner.
 
 ============ ============ ============ ============
 Clock        Slow         Typical      Fast
 ============ ============ ============ ============
-``clk_core`` 2.338 ns     1.470 ns     0.985 ns
-``clk_reg``  0.738 ns     0.465 ns     0.309 ns
+``clk_core`` 2.462 ns     1.549 ns     1.036 ns
+``clk_reg``  0.769 ns     0.489 ns     0.326 ns
 ============ ============ ============ ============
 
-The 313 ``clk_core`` registers at the ports lie within 0.062 ns of that mean
-at the slow corner, and the 80 ``clk_reg`` registers within 0.010 ns (run
-015).
+The candidate bus's registers in the input stage sit behind the stage's clock
+gates and are reached about 0.1 ns after the mean at the fast corner, so the
+worst hold path of the block is a candidate input against its budget:
+``cand_data[16]`` holds +0.016 ns at the fast corner (section 2.5). The
+chip's side of a candidate input must hold its minimum budget of 0 ns after
+the mean arrival.
 
 2.5 Timing results
 ------------------
 
-The worst slack of the flat timing of run 020, with the lanes as netlists, is
+The worst slack of the flat timing of run 028, with the lanes as netlists, is
 listed below for each mode and corner, without fill and with the fill taken
-as grounded metal. The bounds of the filled block take the largest clock
-arrival move between the two runs off both checks: setup with fill and hold
-without fill (Farnham-EVP Specification, section 17.5). The worst setup path
-in func and mbist runs from the BIST start synchronizer through the stream
-stop to ``cand_ready``, a path that the ECO added.
+as grounded metal. The bounds of the filled block take the clock arrival
+moves between the two runs at each path's own launch and capture pins off
+both checks: setup with fill and hold without fill (Farnham-EVP
+Specification, section 17.5). The largest move, listed beside them, is that
+of any clock pin of the block. The worst setup path at the slow corner lies
+inside a lane, from the patch buffer's sum to the correlator's energy
+register; at the fast corner in func and mbist it runs from the BIST state to
+``cand_ready``.
 
 ====== ============ ============ ============ ============ ========== ============ ============
-Mode   Corner       Setup        Setup,       Hold         Clock      Setup        Hold
+Mode   Corner       Setup        Setup,       Hold         Largest    Setup        Hold
                     without fill with fill    without fill move       bound        bound
 ====== ============ ============ ============ ============ ========== ============ ============
-func   slow         +0.570 ns    +0.462 ns    +0.202 ns    16.8 ps    +0.445 ns    +0.185 ns
-func   fast         +2.868 ns    +2.827 ns    +0.051 ns    6.3 ps     +2.821 ns    +0.045 ns
-mbist  slow         +0.570 ns    +0.462 ns    +0.202 ns    16.8 ps    +0.445 ns    +0.185 ns
-mbist  fast         +2.868 ns    +2.827 ns    +0.051 ns    6.3 ps     +2.821 ns    +0.045 ns
-shift  slow         +3.475 ns    +3.387 ns    +0.202 ns    16.8 ps    +3.370 ns    +0.185 ns
-shift  fast         +6.535 ns    +6.479 ns    +0.068 ns    6.3 ps     +6.473 ns    +0.062 ns
+func   slow         +0.756 ns    +0.731 ns    +0.163 ns    9.4 ps     +0.727 ns    +0.161 ns
+func   fast         +3.460 ns    +3.455 ns    +0.016 ns    3.0 ps     +3.454 ns    +0.015 ns
+mbist  slow         +0.756 ns    +0.731 ns    +0.163 ns    9.4 ps     +0.727 ns    +0.161 ns
+mbist  fast         +3.460 ns    +3.455 ns    +0.016 ns    3.0 ps     +3.454 ns    +0.015 ns
+shift  slow         +3.363 ns    +3.358 ns    +0.163 ns    9.4 ps     +3.354 ns    +0.161 ns
+shift  fast         +6.475 ns    +6.473 ns    +0.041 ns    3.0 ps     +6.472 ns    +0.040 ns
 ====== ============ ============ ============ ============ ========== ============ ============
 
-With fill the insertion delay at the slow corner is 2.475 ns against 2.465 ns,
-the skew 0.216 ns against 0.218 ns and the SRAM clock advance 0.836 to
-0.945 ns against 0.836 to 0.943 ns. The typical corner was timed only in the
-sign-off runs, with the lanes as timing models and without fill, where func
-gives +1.979 ns of setup and +0.112 ns of hold slack and shift +5.476 ns and
-+0.181 ns. Timing is closed at the slow corner, and hold also at the fast
-corner.
+With fill the insertion delay at the slow corner is 2.577 ns against 2.574 ns,
+the skew 0.224 ns against 0.226 ns and the SRAM clock advance 0.862 to
+0.901 ns against 0.861 to 0.901 ns. The typical corner is timed flat only in
+the hand-off set's check (section 8). Timing is closed at the slow corner,
+and hold also at the fast corner.
 
 3 Resets
 ========
@@ -705,8 +723,8 @@ File                                                  Content                   
 ``evp_top.v``                                         netlist of the top, with the lanes as        none
                                                       instances of ``evp_lane``
 ``evp_top_{slow,typ,fast}_{no_fill,grounded_fill}``   parasitics of the top (``.spef``)            one corner each
-``evp_top_{func,shift,mbist}.sdc``                    constraints of each mode, every value        one mode each
-                                                      resolved, each read alone
+``evp_top_{func,shift,mbist}_{slow,typ,fast}.sdc``    constraints of each mode at each corner,     mode and corner
+                                                      every value resolved, each read alone
 ``evp_top_{func,shift}_{slow,typ,fast}_{setup,hold}`` timing model of the block (``.lib``)         mode and corner
 ``evp_lane.gds``                                      layout of the lane with its fill             none
 ``evp_lane.lef``                                      abstract of the lane                         none
@@ -754,7 +772,8 @@ lane's netlist and sign-off parasitics, and the top's models against the
 netlists of the block. A model may read a slack at most 0.020 ns better and
 0.050 ns worse than the netlists. ``make check-fill-handoff`` runs these
 comparisons and compares the set's lane views in the same way, each kind on
-its own parasitics. ``make compare-models-fault`` must fail on the typical
+its own parasitics; it runs every comparison and fails at the end if any of
+them failed. ``make compare-models-fault`` must fail on the typical
 extraction against the sign-off's slow parasitics and on the typical lane
 view and top model against the netlists at the slow corner.
 
@@ -770,13 +789,11 @@ and SRAM Liberty of the corner.
 8.3 Open items
 --------------
 
-The following were not checked or stay open at run 026.
+The following were not checked or stay open at run 028.
 
-* The hand-off set's check reads hold through the setup views at the fast
-  corner 15 ps from the flat timing, beyond its 10 ps tolerance, and the
-  top's timing models read five ``clk_reg`` port slacks at the slow corner
-  up to 27 ps better than the netlists, beyond the 20 ps allowed. Both stand
-  open.
+* The top's timing models read the ``clk_reg`` port slacks at the slow corner
+  up to 27 ps better than the netlists, beyond the 20 ps allowed (section
+  2.1). The set's other checks pass.
 * Clock arrivals move by up to 9.4 ps at the slow corner with grounded fill
   in the block and 7.3 ps in the lane. Each path's bound takes the moves at
   its own launch and capture pins off (section 7.2).
