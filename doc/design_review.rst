@@ -595,7 +595,8 @@ release 2.0.
      - on the release 1.2 layouts the cost fell from 118 to 7 ps flat and
        from 127 to 15 ps in the lane (run 024); on release 2.0 it is 29 ps
        flat and 28 ps in the lane, with the largest clock move 9.4 ps, and
-       every bad input fails (run 026)
+       every bad input fails (runs 026 and 028); with the ``clk_reg``
+       buffer of run 027 the flat cost was 33 ps
    * - K4
      - Spare cells change the netlist that several checks compare, the
        project's scan checks among them, and a ``dont_touch`` on a spare flop
@@ -641,3 +642,38 @@ release 2.0.
      - ``make compare-models`` and ``compare-models-fault``
      - on the release 1.2 lane the extraction equals the sign-off's net by
        net, and the views read within 8 ps of the lane's netlist timing
+   * - K8
+     - The hand-off constraints were resolved in one timing session with the
+       three corners named, in which the parasitics were not read into the
+       corners' delays (67,368 drivers without wires), so each budget's
+       reference register was chosen on timing without wires. Through the
+       setup views, hold at the fast corner read 15 ps from the flat timing
+       (run 026).
+     - moderate
+     - The constraints of each mode are resolved once for each corner, in a
+       session of that corner alone that reads the design and parasitics as
+       the flat timing does, and the step stops on a driver without
+       parasitics. The set holds one constraints file per mode and corner
+       (integration notes, section 8).
+     - ``make check-fill-handoff``; ``make check-handoff-sdc-fault`` (the
+       lanes' parasitics left out)
+     - on the build of run 028 the setup views read the flat timing with fill
+       within 2 ps in every mode and corner (fast hold +0.016 against
+       +0.016 ns; +0.031 ns in run 026) and the hold views equal it; the
+       resolver fails on its bad input
+   * - K9
+     - The ``clk_reg`` pin's net runs 740 um up the west channel to the
+       tree's root. The top's timing models hold the pin as a lumped
+       capacitance and time ``clk_reg`` about 25 ps later than the netlists
+       at the slow corner, so setup at the ``clk_reg`` inputs and hold at the
+       outputs read up to 27 ps better than allowed (20 ps).
+     - minor
+     - A buffer held at the pin, with the tree below it, brought the models
+       within 2 ps of the netlists, but the top's ``clk_core`` tree came out
+       otherwise and the fill's setup bound fell 33 ps under the slack
+       without fill, over the plan's 30 ps (run 027). The release keeps the
+       tree without the buffer, and the integration notes (section 2.1) give
+       the chip the margin to keep.
+     - ``make check-fill-handoff`` (the top's models against the netlists)
+     - open: 21 to 27 ps better at the slow corner in runs 026 and 028
+       (``signoff/pending``); with the buffer, within 2 ps (run 027)
