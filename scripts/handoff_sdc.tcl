@@ -9,9 +9,9 @@
 # mean arrival over every flop of the block at that corner, the register
 # that the flat timing takes at the same corner.
 #
-# A session that names its corners does not take the parasitics into the
-# corner's delays (every wire reads zero, run 027), so no corner is named
-# here, and a driver left without parasitics stops the step.
+# In a session that named its corners, read_spef -corner left the flat
+# block's drivers without parasitics (67,368 of them, run 027), so no corner
+# is named here, and a driver left without parasitics stops the step.
 
 source [file join [file dirname [info script]] flat_session.tcl]
 
