@@ -117,6 +117,9 @@ direction. The chip's constraints should keep these bounds rather than declare
 the clocks exclusive, because a clock group would make the crossing paths
 false and leave them unbounded.
 
+Either clock may be stopped while no reset, template transfer or BIST run is
+in progress.
+
 Inside the block the ``clk_reg`` pin's net runs about 740 um up the west
 channel to the root of the block's ``clk_reg`` tree. A timing model of the
 block holds the pin as a lumped capacitance, so the top's models time
@@ -291,11 +294,10 @@ reset at the third rising ``clk_core`` edge after ``rst_core_n`` rises. The
 
 No port accepts a transfer while the logic behind it is in reset.
 ``cand_ready`` and ``evt_valid`` are 0 while the ``clk_core`` logic is in
-reset, and ``reg_ack`` is 0 while the ``clk_reg`` logic is in reset.
-``cand_ready`` stays 0 up to and including the fourth rising ``clk_core`` edge
-after ``rst_core_n`` rises and is 1 by the eighth. A register request raised in
-the first cycle after ``rst_reg_n`` rises is taken at the third ``clk_reg``
-edge.
+reset, and ``reg_ack`` is 0 while the ``clk_reg`` logic is in reset. The
+first beat after a ``clk_core`` reset is timed in the Farnham-EVP Interface
+Specification, section 2. A register request raised in the first cycle after
+``rst_reg_n`` rises is taken at the third ``clk_reg`` edge.
 
 3.3 Reset of one domain alone
 -----------------------------
@@ -347,6 +349,9 @@ The host loads the templates as follows:
    repeat from step 2.
 5. Write ``CONTROL.LOAD`` = 0.
 
+The Farnham-EVP Specification, section 8.2, gives the restart after a
+``clk_reg`` reset during the load.
+
 A template write is acknowledged within 12 ``clk_reg`` cycles while the
 ``clk_core`` logic is out of reset, and the port takes at most one request
 every two cycles. The address and data layout of the halves is given in the
@@ -364,11 +369,12 @@ with ``clk_core`` at 8.51 ns. The tester runs it as follows:
    at a ``clk_core`` edge after the reset before a rising edge can start a
    run. The ``clk_core`` logic first samples it at the fourth rising edge after
    ``rst_core_n`` rises.
-2. Raise ``mbist_start`` and hold it high for at least three ``clk_reg``
-   cycles. It may stay high through the run.
-3. Wait for ``mbist_done`` = 1. It rises at the 10,267th ``clk_core`` edge
-   after the first edge at which the synchronizer takes the pin high, or one
-   edge later, which is about 87.4 us.
+2. Raise ``mbist_start`` within the minimum high and low times of the
+   Farnham-EVP Interface Specification, section 7.1. It may stay high through
+   the run.
+3. Wait for ``mbist_done`` = 1. It rises at ``clk_core`` edge 10,267 or one
+   edge later, about 87.4 us, where edge 1 is the first edge at which the
+   synchronizer takes the pin high.
 4. Read ``mbist_fail`` while ``mbist_done`` is 1. It is 1 if any SRAM
    mismatched. Both are also readable as ``STATUS.MBIST_DONE`` and
    ``STATUS.MBIST_FAIL``.

@@ -59,10 +59,10 @@ transferred. ``cand_ready`` does not depend combinationally on ``cand_valid``.
 Pixels are unsigned. The sender clips pedestal-subtracted values below zero to
 0 before sending.
 
-``cand_ready`` is 0 while ``rst_core_n`` is low and up to and including the
-fourth rising ``clk_core`` edge after it rises. It is 1 by the eighth edge. A
-beat offered in the first cycle after the reset is therefore held by the sender
-and transferred once ``cand_ready`` is 1, and it counts as beat index 0.
+``cand_ready`` is 0 while ``rst_core_n`` is low. No beat is transferred at or
+before the fourth rising ``clk_core`` edge after ``rst_core_n`` rises, and a beat
+offered from the first cycle after it is transferred by the eighth edge. That
+beat counts as beat index 0.
 
 ``cand_ready`` falls when the input stage is full. That happens under
 back-pressure from the event stream (section 3) and while ``CONTROL.LOAD``
@@ -228,14 +228,16 @@ scored after ``LOAD`` returns to 0, against the templates present then.
 5.4 STATUS, 0x8001
 ------------------
 
-Each STATUS bit is a synchronized copy of a ``clk_core`` signal and lags it by
-up to three ``clk_reg`` cycles.
+Each STATUS bit is a synchronized copy of a ``clk_core`` signal. A read returns
+each ``clk_core`` signal as it was at some moment within the three ``clk_reg``
+cycles before the edge that takes the read.
 
 ====== ================== ======== ===================================================================
 Bits   Field              Access   Meaning
 ====== ================== ======== ===================================================================
 0      ``IDLE``           ro       the tag FIFO is empty and the collector holds nothing, 0 while the
-                                   ``clk_core`` logic is in reset
+                                   ``clk_core`` logic is in reset, not defined from a BIST start
+                                   until the next ``clk_core`` reset
 1      ``LOAD_ACTIVE``    ro       the core side sees ``LOAD`` = 1, 1 while the ``clk_core`` logic is
                                    in reset
 2      ``MBIST_DONE``     ro       copy of ``mbist_done``
@@ -334,10 +336,10 @@ is the word the host sent.
 ====== ==================================================================================
 Phase  Outcome of a ``clk_reg`` reset
 ====== ==================================================================================
-A, B   The request falls. If the core side has already captured it, the core side
-       completes phases C and D with the held address and data, and the write is
-       applied or dropped by the rule of section 5.2. Otherwise nothing is written.
-       No ``reg_ack`` is given, and no flag is recorded.
+A, B   The request falls. If the first stage of the core side's request synchronizer
+       has taken it, the core side completes phases C and D with the held address and
+       data, and the write is applied or dropped by the rule of section 5.2. Otherwise
+       nothing is written. No ``reg_ack`` is given, and no flag is recorded.
 C, D   The core side completes the write or the drop. No ``reg_ack`` is given, the
        outcome is not recorded and both flags of ``ERROR`` are cleared. The core
        side lowers its acknowledge once it has raised it and sees the request low.
@@ -402,10 +404,11 @@ under its own reset, and the crossing is at rest when both have ended. A
 
 ``mbist_start`` is a level. A rising edge starts a run while no run is in
 progress, and an edge during a run is ignored. The pin must stay high for at
-least three ``clk_reg`` cycles, so that the edge reaches both domains, and it
-may stay high through the run. A pin held high through a reset starts no run,
-and the specification, section 2.5, gives the rule for a pin that rises just
-after a reset. Edges below are counted from the first rising ``clk_core`` edge
+least three ``clk_reg`` cycles, and low for at least three ``clk_reg`` cycles
+before each rising edge, so that the edge reaches both domains. It may stay
+high through the run. A pin held high through a reset starts no run, and the
+specification, section 2.5, gives the rule for a pin that rises just after a
+reset. Edges below are counted from the first rising ``clk_core`` edge
 at which the synchronizer takes the pin high, and the specification, section
 10.2, lists the whole sequence.
 
@@ -564,7 +567,10 @@ At the rising edge at which ``cand_load`` is 1, the lane copies
 ``cand_pixels``, ``cand_sum`` and ``cand_energy`` into its next-patch buffer.
 ``cand_free`` is registered and is 0 from the cycle after that edge.
 ``cand_free`` returns to 1 when the lane moves the patch into its passes, at the
-edge of its first coarse read. It is 1 after reset.
+edge of its first coarse read. When the passes are idle, that read, and with it
+the return of ``cand_free`` to 1, comes at the second edge after the
+``cand_load`` edge. ``cand_free`` is 0 while ``rst_n`` is 0 and 1 from the first
+edge after ``rst_n`` rises.
 
 The top gives ``cand_load`` only while ``cand_free`` is 1 and never in two
 cycles running to the same lane. A ``cand_load`` while ``cand_free`` is 0 does

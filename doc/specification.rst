@@ -420,16 +420,18 @@ Beat   Bits           Content
 The input stage counts accepted beats from 0 after every ``clk_core`` reset. A
 candidate is the run of beats up to and including the beat with ``cand_last``.
 It is good when ``cand_last`` comes with exactly the fourth beat (index 3).
-Otherwise it is dropped and the framing error count increments once:
+Otherwise it is dropped and counted as one framing error:
 
 * ``cand_last`` on beat index 0, 1 or 2 drops the beats so far.
 * A fourth beat without ``cand_last`` is dropped together with every following
   beat up to and including the next ``cand_last``.
 
-After a drop the count restarts at 0. The remainder (one to three beats) of a
-candidate cut by a reset is therefore dropped with one framing error, and a
-whole candidate sent right after a reset is accepted. A dropped candidate gives
-no event.
+The framing error count increments at the edge after the beat that shows the
+error, which is the beat with an early ``cand_last`` or the fourth beat without
+it. After a drop the beat count restarts at 0. The remainder (one to three
+beats) of a candidate cut by a reset is therefore dropped with one framing
+error, and a whole candidate sent right after a reset is accepted. A dropped
+candidate gives no event.
 
 3.4 Event
 ---------
@@ -777,6 +779,9 @@ The host loads templates as follows:
 both at 1 an instant before a last candidate was dispatched. Such a write is
 dropped and flagged, never torn, and step 4 catches it.
 
+A ``clk_reg`` reset during steps 2 to 5 clears ``TW_DROPPED``, so the host then
+starts again from step 2 and writes every half.
+
 8.3 Template crossing
 ---------------------
 
@@ -928,10 +933,10 @@ the OR of the ten flags, and it is defined only while ``mbist_done`` is 1.
 
 ``mbist_start`` is a level driven by the tester. A run starts on a rising edge
 of the synchronized ``mbist_start`` while no run is in progress, and an edge
-during a run is ignored. The pin must stay high for at least three ``clk_reg``
-cycles, so that both domains see the edge. In ``clk_reg`` every rising edge of
-the synchronized pin sets ``CONTROL.LOAD``. Section 2.5 gives the rule for a
-pin that is high at or after a reset.
+during a run is ignored. The interface specification, section 7.1, gives the
+pin's minimum high and low times, which let both domains see the edge. In
+``clk_reg`` every rising edge of the synchronized pin sets ``CONTROL.LOAD``.
+Section 2.5 gives the rule for a pin that is high at or after a reset.
 
 The controller passes through an entry, the march, an exit and a release, and
 entry, exit and release take eight cycles each. A run is in progress from the
