@@ -55,9 +55,9 @@
       "+test=exact_sweep",
       "+test=edges",
       "+test=framing",
-      "+test=template_writes",
+      "+test=template_writes +then=unmapped",
       "+test=reset_transfer",
-      "+test=reset_traffic",
+      "+test=reset_traffic +then=unmapped_resets",
       "+test=backpressure",
       "+test=bist_window",
       "+test=mbist_fault +sram_fault=u_lane0.u_sram0:state_coupling:160:22",

@@ -425,6 +425,7 @@ module evp_top (
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),
     .write_bit         (reg_wdata[0]),
+    .unmapped_bit      (reg_wdata[1]),
     .reg_ack           (reg_ack),
     .reg_rdata         (reg_rdata),
     .mbist_start       (mbist_start),
