@@ -90,7 +90,8 @@ sdc  = ["constraints/evp_top/mbist.sdc"]
 # ------------------------------------------------------------------------------
 
 # In memory test test_mode is low, so the synchronizers release the resets as
-# they do in functional mode; shift bypasses them and is not searched.
+# they do in functional mode; shift bypasses them and is not searched. The
+# clk_core synchronizer here closes the two stream ports with the pin.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_reg_n"]
@@ -104,6 +105,15 @@ from   = ["rst_core_n", "rst_reg_n"]
 to     = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_reg_reset_sync.stage1", "u_reg_reset_sync.stage2"]
 modes  = ["mbist"]
 reason = "test_mode is low in memory test, so each reset is released through its synchronizer as in functional mode"
+
+# The clk_core logic's own reset follows the pin through a plain two-flop
+# synchronizer, so that it asserts and releases at a clock edge.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_core_n"]
+to     = ["u_core_reset_edge_sync.stage1"]
+modes  = ["func", "mbist"]
+reason = "the core reset pin is asynchronous, and the copies that reset the clk_core logic follow its synchronized level"
 
 [[crossing]]
 scheme = "synchroniser"

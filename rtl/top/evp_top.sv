@@ -37,17 +37,29 @@ module evp_top (
   // Resets
   // ===========================================================================
 
-  logic       core_sync_rst_n;
+  logic       core_pin_rst_n;
+  logic       core_edge_rst_n;
   logic       reg_rst_n;
   logic [4:0] core_reset_copy_q;
   logic       core_rst_n;
   logic [3:0] lane_rst_n;
 
+  // Follows the pin at once, and closes the two stream ports only
   evp_reset_sync u_core_reset_sync (
     .clk       (clk_core),
     .rst_n_in  (rst_core_n),
     .test_mode (test_mode),
-    .rst_n_out (core_sync_rst_n)
+    .rst_n_out (core_pin_rst_n)
+  );
+
+  // The clk_core logic takes its reset only at a clock edge, in both
+  // directions, so that no SRAM input can move between edges when rst_core_n
+  // falls. The pin is sampled like any asynchronous input.
+  evp_sync u_core_reset_edge_sync (
+    .clk      (clk_core),
+    .rst_n    (1'b1),
+    .data_in  (rst_core_n),
+    .data_out (core_edge_rst_n)
   );
 
   evp_reset_sync u_reg_reset_sync (
@@ -57,15 +69,11 @@ module evp_top (
     .rst_n_out (reg_rst_n)
   );
 
-  // One copy for the top and one per lane, all released at the same edge.
-  // The copies are scan flops, so test_mode holds their outputs inactive to
-  // keep shift from resetting the block.
-  always_ff @(posedge clk_core or negedge core_sync_rst_n) begin
-    if (!core_sync_rst_n) begin
-      core_reset_copy_q <= '0;
-    end else begin
-      core_reset_copy_q <= '1;
-    end
+  // One copy for the top and one per lane, all asserted and released at the
+  // same edge. The copies are scan flops, so test_mode holds their outputs
+  // inactive to keep shift from resetting the block.
+  always_ff @(posedge clk_core) begin
+    core_reset_copy_q <= {5{core_edge_rst_n}};
   end
 
   assign core_rst_n = core_reset_copy_q[0] | test_mode;
@@ -75,6 +83,7 @@ module evp_top (
   // Candidate path
   // ===========================================================================
 
+  logic         input_ready;
   logic         beat_valid;
   logic [1:0]   beat_index;
   logic         beat_last;
@@ -97,7 +106,7 @@ module evp_top (
     .cand_valid         (cand_valid),
     .cand_last          (cand_last),
     .cand_data          (cand_data),
-    .cand_ready         (cand_ready),
+    .cand_ready         (input_ready),
     .streams_stop       (streams_stop),
     .beat_valid         (beat_valid),
     .beat_index         (beat_index),
@@ -109,6 +118,10 @@ module evp_top (
     .patch_take         (patch_take),
     .framing_count_gray (framing_count_gray)
   );
+
+  // The stream ports close as soon as rst_core_n falls, ahead of the edge at
+  // which the clk_core logic takes the reset.
+  assign cand_ready = input_ready & core_pin_rst_n;
 
   evp_preprocessor u_preprocessor (
     .clk          (clk_core),
@@ -350,6 +363,8 @@ module evp_top (
     .empty        (collector_empty)
   );
 
+  logic buffer_valid;
+
   evp_event_buffer u_event_buffer (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
@@ -357,7 +372,7 @@ module evp_top (
     .write_valid      (event_valid),
     .write_data       (event_data),
     .write_accept     (event_accept),
-    .evt_valid        (evt_valid),
+    .evt_valid        (buffer_valid),
     .evt_data         (evt_data),
     .evt_ready        (evt_ready),
     .streams_stop     (streams_stop),
@@ -369,6 +384,8 @@ module evp_top (
     .mbist_background (mbist_background),
     .mbist_fail       (memory_fail[9:8])
   );
+
+  assign evt_valid = buffer_valid & core_pin_rst_n;
 
   // ===========================================================================
   // Memory BIST
