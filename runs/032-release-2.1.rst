@@ -8,7 +8,7 @@ RTL with release 2.0's scripts, filled them, made release 2.1's ECO on the
 routed top with its checks before routing, carried the fill onto it, ran
 the six sign-off runs two at a time and every own check in five groups side
 by side, and ended at 00:36 UTC, after 120 minutes. It ended with an error,
-because ``eco-fill-checks`` failed in the check phase (section 3).
+because ``eco-fill-checks`` failed in the check phase (section 4).
 
 1. Start
 ========
