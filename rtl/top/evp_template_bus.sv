@@ -24,20 +24,22 @@
 // acknowledge. A new request starts only while it reads 00, so the acknowledge
 // of an old transfer is never taken for a new one.
 //
-// clk_core reset alone during a transfer. The request synchronizer, the
-// verdict in flight, ack_q and tw_valid clear. ack_q rises at the edge at
-// which the lanes write an applied word, so a reset before that edge cuts both
-// the write and the acknowledge. The register side then still holds the
-// request, and the core takes it again at the third edge after the reset,
-// writes the same word (or drops it) and acknowledges, which completes the
-// transfer. A reset after that edge but before the register side has seen the
-// acknowledge has the word written twice. If the register side has seen the
-// acknowledge, the lanes had written the word, its synchronizer did so within
-// two clk_reg cycles of ack_q rising and request_q fell at the next edge, at
-// most 120 ns after ack_q rose. The reset came after ack_q rose and lasts at
-// least sixteen clk_core cycles (136 ns) plus the two release cycles of the
-// reset synchronizer, so the core leaves reset seeing the request low, takes
-// nothing and keeps the acknowledge low, which ends the transfer.
+// clk_core reset alone during a transfer. The core logic takes the reset at
+// its reset edge, the third or fourth edge after rst_core_n falls, and the
+// request synchronizer, the verdict in flight, ack_q and tw_valid clear just
+// after it. ack_q rises at the edge at which the lanes write an applied word,
+// so a reset edge before that edge cuts both the write and the acknowledge.
+// The register side then still holds the request, and the core takes it again
+// at the third edge after the reset, writes the same word (or drops it) and
+// acknowledges, which completes the transfer. A reset edge at or after that
+// edge but before the register side has seen the acknowledge has the word
+// written twice. If the register side has seen the acknowledge, the lanes had
+// written the word, its synchronizer did so within two clk_reg cycles of ack_q
+// rising and request_q fell at the next edge, at most 120 ns after ack_q rose.
+// The core logic stays in reset for at least fifteen clk_core cycles (128 ns)
+// from the reset edge, which came at or after ack_q rose, so the core leaves
+// reset seeing the request low, takes nothing and keeps the acknowledge low,
+// which ends the transfer.
 
 module evp_template_bus (
   input  logic        clk_reg,

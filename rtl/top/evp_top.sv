@@ -44,7 +44,7 @@ module evp_top (
   logic       core_rst_n;
   logic [3:0] lane_rst_n;
 
-  // Follows the pin at once, and closes the two stream ports only
+  // Follows the pin at once, and gates cand_ready and the BIST outputs only
   evp_reset_sync u_core_reset_sync (
     .clk       (clk_core),
     .rst_n_in  (rst_core_n),
@@ -119,8 +119,8 @@ module evp_top (
     .framing_count_gray (framing_count_gray)
   );
 
-  // The stream ports close as soon as rst_core_n falls, ahead of the edge at
-  // which the clk_core logic takes the reset.
+  // The candidate port closes as soon as rst_core_n falls, ahead of the edge
+  // at which the clk_core logic takes the reset.
   assign cand_ready = input_ready & core_pin_rst_n;
 
   evp_preprocessor u_preprocessor (
@@ -363,8 +363,6 @@ module evp_top (
     .empty        (collector_empty)
   );
 
-  logic buffer_valid;
-
   evp_event_buffer u_event_buffer (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
@@ -372,7 +370,7 @@ module evp_top (
     .write_valid      (event_valid),
     .write_data       (event_data),
     .write_accept     (event_accept),
-    .evt_valid        (buffer_valid),
+    .evt_valid        (evt_valid),
     .evt_data         (evt_data),
     .evt_ready        (evt_ready),
     .streams_stop     (streams_stop),
@@ -385,19 +383,20 @@ module evp_top (
     .mbist_fail       (memory_fail[9:8])
   );
 
-  assign evt_valid = buffer_valid & core_pin_rst_n;
-
   // ===========================================================================
   // Memory BIST
   // ===========================================================================
+
+  logic bist_done;
+  logic bist_fail;
 
   evp_mbist u_mbist (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .mbist_start      (mbist_start),
-    .mbist_done       (mbist_done),
-    .mbist_fail       (mbist_fail),
+    .mbist_done       (bist_done),
+    .mbist_fail       (bist_fail),
     .bist_active      (bist_active),
     .streams_stop     (streams_stop),
     .streams_quiet    (streams_quiet),
@@ -409,6 +408,10 @@ module evp_top (
     .mbist_background (mbist_background),
     .memory_fail      (memory_fail)
   );
+
+  // Both outputs read 0 while rst_core_n is low, from power-up on
+  assign mbist_done = bist_done & core_pin_rst_n;
+  assign mbist_fail = bist_fail & core_pin_rst_n;
 
   // ===========================================================================
   // Register port and template crossing
@@ -449,8 +452,8 @@ module evp_top (
     .core_quiet        (streams_quiet),
     .core_idle         (core_idle_q),
     .core_run          (core_run),
-    .core_mbist_done   (mbist_done),
-    .core_mbist_fail   (mbist_fail),
+    .core_mbist_done   (bist_done),
+    .core_mbist_fail   (bist_fail),
     .core_framing_gray (framing_count_gray),
     .run               (run),
     .tw_start          (tw_start),
