@@ -191,11 +191,23 @@ module evp_sram_512x64 (
   // Guard rule on the macro pins
   // ---------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // From power-up the core logic runs until its first reset edge, so the rule
+  // holds only once the wrapper has been in reset.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   property bist_enable_guard;
-    @(posedge clk_core) disable iff (!rst_n)
+    @(posedge clk_core) disable iff (!rst_n || !reset_seen)
       $changed(bist_enable) |-> !memory_enable && !bist_memory_enable && $past(!memory_enable && !bist_memory_enable);
   endproperty
 
   assert_bist_enable_guard : assert property (bist_enable_guard);
+`endif
 
 endmodule

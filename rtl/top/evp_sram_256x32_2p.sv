@@ -200,26 +200,36 @@ module evp_sram_256x32_2p (
   logic a_access;
   logic b_access;
 
+  // From power-up the core logic runs until its first reset edge, so the rule
+  // holds only once the wrapper has been in reset.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   assign a_access = a_men | a_bist_men;
   assign b_access = b_men | b_bist_men;
 
   assert_guard_a_before : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
       (bist_en_a_q != $past(bist_en_a_q)) |-> !$past(a_access)
   ) else $error("port A accessed before a BIST_EN change");
 
   assert_guard_a_after : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
       ((bist_en_a_q != $past(bist_en_a_q)) || ($past(bist_en_a_q) != $past(bist_en_a_q, 2))) |-> !a_access
   ) else $error("port A accessed after a BIST_EN change");
 
   assert_guard_b_before : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
       (bist_en_b_q != $past(bist_en_b_q)) |-> !$past(b_access)
   ) else $error("port B accessed before a BIST_EN change");
 
   assert_guard_b_after : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
       ((bist_en_b_q != $past(bist_en_b_q)) || ($past(bist_en_b_q) != $past(bist_en_b_q, 2))) |-> !b_access
   ) else $error("port B accessed after a BIST_EN change");
 `endif

@@ -44,7 +44,7 @@ module evp_top (
   logic       core_rst_n;
   logic [3:0] lane_rst_n;
 
-  // Follows the pin at once, and gates cand_ready and the BIST outputs only
+  // Follows the pin at once, and gates four outputs only
   evp_reset_sync u_core_reset_sync (
     .clk       (clk_core),
     .rst_n_in  (rst_core_n),
@@ -119,8 +119,8 @@ module evp_top (
     .framing_count_gray (framing_count_gray)
   );
 
-  // The candidate port closes as soon as rst_core_n falls, ahead of the edge
-  // at which the clk_core logic takes the reset.
+  // Both stream ports close as soon as rst_core_n falls, ahead of the edge at
+  // which the clk_core logic takes the reset, and from power-up on.
   assign cand_ready = input_ready & core_pin_rst_n;
 
   evp_preprocessor u_preprocessor (
@@ -363,6 +363,8 @@ module evp_top (
     .empty        (collector_empty)
   );
 
+  logic buffer_valid;
+
   evp_event_buffer u_event_buffer (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
@@ -370,7 +372,7 @@ module evp_top (
     .write_valid      (event_valid),
     .write_data       (event_data),
     .write_accept     (event_accept),
-    .evt_valid        (evt_valid),
+    .evt_valid        (buffer_valid),
     .evt_data         (evt_data),
     .evt_ready        (evt_ready),
     .streams_stop     (streams_stop),
@@ -382,6 +384,8 @@ module evp_top (
     .mbist_background (mbist_background),
     .mbist_fail       (memory_fail[9:8])
   );
+
+  assign evt_valid = buffer_valid & core_pin_rst_n;
 
   // ===========================================================================
   // Memory BIST
