@@ -794,6 +794,7 @@ module evp_tb;
     drain("swept templates");
 
     write_edge_sweep(1'b1);
+    write_hold_sweep(1'b1);
   endtask
 
   // Each reset alone in traffic and during loading, with an access in the
@@ -859,6 +860,8 @@ module evp_tb;
     evt_forbidden = 1'b0;
     reg_wr(CONTROL, 32'h0);
     drain("after LOAD cleared again");
+
+    read_hold_sweep(1'b1);
   endtask
 
   // evt_ready low until cand_ready falls, then a drain with gaps
@@ -2094,6 +2097,18 @@ module evp_tb;
     return best;
   endfunction
 
+  // The sweep patches of template 0, four times each, so that every lane
+  // scores them, with LOAD cleared and set again around them
+  task automatic template_zero_score(input string where);
+    reg_wr(CONTROL, 32'h0);
+    ready_mode = READY_HIGH;
+    for (int round = 0; round < 4; round++)
+      for (int c = 0; c < 3; c++) push_candidate(G_SWEEP, c);
+    drain({"candidates of the written template, ", where});
+    reg_wr(CONTROL, 32'h1);
+    poll_status(STATUS_IDLE | STATUS_LOAD_ACTIVE, STATUS_IDLE | STATUS_LOAD_ACTIVE, {"load state, ", where});
+  endtask
+
   // Half-word addr holds set A, and the write of set B meets a core reset
   // that asserts offset ns after the take and lasts the minimum 16 cycles
   task automatic write_edge_step(input int step, input real offset, input int addr);
@@ -2139,14 +2154,25 @@ module evp_tb;
              step, where, WRITE_EDGE_CLASSES[kind], latency);
     write_edge_classes[kind]++;
     poll_status(STATUS_IDLE | STATUS_LOAD_ACTIVE, STATUS_IDLE | STATUS_LOAD_ACTIVE, {"after the reset, ", where});
-    reg_wr(CONTROL, 32'h0);
-    ready_mode = READY_HIGH;
-    for (int round = 0; round < 4; round++)
-      for (int c = 0; c < 3; c++) push_candidate(G_SWEEP, c);
-    drain({"candidates of the written template, ", where});
-    reg_wr(CONTROL, 32'h1);
-    poll_status(STATUS_IDLE | STATUS_LOAD_ACTIVE, STATUS_IDLE | STATUS_LOAD_ACTIVE, {"load state, ", where});
+    template_zero_score(where);
     test_name = base_name;
+  endtask
+
+  // Swept half-words of template 0, in load state over the swept set
+  task automatic swept_state(input bit swept_loaded, output int words[$]);
+    bit swept[2048];
+    for (int i = 0; i < int'(sweep_list[0]); i++) begin
+      swept[sweep_list[1 + i]] = 1'b1;
+      if (sweep_list[1 + i] < 16'd8) words.push_back(int'(sweep_list[1 + i]));
+    end
+    if (words.size() == 0) fail("bench: template 0 has no swept half-word");
+
+    reg_wr(CONTROL, 32'h1);
+    poll_status(STATUS_IDLE | STATUS_LOAD_ACTIVE, STATUS_IDLE | STATUS_LOAD_ACTIVE, "load state");
+    if (!swept_loaded) begin
+      for (int a = 0; a < 2048; a++) write_template_word(swept[a], a);
+      scores_known = 1'b1;
+    end
   endtask
 
   // The swept half-words of template 0 come first in the sweep list, and the
@@ -2159,22 +2185,10 @@ module evp_tb;
     int   first = 0;
     int   last;
     int   steps;
-    bit   swept[2048];
     real  offset;
 
-    for (int i = 0; i < int'(sweep_list[0]); i++) begin
-      swept[sweep_list[1 + i]] = 1'b1;
-      if (sweep_list[1 + i] < 16'd8) words.push_back(int'(sweep_list[1 + i]));
-    end
-    if (words.size() == 0) fail("bench: template 0 has no swept half-word");
     void'($value$plusargs("first_step=%d", first));
-
-    reg_wr(CONTROL, 32'h1);
-    poll_status(STATUS_IDLE | STATUS_LOAD_ACTIVE, STATUS_IDLE | STATUS_LOAD_ACTIVE, "load state");
-    if (!swept_loaded) begin
-      for (int a = 0; a < 2048; a++) write_template_word(swept[a], a);
-      scores_known = 1'b1;
-    end
+    swept_state(swept_loaded, words);
 
     steps = int'($floor((2.0 * period_ns + WRITE_EDGE_AFTER - WRITE_EDGE_FIRST) / WRITE_EDGE_STEP)) + 1;
     last  = steps - 1;
@@ -2188,6 +2202,104 @@ module evp_tb;
     $display("INFO write edge sweep: %0d steps, %0d %s, %0d %s, %0d %s, %0d %s", last + 1 - first,
              write_edge_classes[0], WRITE_EDGE_CLASSES[0], write_edge_classes[1], WRITE_EDGE_CLASSES[1],
              write_edge_classes[2], WRITE_EDGE_CLASSES[2], write_edge_classes[3], WRITE_EDGE_CLASSES[3]);
+  endtask
+
+  // ===========================================================================
+  // Core reset in the SRAM hold window
+  // ===========================================================================
+
+  // Core resets that assert 0.05 to 1.35 ns after a clk_core edge at which
+  // the lanes write or read the template SRAMs, past the longest hold window
+  // of the macro (1.38 ns). The SRAM model reports any input that moves
+  // inside its window. +hold_step=N runs step N alone.
+  localparam real HOLD_FIRST = 0.05;
+  localparam real HOLD_STEP  = 0.1;
+  localparam int  HOLD_STEPS = 14;
+
+  task automatic hold_steps(output int first, output int last);
+    first = 0;
+    last  = HOLD_STEPS - 1;
+    if ($value$plusargs("hold_step=%d", first)) last = first;
+  endtask
+
+  // The lanes write set B at edge 5 of the transfer, and the reset asserts
+  // offset ns later. E is placed as in write_edge_step, so the register side
+  // could capture the acknowledge only at E + 80 ns, after the clk_core logic
+  // has taken the reset, and the write must be taken again.
+  task automatic write_hold_step(input int step, input real offset, input int addr);
+    longint      take_reg;
+    realtime     write_at;
+    logic [31:0] data;
+    string       where;
+
+    take_reg = latest_phase(reg_cycle + 3);
+    write_at = core_edge_time(core_edge_after(reg_edge_at(take_reg)) + 4);
+    where    = $sformatf("write hold step %0d, reset %0.2f ns after the write edge", step, offset);
+    fork
+      begin
+        #(write_at + offset - $realtime) rst_core_n = 1'b0;
+        #(16.0 * period_ns) rst_core_n = 1'b1;
+      end
+      begin
+        reg_until(take_reg - 2);
+        write_template_word(1'b1, addr);
+      end
+    join
+
+    if (reg_ack_edge <= take_reg + 7)
+      fail($sformatf("%s: reg_ack at clk_reg edge E + %0d, the write was not taken again", where,
+                     reg_ack_edge - take_reg));
+    reg_rd(ERROR, data);
+    if (data[0] !== 1'b0) fail($sformatf("%s: ERROR.TW_DROPPED %b after its reg_ack", where, data[0]));
+    $display("INFO %s, reg_ack at clk_reg edge E + %0d", where, reg_ack_edge - take_reg);
+  endtask
+
+  // Each step rewrites one swept half-word of template 0 from set A first.
+  // Template 0 is scored once every swept half-word has had its step.
+  task automatic write_hold_sweep(input bit swept_loaded);
+    int words[$];
+    int first;
+    int last;
+    int addr;
+
+    hold_steps(first, last);
+    swept_state(swept_loaded, words);
+    for (int step = first; step <= last; step++) begin
+      addr = words[step % words.size()];
+      write_template_word(1'b0, addr);
+      write_hold_step(step, HOLD_FIRST + HOLD_STEP * step, addr);
+      if ((step + 1) % words.size() == 0 || step == last)
+        template_zero_score($sformatf("write hold steps to %0d", step));
+    end
+    reg_expect(ERROR, 32'h1, 32'h0, "ERROR after the write hold sweep");
+  endtask
+
+  // In back-to-back traffic each reset waits until four good candidates have
+  // been taken since the reset before, and 40 cycles more, so that all four
+  // lanes are in their coarse pass and read both SRAMs at every edge. The
+  // candidates after the last reset are scored.
+  task automatic read_hold_sweep(input bit loaded);
+    int     first;
+    int     last;
+    int     index = 0;
+    longint base;
+
+    hold_steps(first, last);
+    if (!loaded) load_templates(1'b0, 1'b1);
+    ready_mode = READY_HIGH;
+    for (int step = first; step <= last; step++) begin
+      push_group(G_MIXED, index, 6);
+      index += 6;
+      base = candidates_taken;
+      wait (candidates_taken >= base + 4);
+      core_cycles(40);
+      #(HOLD_FIRST + HOLD_STEP * step) rst_core_n = 1'b0;
+      #(16.0 * period_ns) rst_core_n = 1'b1;
+      $display("INFO read hold step %0d, reset %0.2f ns after a clk_core edge in a coarse pass", step,
+               HOLD_FIRST + HOLD_STEP * step);
+    end
+    push_group(G_MIXED, index, 8);
+    drain("candidates after the read hold sweep");
   endtask
 
   // ===========================================================================
@@ -2462,6 +2574,8 @@ module evp_tb;
       "template_writes":   run_template_writes();
       "reset_transfer":    run_reset_transfer();
       "write_edge_reset":  write_edge_sweep(1'b0);
+      "write_hold_reset":  write_hold_sweep(1'b0);
+      "read_hold_reset":   read_hold_sweep(1'b0);
       "reset_traffic":     run_reset_traffic();
       "backpressure":      run_backpressure();
       "mbist":             run_mbist();

@@ -23,6 +23,10 @@
 // after it. A core reset during a BIST run drops A_BIST_EN and A_BIST_MEN
 // together, which the specification accepts at the cost of the contents, so
 // a fall of A_BIST_EN right after a BIST access is not reported.
+//
+// No input of a port may change within its hold window after a rising clock
+// edge at which that port's memory enable was high. Such a change ends the
+// run with BENCH FAIL and the message SRAM HOLD.
 
 module RM_IHPSG13_1P_512x64_c2_bm_bist (
   input  logic        A_CLK,
@@ -192,5 +196,64 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     last_men      = A_MEN;
     last_bist_men = A_BIST_MEN;
   end
+
+  // ---------------------------------------------------------------------------
+  // Hold windows after an enabled edge
+  // ---------------------------------------------------------------------------
+
+  // Largest hold_rising of each pin in the kit's Liberty of this macro at
+  // slow_1p08V_125C, in ns, the same for both ports. A change in the time
+  // step of the edge is the zero-delay update of the registers behind the
+  // pin and is not reported.
+  localparam realtime HOLD_MEN     = 0.9074;
+  localparam realtime HOLD_WEN     = 0.9113;
+  localparam realtime HOLD_REN     = 0.9387;
+  localparam realtime HOLD_ADDRESS = 1.3801;
+  localparam realtime HOLD_DATA    = 1.2178;
+
+  string   instance_path;
+  bit      access_open      = 1'b0;
+  bit      bist_access_open = 1'b0;
+  realtime access_edge      = 0.0;
+  realtime bist_access_edge = 0.0;
+
+  initial instance_path = $sformatf("%m");
+
+  always @(posedge A_CLK) begin
+    access_open = A_MEN;
+    access_edge = $realtime;
+  end
+
+  always @(posedge A_BIST_CLK) begin
+    bist_access_open = A_BIST_MEN;
+    bist_access_edge = $realtime;
+  end
+
+  function automatic void hold_check(input string pin, input bit open, input realtime edge_time,
+                                     input realtime window);
+    realtime after = $realtime - edge_time;
+    if (open && after > 0.0 && after < window) begin
+      $display("BENCH FAIL: SRAM HOLD %s at %0.3f ns: %s changed %0.3f ns after an enabled clock edge, inside its hold of %0.2f ns",
+               instance_path, $realtime, pin, after, window);
+      $error("SRAM HOLD %s: %s changed %0.3f ns after the edge at %0.3f ns", instance_path, pin, after, edge_time);
+      $finish;
+    end
+  endfunction
+
+  // Functional port
+  always @(A_MEN)  hold_check("A_MEN", access_open, access_edge, HOLD_MEN);
+  always @(A_WEN)  hold_check("A_WEN", access_open, access_edge, HOLD_WEN);
+  always @(A_REN)  hold_check("A_REN", access_open, access_edge, HOLD_REN);
+  always @(A_ADDR) hold_check("A_ADDR", access_open, access_edge, HOLD_ADDRESS);
+  always @(A_DIN)  hold_check("A_DIN", access_open, access_edge, HOLD_DATA);
+  always @(A_BM)   hold_check("A_BM", access_open, access_edge, HOLD_DATA);
+
+  // BIST port
+  always @(A_BIST_MEN)  hold_check("A_BIST_MEN", bist_access_open, bist_access_edge, HOLD_MEN);
+  always @(A_BIST_WEN)  hold_check("A_BIST_WEN", bist_access_open, bist_access_edge, HOLD_WEN);
+  always @(A_BIST_REN)  hold_check("A_BIST_REN", bist_access_open, bist_access_edge, HOLD_REN);
+  always @(A_BIST_ADDR) hold_check("A_BIST_ADDR", bist_access_open, bist_access_edge, HOLD_ADDRESS);
+  always @(A_BIST_DIN)  hold_check("A_BIST_DIN", bist_access_open, bist_access_edge, HOLD_DATA);
+  always @(A_BIST_BM)   hold_check("A_BIST_BM", bist_access_open, bist_access_edge, HOLD_DATA);
 
 endmodule
