@@ -48,10 +48,53 @@ module top_lane_inputs (
   );
 
   // ---------------------------------------------------------------------------
-  // Candidates held by each lane and BIST history, counted at the lane ports
+  // Power-up
   // ---------------------------------------------------------------------------
 
   logic       first;
+  logic       past_clk_core;
+  logic       core_edge;
+  logic [4:0] core_low_edges;
+  logic [3:0] reg_low_edges;
+  logic       armed;
+  logic       armed_q;
+
+  proof_start u_first (.first(first));
+  proof_past u_past_clk (.d(clk_core), .q(past_clk_core));
+  proof_past u_past_armed (.d(armed), .q(armed_q));
+
+  assign core_edge = !first && clk_core && !past_clk_core;
+
+  // Edges that took each reset low since the start, up to its minimum length
+  initial core_low_edges = 5'd0;
+  initial reg_low_edges  = 4'd0;
+
+  always_ff @(posedge clk_core) begin
+    if (core_low_edges != 5'd16) core_low_edges <= core_low_edges + 5'd1;
+  end
+
+  always_ff @(posedge clk_reg) begin
+    if (reg_low_edges != 4'd8) reg_low_edges <= reg_low_edges + 4'd1;
+  end
+
+  // Both resets asserted from the start and held for their minimum lengths,
+  // from any register state. The clocks start low, so that no edge at the
+  // first step takes a pin value from before the start.
+  always_comb begin
+    if (first) assume (!clk_core && !clk_reg);
+    if (core_low_edges != 5'd16) assume (!rst_core_n);
+    if (reg_low_edges != 4'd8) assume (!rst_reg_n);
+  end
+
+  // The reset copies have no clear and hold their start values until the
+  // third edge, so the checks start at the first edge at which all five are
+  // low, and stay on through every later reset.
+  assign armed = !first && (armed_q || (core_edge && dut.core_reset_copy_q == 5'd0));
+
+  // ---------------------------------------------------------------------------
+  // Candidates held by each lane and BIST history, counted at the lane ports
+  // ---------------------------------------------------------------------------
+
   logic [3:0] lane_reset_n;
   logic [3:0] cand_load;
   logic [3:0] res_valid;
@@ -62,8 +105,6 @@ module top_lane_inputs (
   logic       enable_q1;
   logic       enable_q2;
   logic       bist_seen;
-
-  proof_start u_first (.first(first));
 
   assign lane_reset_n = dut.lane_rst_n;
   assign cand_load    = dut.cand_load;
@@ -101,14 +142,14 @@ module top_lane_inputs (
   // What the lane proof shows of each lane
   // ---------------------------------------------------------------------------
 
-  // Power-up starts with both resets asserted, from any register state. A
-  // lane offers a result only while it holds a candidate.
+  // A lane offers a result only while it holds a candidate
   always_comb begin
-    if (first) assume (!rst_core_n && !rst_reg_n);
-    if (res_valid[0]) assume (outstanding[0] != 5'd0);
-    if (res_valid[1]) assume (outstanding[1] != 5'd0);
-    if (res_valid[2]) assume (outstanding[2] != 5'd0);
-    if (res_valid[3]) assume (outstanding[3] != 5'd0);
+    if (armed) begin
+      if (res_valid[0]) assume (outstanding[0] != 5'd0);
+      if (res_valid[1]) assume (outstanding[1] != 5'd0);
+      if (res_valid[2]) assume (outstanding[2] != 5'd0);
+      if (res_valid[3]) assume (outstanding[3] != 5'd0);
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -117,7 +158,7 @@ module top_lane_inputs (
 
   for (genvar i = 0; i < 4; i++) begin : g_lane
     always_comb begin
-      if (!first) begin
+      if (armed) begin
         if (dut.tw_valid) write_when_empty: assert (outstanding[i] == 5'd0 && !cand_load[i]);
         if (cand_load[i]) held_at_most_16: assert (outstanding[i] < 5'd16);
       end
@@ -125,7 +166,7 @@ module top_lane_inputs (
   end
 
   always_comb begin
-    if (!first) begin
+    if (armed) begin
       if (dut.tw_valid) write_after_bist: assert (!mbist_enable && !enable_q1 && !enable_q2);
       lane_bist_in_run: assert (!mbist_enable || dut.u_mbist.state_q != 3'd0);
       no_write_after_bist: assert (!dut.tw_valid || !bist_seen);
@@ -137,7 +178,7 @@ module top_lane_inputs (
   // ---------------------------------------------------------------------------
 
   always_comb begin
-    if (!first) begin
+    if (armed) begin
       tags_held: assert (held == 8'(dut.u_tag_fifo.count_q) && held <= 8'd16);
       load_in_turn: assert (cand_load == 4'd0 || cand_load == 4'd1 << (dut.u_dispatcher.turn_q - 2'd1));
       ready_in_turn: assert (dut.u_collector.res_ready_q == 4'd0 || dut.u_collector.res_ready_q == 4'd1 << dut.u_collector.turn_q);

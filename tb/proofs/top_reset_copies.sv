@@ -48,16 +48,22 @@ module top_reset_copies (
   );
 
   // ---------------------------------------------------------------------------
-  // Previous step
+  // Clock edges and the pin as they take it
   // ---------------------------------------------------------------------------
 
-  logic first;
-  logic core_reset_n;
-  logic past_clk_core;
-  logic past_reset_n;
-  logic reset_edge;
-  logic reset_edge_q;
+  logic       first;
+  logic       past_clk_core;
+  logic       core_edge;
+  logic [4:0] copies;
+  logic [4:0] past_copies;
+  logic       core_reset_n;
+  logic       past_reset_n;
+  logic       reset_edge;
+  logic       reset_edge_q;
+  logic [2:0] edges;
+  logic [4:0] taken;
 
+  assign copies       = dut.core_reset_copy_q;
   assign core_reset_n = dut.u_template_bus.rst_core_n;
 
   proof_start u_first (.first(first));
@@ -65,34 +71,65 @@ module top_reset_copies (
   proof_past u_past_reset (.d(core_reset_n), .q(past_reset_n));
   proof_past u_past_edge (.d(reset_edge), .q(reset_edge_q));
 
+  for (genvar i = 0; i < 5; i++) begin : g_past_copy
+    proof_past u_past (.d(copies[i]), .q(past_copies[i]));
+  end
+
+  assign core_edge = !first && clk_core && !past_clk_core;
+
   // A clk_core rising edge within the reset, after the step it fell
-  assign reset_edge = !core_reset_n && !first && (reset_edge_q || (clk_core && !past_clk_core && !past_reset_n));
+  assign reset_edge = !core_reset_n && !first && (reset_edge_q || (core_edge && !past_reset_n));
+
+  // Edges since the start, up to 7, and the pin at the last five edges,
+  // taken[0] at the latest. These sample the pin exactly as the synchronizer's
+  // first stage does, so a late resolution of that stage is the pin moving
+  // one solver step later.
+  initial edges = 3'd0;
+
+  always_ff @(posedge clk_core) begin
+    if (edges != 3'd7) edges <= edges + 3'd1;
+    taken <= {taken[3:0], rst_core_n};
+  end
+
+  // The clock starts low, so that no edge at the first step takes a pin value
+  // from before the start
+  always_comb begin
+    if (first) assume (!clk_core);
+  end
 
   // ---------------------------------------------------------------------------
   // One reset for the crossing and the lanes
   // ---------------------------------------------------------------------------
 
-  // Power-up starts with both resets asserted, from any register state
+  // From any register state. The pin-following synchronizer is a cut point
+  // in the script, so nothing here depends on it.
   always_comb begin
-    if (first) assume (!rst_core_n && !rst_reg_n);
-  end
+    if (!first) copies_at_edge: assert (copies == past_copies || core_edge);
 
-  // The reset rises only at a clk_core rising edge, and only after another
-  // rising edge within the reset
-  always_comb begin
-    lane0_reset: assert (dut.lane_rst_n[0] == core_reset_n);
-    lane1_reset: assert (dut.lane_rst_n[1] == core_reset_n);
-    lane2_reset: assert (dut.lane_rst_n[2] == core_reset_n);
-    lane3_reset: assert (dut.lane_rst_n[3] == core_reset_n);
-    if (!first) begin
-      stage2_after_stage1: assert (dut.u_core_reset_sync.stage1 || !dut.u_core_reset_sync.stage2);
-      copy_after_stage2: assert (dut.u_core_reset_sync.stage2 || !core_reset_n);
-      if (!core_reset_n && dut.u_core_reset_sync.stage1) stage1_after_edge: assert (reset_edge);
+    if (edges >= 3'd1) begin
+      copies_equal: assert (copies == {5{copies[0]}});
+      lane0_reset: assert (dut.lane_rst_n[0] == core_reset_n);
+      lane1_reset: assert (dut.lane_rst_n[1] == core_reset_n);
+      lane2_reset: assert (dut.lane_rst_n[2] == core_reset_n);
+      lane3_reset: assert (dut.lane_rst_n[3] == core_reset_n);
+      stage1_taken: assert (dut.u_core_reset_edge_sync.stage1 == taken[0]);
     end
-    if (!first && core_reset_n && !past_reset_n) begin
-      release_at_edge: assert (clk_core && !past_clk_core);
-      edge_before_release: assert (reset_edge_q);
+
+    if (edges >= 3'd2) stage2_taken: assert (dut.u_core_reset_edge_sync.stage2 == taken[1]);
+
+    if (edges >= 3'd3) follows_pin: assert (core_reset_n == taken[2]);
+
+    // Entry and release at the third edge, counted from the first edge that
+    // takes the new pin value
+    if (edges >= 3'd4) begin
+      entry_at_third_edge: assert ((past_reset_n && !core_reset_n) == (core_edge && taken[3] && !taken[2]));
+      release_at_third_edge: assert ((!past_reset_n && core_reset_n) == (core_edge && !taken[3] && taken[2]));
+      if (!taken[3] && !taken[2]) edge_within: assert (reset_edge);
     end
+
+    // A pin taken low at two edges or more, as its minimum length ensures,
+    // gives a reset with another edge within it before the release
+    if (edges >= 3'd5 && !past_reset_n && core_reset_n && !taken[4]) edge_before_release: assert (reset_edge_q);
   end
 
 endmodule
