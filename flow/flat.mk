@@ -102,6 +102,46 @@ flat-timing-report:
 	$(call flat_report,$(FLAT_RUNS),$(FLAT_REPORT))
 
 # ------------------------------------------------------------------------------
+# Core reset into the SRAMs
+# ------------------------------------------------------------------------------
+
+# Every path from the core reset copies through the registers they clear to
+# an SRAM input, in the two modes in which the SRAMs run, at both corners.
+RESET_EDGE        ?= build/reset_edge_timing
+RESET_EDGE_SCRIPT := scripts/reset_edge_timing.tcl
+RESET_EDGE_MODES  := func mbist
+RESET_EDGE_RUNS   := $(foreach mode,$(RESET_EDGE_MODES),$(foreach corner,$(FLAT_CORNERS),$(RESET_EDGE)/$(mode)/$(corner)/figures.tsv))
+
+.PHONY: reset-edge-timing reset-edge-timing-fault
+
+# $(call reset_edge_run,FIGURES,MODE,CORNER,BREAK)
+define reset_edge_run
+	@mkdir -p $(dir $(1)) && rm -f $(1)
+	@FLAT_STEP=time FLAT_FIGURES=$(1) FLAT_TOP=evp_top FLAT_MODE=$(2) FLAT_CORNER=$(3) \
+	FLAT_LANES="$(FLAT_LANES)" FLAT_SDC=constraints/evp_top/$(2).sdc FLAT_LIBERTY="$(call FLAT_LIBERTY,$(3))" \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call FLAT_TOP_SPEF,$(3)) \
+	FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(call FLAT_LANE_SPEF,$(3)) RESET_EDGE_BREAK=$(4) \
+	$(FLAT_TIMER) $(RESET_EDGE_SCRIPT) > $(dir $(1))timing.log 2>&1; \
+	status=$$?; test $$status -eq 0 || echo "fault	session ended with status $$status" >> $(1)
+endef
+
+$(RESET_EDGE)/%/figures.tsv: FORCE
+	$(call reset_edge_run,$@,$(notdir $(*D)),$(*F),)
+
+reset-edge-timing: $(RESET_EDGE_RUNS)
+	FLAT_STEP=report FLAT_RUNS="$^" FLAT_REPORT=$(RESET_EDGE)/reset_edge_timing.rpt \
+	    $(FLAT_TIMER) $(RESET_EDGE_SCRIPT)
+	@cat $(RESET_EDGE)/reset_edge_timing.rpt
+
+# The bad input: the reset copies wired as in release 2.1, cleared by the
+# pin-following synchronizer, so that the pin reaches the SRAMs' inputs.
+reset-edge-timing-fault:
+	$(call reset_edge_run,$(RESET_EDGE)/fault/func/slow_1p08V_125C/figures.tsv,func,slow_1p08V_125C,1)
+	! FLAT_STEP=report FLAT_RUNS=$(RESET_EDGE)/fault/func/slow_1p08V_125C/figures.tsv \
+	    FLAT_REPORT=$(RESET_EDGE)/fault/reset_edge_timing.rpt $(FLAT_TIMER) $(RESET_EDGE_SCRIPT)
+	grep -q 'SRAM inputs reached from rst_core_n through reset pins' $(RESET_EDGE)/fault/reset_edge_timing.rpt
+
+# ------------------------------------------------------------------------------
 # Lane path against the flat timing
 # ------------------------------------------------------------------------------
 
