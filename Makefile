@@ -328,57 +328,46 @@ include tb/proofs/proofs.mk
 .PHONY: signoff handoff
 
 # Every level from a clean checkout to GDS, the top's abstract and views for
-# the hand-off set, the fill of both levels, and release 2.1's metal-only ECO
-# of the top with its fill; then the sign-off command at each level and on
-# each filled level, and the project's own checks of what the command does
-# not measure, for release 2.0 and for the ECO.
-signoff: gds-lane lane-abstract gds-top views-top fill eco eco-fill
+# the hand-off set and the fill of both levels; then the sign-off command at
+# each level and on each filled level, and the project's own checks of what
+# the command does not measure.
+signoff: gds-lane lane-abstract gds-top views-top fill
 	$(MAKE) -j2 signoff-run-evp_lane signoff-run-evp_lane_fill
 	$(MAKE) -j2 signoff-run-evp_top signoff-run-evp_top_fill
-	$(MAKE) -j2 signoff-run-evp_top_eco signoff-run-evp_top_eco_fill
-	$(MAKE) -j5 -k $(SIGNOFF_CHECKS)
+	$(MAKE) -j3 -k $(SIGNOFF_CHECKS)
 
 # Each level's run follows its lane's, which the top's levels check reads.
 signoff-run-%:
 	signoff run signoff/$*.toml
 
-# The own checks run in five groups side by side, each group in order. No two
-# groups write the same file: each check has its own folders, and the spare
-# maps that several read are written by the first group's first step.
-SIGNOFF_CHECKS := signoff-checks-release-fill signoff-checks-release-logic signoff-checks-proofs \
-                  signoff-checks-eco signoff-checks-eco-fill
+# The own checks run in three groups side by side, each group in order. No
+# two groups write the same file: each check has its own folders, and the
+# spare maps that several read are written by the first group's first step.
+SIGNOFF_CHECKS := signoff-checks-fill signoff-checks-logic signoff-checks-proofs
 
-.PHONY: signoff-checks-release-fill signoff-checks-release-logic signoff-checks-proofs signoff-checks-eco \
-        signoff-checks-eco-fill
+.PHONY: signoff-checks-fill signoff-checks-logic signoff-checks-proofs
 
-signoff-checks-release-logic:
+signoff-checks-logic:
 	$(MAKE) count-spares count-spares-fault check-floorplan-lane check-floorplan-spares-bad
 	$(MAKE) equiv-lane-final equiv-lane-final-fault equiv-top-final equiv-top-final-fault
 	$(MAKE) check-sims check-sims-fault check-mbist-streams check-mbist-streams-fault
 	$(MAKE) quiet-mutants quiet-mutants-fault quiet-proof-fault
 	$(MAKE) compare-lane-parasitics compare-lane-views
 
-signoff-checks-release-fill:
-	$(MAKE) flat-timing flat-timing-fault
+signoff-checks-fill:
+	$(MAKE) flat-timing flat-timing-fault reset-edge-timing reset-edge-timing-fault
 	$(MAKE) fill-checks fill-faults
 	$(MAKE) check-ir-flat check-tm2-spacing check-channels check-grid-faults
 	$(MAKE) check-outline-layers check-outline-layers-fault
 
 signoff-checks-proofs:
 	$(MAKE) check-proofs check-proofs-fault
-	$(MAKE) eco-proofs
-	$(MAKE) eco-bench eco-bench-fault eco-bench-release eco-bench-release-fault eco-mutants eco-mutants-fault
-
-signoff-checks-eco:
-	$(MAKE) eco-flat-timing eco-new-paths eco-grid eco-outline eco-sims eco-scan-off-chain-fault eco-equiv \
-	    eco-count-spares eco-count-spares-fault
-
-signoff-checks-eco-fill:
-	$(MAKE) eco-fill-checks eco-fill-faults eco-masks eco-masks-fault
+	$(MAKE) reset-edge-bench reset-edge-bench-fault
 
 include flow/handoff.mk
 include flow/density.mk
 include flow/quiet.mk
 include flow/fill.mk
 include flow/releases.mk
-include flow/eco.mk
+include flow/equiv_top.mk
+include flow/reset_edge.mk

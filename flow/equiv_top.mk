@@ -10,10 +10,6 @@ include tools/equiv_top.mk
 # cells and lane blocks, and compares every output and every lane and SRAM
 # input pin with the RTL, with scan_en at 0. Only a pass of the checker
 # passes. The proof reads the build and rebuilds nothing.
-#
-# The ECO's netlist and patched RTL take the same targets:
-#   make equiv-top-final EQUIV_TOP_NETLIST=build/evp_top_eco/final/evp_top.v \
-#       EQUIV_TOP_RTL='$(ECO_RTL)' EQUIV_TOP_WORK=build/equiv_top_eco
 EQUIV_TOP_NETLIST ?= $(TOP)/final/evp_top.v
 EQUIV_TOP_RTL     ?= $(TOP_RTL)
 EQUIV_TOP_STAGES  ?= $(TOP)/synth/stages

@@ -36,12 +36,6 @@ step top-function  signoff run signoff/evp_top.toml --only lock,design,bench,cov
 step lane-fill-lock signoff run signoff/evp_lane_fill.toml --only lock,design --out build/ci/signoff-lane-fill
 step top-fill-lock  signoff run signoff/evp_top_fill.toml --only lock,design --out build/ci/signoff-top-fill
 
-# Release 2.1: the patched copy, its function and lock, and the lock of its
-# filled top
-step eco-source      make eco-src
-step eco-function    signoff run signoff/evp_top_eco.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff-eco
-step eco-fill-lock   signoff run signoff/evp_top_eco_fill.toml --only lock,design --out build/ci/signoff-eco-fill
-
 # Lane flow through global placement, equivalence of its netlist
 step lane-flow     make ci-lane
 step lane-equiv   make equiv-lane
