@@ -791,3 +791,77 @@ cells. They are answered in release 2.1.
        ``evp_top_eco`` and ``evp_top_eco_fill``.
      - ``make signoff`` (six configurations)
      - run 032
+
+9 Release 3.0 findings
+======================
+
+The findings N1 to N4 were made by a fresh reviewer on the reset change of
+release 3.0 (commit 9c800a3), with the requirements, the plan, the change,
+its documents and the RTL in hand. The reviewer worked each case by edges and
+ran the timing of the reset paths, the sign-off's crossing check and the
+proofs on copies. They are answered in release 3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 28 17 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - N1
+     - The reset copies and their synchronizer have no reset, so from
+       power-up they hold their power-up values until the third edge. Three
+       proofs fail at step 0 or 1 from their free start (``top_reset_copies``,
+       ``top_lane_inputs`` and its walk), and ``mbist_done``,
+       ``mbist_fail`` and ``evt_valid`` are undefined in those edges.
+     - serious
+     - ``top_reset_copies`` proves the new structure from any start;
+       ``top_lane_inputs`` holds both resets for their minimum lengths and
+       judges from the first edge with all copies low. ``cand_ready``,
+       ``evt_valid``, ``mbist_done`` and ``mbist_fail`` are gated by the
+       pin-following synchronizer (commit 97f390f), and the SRAM wrappers'
+       guard assertions hold from a first reset.
+     - ``make check-proofs``, ``check-proofs-fault``,
+       ``quiet-proof-fault``; the sign-off's netlist runs from all ones
+     - passed (run 034)
+   * - N2
+     - The first reset-path timing check timed only paths from the copies'
+       clock pins, so it passed on release 2.1's wiring, where the copies
+       are cleared by the pin: 1,940 SRAM inputs are then reached from
+       ``rst_core_n``.
+     - serious
+     - The check also fails on any path from ``rst_core_n`` or
+       ``rst_reg_n`` through a reset pin to an SRAM input, requires all ten
+       SRAMs and every template SRAM input but ``A_DLY``, ``A_BIST_EN`` and
+       the BIST masks, and its bad input is release 2.1's wiring.
+     - ``make reset-edge-timing`` and ``reset-edge-timing-fault``
+     - passed, the bad input fails on 1,940 inputs (run 034)
+   * - N3
+     - Between the fall of ``rst_core_n`` and a reset edge at the fourth
+       edge, the input stage takes a held beat with a misplaced
+       ``cand_last`` at each edge, so a read of ``FRAMING`` returns 2 where
+       the first wording allowed one more.
+     - minor
+     - The interface specification (sections 2 and 5.6) states that the
+       input stage may take a held beat in that window and that a read may
+       count up to three more framing errors.
+     - reviewer's simulation of the case
+     - documents changed
+   * - N4
+     - Specification 10.2 and the template crossing's comment still
+       described the reset as clearing at its assertion, and the comment's
+       argument counted sixteen cycles from the assertion.
+     - minor
+     - Both restated from the reset edge; the core logic is in reset for at
+       least fifteen cycles (128 ns) from it.
+     - reading
+     - changed
+
+Not shown, and answered by the documents: a receiver whose ``evt_ready``
+follows ``evt_valid`` combinationally would bring the pin's moment back into
+the event buffer, since ``evt_valid`` now falls with the pin while the logic
+runs to its reset edge; the interface specification (section 3) rules such a
+receiver out, as it rules out a ``cand_valid`` that follows ``cand_ready``.

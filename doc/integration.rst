@@ -270,10 +270,13 @@ and hold also at the fast corner.
 3.1 Reset lengths and release
 -----------------------------
 
-``rst_core_n`` and ``rst_reg_n`` are active low. Each is asserted
-asynchronously, so every flip-flop with a reset clears at once, and released
-through a two-flop synchronizer in its own domain. Both clocks must run during
-a reset. The minimum lengths are listed below.
+``rst_core_n`` and ``rst_reg_n`` are active low and asserted asynchronously.
+``rst_reg_n`` clears the ``clk_reg`` logic at once. The ``clk_core`` logic
+takes ``rst_core_n`` through a two-flop synchronizer at a clock edge, so that
+no SRAM input moves between edges: it runs on until the third rising
+``clk_core`` edge after the pin falls (the fourth when it falls close to an
+edge), the reset edge, and is cleared just after it. Both clocks must run
+during a reset. The minimum lengths are listed below.
 
 ============== ======================= ==================
 Reset          Minimum length          At nominal period
@@ -293,8 +296,9 @@ reset at the third rising ``clk_core`` edge after ``rst_core_n`` rises. The
 ------------------------
 
 No port accepts a transfer while the logic behind it is in reset.
-``cand_ready`` and ``evt_valid`` are 0 while the ``clk_core`` logic is in
-reset, and ``reg_ack`` is 0 while the ``clk_reg`` logic is in reset. The
+``cand_ready`` and ``evt_valid`` are 0 while ``rst_core_n`` is low and while
+the ``clk_core`` logic is in reset, and ``reg_ack`` is 0 while the ``clk_reg``
+logic is in reset. The
 first beat after a ``clk_core`` reset is timed in the Farnham-EVP Interface
 Specification, section 2. A register request raised in the first cycle after
 ``rst_reg_n`` rises is taken at the third ``clk_reg`` edge.
@@ -313,8 +317,8 @@ in the SRAMs and is not taken again, and an applied ``reg_ack`` always means
 the word is written. The SRAM
 contents and ``CONTROL.LOAD`` are unchanged. The reset also ends the quiet
 window of a BIST run (section 4.2), and a write of 0 to ``LOAD`` takes effect
-again from the third ``clk_reg`` edge after ``rst_core_n`` falls (the fourth
-if it falls close to a ``clk_reg`` edge).
+again from the third ``clk_reg`` edge after the reset edge (the fourth if the
+reset edge comes close to a ``clk_reg`` edge).
 
 A ``clk_reg`` reset alone sets ``CONTROL.LOAD`` to 1, so the dispatcher stops
 taking candidates, and clears ``ERROR``. Candidates already dispatched finish
@@ -402,8 +406,8 @@ given in the Farnham-EVP Specification, section 10.2, and the outcome for a
 start at each edge of a beat or an event handshake in the Farnham-EVP
 Interface Specification, section 7.1.
 
-A ``clk_core`` reset during a run ends it at once, leaves the SRAM contents
-undefined and clears both outputs, and the templates must then be reloaded. A
+A ``clk_core`` reset during a run ends it just after the reset edge, leaves the
+SRAM contents undefined and clears both outputs, and the templates must then be reloaded. A
 ``clk_reg`` reset during a run does not affect it. A pin held high through a
 reset starts no run. The check of the final netlists of run 020 ran the BIST
 in 10,267 cycles, and all ten SRAMs passed.

@@ -54,7 +54,12 @@ tap's box and its current at 1.25 times the workload's power. The formats of
 A beat is transferred at a rising ``clk_core`` edge at which ``cand_valid`` and
 ``cand_ready`` are both 1. ``cand_data`` and ``cand_last`` are sampled only at a
 transfer, so the sender may change or withdraw a beat that has not been
-transferred. ``cand_ready`` does not depend combinationally on ``cand_valid``.
+transferred. ``cand_ready`` does not depend combinationally on ``cand_valid``,
+and ``cand_valid`` must not depend combinationally on ``cand_ready``.
+
+Between the fall of ``rst_core_n`` and the reset edge (specification, section
+2.3) ``cand_ready`` is 0, but the input stage still runs and may take in the
+beat that the sender holds. The reset then discards it.
 
 Pixels are unsigned. The sender clips pedestal-subtracted values below zero to
 0 before sending.
@@ -78,7 +83,10 @@ and ``evt_ready`` are both 1. Once ``evt_valid`` is 1 it stays 1 and
 ``clk_core`` reset, at which the event is lost. From the start of a BIST run
 until the next ``clk_core`` reset no new event is offered (section 7.1).
 ``evt_data`` is defined only while ``evt_valid`` is 1.
-``evt_valid`` does not depend combinationally on ``evt_ready``.
+``evt_valid`` does not depend combinationally on ``evt_ready``, and
+``evt_ready`` must not depend combinationally on ``evt_valid``, because
+``evt_valid`` falls at once when ``rst_core_n`` falls while the block samples
+``evt_ready`` until its reset edge.
 
 Events leave in the order in which their candidates were accepted, and a
 dropped candidate gives no event. The receiver may hold ``evt_ready`` low for
@@ -87,8 +95,8 @@ more, after which the collector, the lanes and finally ``cand_ready`` stop.
 No event is lost or reordered by back-pressure, and the flow resumes when
 ``evt_ready`` rises.
 
-``evt_valid`` is 0 while the ``clk_core`` logic is in reset, and every event in
-the buffer is lost at a ``clk_core`` reset.
+``evt_valid`` is 0 while ``rst_core_n`` is low and while the ``clk_core`` logic
+is in reset, and every event in the buffer is lost at a ``clk_core`` reset.
 
 4 Register port
 ===============
@@ -303,8 +311,12 @@ Bits   Field              Access   Reset   Meaning
 
 The count is kept in Gray code in ``clk_core``, synchronized and converted to
 binary on the register side. A read during an increment returns the old or the
-new value. A ``clk_core`` reset clears the count, and the read value is 0 within
-three ``clk_reg`` cycles. A ``clk_reg`` reset does not change it.
+new value. A ``clk_core`` reset clears the count just after its reset edge
+(specification, section 2.3), and the read value is 0 within three ``clk_reg``
+cycles after that edge. Between the fall of ``rst_core_n`` and the reset edge
+the input stage may still take a beat that the sender holds, although
+``cand_ready`` is 0 at the pin, at each edge, so a read in that time may count
+up to three more framing errors. A ``clk_reg`` reset does not change the count.
 
 6 Template transfer under reset
 ===============================
@@ -358,9 +370,13 @@ phase the reset clears ``TW_DROPPED`` and ``UNMAPPED``. No unmapped access
 falls inside a transfer, because the port takes none until the transfer is at
 rest.
 
-The outcome of a ``clk_core`` reset asserted in each phase is listed below. The
-core side's request synchronizer, the outcome in flight and the acknowledge
-clear at once, and the lanes, held in the same reset, write nothing.
+The outcome of a ``clk_core`` reset is listed below by the phase in progress at
+its reset edge, the third rising ``clk_core`` edge after ``rst_core_n`` falls or
+the fourth when it falls close to an edge (specification, section 2.3). A reset
+edge at which a phase begins counts in that phase. Every ``clk_core`` register,
+the lanes' included, takes its next value at the reset edge and is cleared just
+after it, so the core side's request synchronizer, the outcome in flight and
+the acknowledge clear then, and the lanes write nothing after the reset edge.
 
 ====== ==================================================================================
 Phase  Outcome of a ``clk_core`` reset
@@ -445,15 +461,15 @@ edge and the core side decides on the state before it. The lanes write it into
 their SRAMs at edge 5, before the BIST takes them, and the run then overwrites
 it. It does no harm, since ``LOAD`` stays locked until the reset and the host
 reloads every template after it. A ``clk_core`` reset during a run ends the run
-and the window at once, leaves the SRAM contents undefined and clears both
-outputs. A ``clk_reg`` reset during a run does not affect it.
+and the window just after its reset edge, leaves the SRAM contents undefined
+and clears both outputs. A ``clk_reg`` reset during a run does not affect it.
 
 The lock on ``LOAD`` is kept by the register side. Edge R is the ``clk_reg``
 edge at which the second stage of the register side's ``mbist_start``
 synchronizer takes the pin high. From edge R + 1 a write of 0 leaves ``LOAD``
 at 1. After the ``clk_core`` reset a write of 0 takes effect from the third
-``clk_reg`` edge after ``rst_core_n`` falls, or from the fourth when it falls
-close to a ``clk_reg`` edge, and from edge R + 3 at the earliest. A write of 0
+``clk_reg`` edge after its reset edge, or from the fourth when the reset edge
+comes close to a ``clk_reg`` edge, and from edge R + 3 at the earliest. A write of 0
 that lands between edge 3 and edge R + 1 may clear ``LOAD`` until edge R + 1
 sets it again, while the dispatcher is already stopped by the run. A
 ``clk_reg`` reset inside the window leaves the lock in place from the first
@@ -530,8 +546,8 @@ order of the module header.
 Port                     Dir   Width  Meaning
 ======================== ===== ====== ==============================================================
 ``clk_core``             in    1      core clock
-``rst_n``                in    1      registered copy of the core reset, asynchronous assertion,
-                                      synchronous release
+``rst_n``                in    1      registered copy of the core reset, asserted and released at a
+                                      ``clk_core`` edge
 ``cand_load``            in    1      one-cycle strobe, copy the candidate into the next-patch
                                       buffer
 ``cand_free``            out   1      the next-patch buffer is empty

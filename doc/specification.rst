@@ -92,9 +92,12 @@ measured values are those of the workload run in the lane's sign-off.
 
 The RTL was frozen at commit a0ac168. A later change to the RTL must give its
 reason from a report, a review finding or a failing test, and is listed in the
-table below. Every change is in the top, and the lane's RTL is unchanged since
-the freeze. Release 2.1 keeps release 2.0's RTL as it stands and adds its one
-change as a patch to it, built as a metal-only ECO on the top's spare cells.
+table below. Every change of logic is in the top. The lane's RTL changed only
+in a simulation assertion of its SRAM wrapper (commit 97f390f), and its
+netlist and layout are those of release 2.0. Release 2.1 was a metal-only ECO of release 2.0's top, with its
+change as a patch. Release 3.0 takes that change into the RTL and mends the
+core reset, and its top is laid out again from the RTL. Its lane, rebuilt
+from the unchanged lane RTL, is release 2.0's layout.
 
 ======= ================================================= ==================================
 Commit  Change                                            Reason
@@ -105,9 +108,23 @@ Commit  Change                                            Reason
 d93ca1d template acknowledge at the lanes' write edge     a ``clk_core`` reset between the
         (section 8.3)                                     acknowledge and the lanes' write
                                                           lost the word, review finding K2
-ea76bb9 release 2.1, ``ERROR.UNMAPPED`` (section 9.1), a  the firmware could not see an
-        patch to release 2.0's register port              access to an unmapped address,
+0003f36 ``ERROR.UNMAPPED`` (section 9.1), release 2.1's   the firmware could not see an
+        patch (ea76bb9) taken into the RTL                access to an unmapped address,
                                                           change request of release 2.1
+9c800a3 the ``clk_core`` logic takes its reset at a clock a ``clk_core`` reset moved the
+        edge (section 2.3)                                lanes' SRAM inputs inside the
+                                                          macros' hold windows, so a reset
+                                                          during template loading could
+                                                          corrupt a template already
+                                                          written, failing case of the
+                                                          bench's SRAM input check
+97f390f ``cand_ready``, ``evt_valid``, ``mbist_done`` and from power-up to the first reset
+        ``mbist_fail`` gated by the pin (section 2.3),    edge the logic runs from its
+        the SRAM wrappers' guard assertions armed by a    power-up state, so an output
+        first reset                                       could show a garbage event and
+                                                          the assertions fired, review of
+                                                          9c800a3 and the sign-off's
+                                                          netlist runs from all ones
 ======= ================================================= ==================================
 
 The lane's sign-off proves its final netlist equal to the RTL at all but 338
@@ -233,18 +250,32 @@ mbist     0             0           the BIST controller owns every SRAM, ``clk_c
 2.3 Reset structure
 -------------------
 
-``rst_core_n`` and ``rst_reg_n`` are active low. Each is asserted
-asynchronously and released through an ``evp_reset_sync`` of two flip-flops in
-its own domain. While ``test_mode`` is 1 the output of each reset synchronizer
-is forced high, so that scan shift is never disturbed by a reset.
+``rst_core_n`` and ``rst_reg_n`` are active low and asserted asynchronously.
+``rst_reg_n`` resets the ``clk_reg`` logic at once and is released through an
+``evp_reset_sync`` of two flip-flops, so the ``clk_reg`` logic leaves reset at
+the second rising ``clk_reg`` edge after ``rst_reg_n`` rises. While
+``test_mode`` is 1 every reset inside the block is forced inactive, so that
+scan shift is never disturbed by a reset.
 
-In ``clk_core`` the synchronizer output drives one register stage of five
-flip-flops, which it resets asynchronously. One flip-flop of that stage resets
-the top's own ``clk_core`` logic and one drives the ``rst_n`` port of each lane,
-so the top and all four lanes leave reset in the same cycle. The ``clk_core``
-logic leaves reset at the third rising ``clk_core`` edge after ``rst_core_n``
-rises. The ``clk_reg`` logic leaves reset at the second rising ``clk_reg`` edge
-after ``rst_reg_n`` rises.
+The ``clk_core`` logic takes its reset only at a ``clk_core`` edge, in both
+directions, so that no SRAM input can change between clock edges when
+``rst_core_n`` asserts. An ``evp_sync`` of two flip-flops without reset samples
+``rst_core_n``, and its output drives one register stage of five flip-flops.
+One flip-flop of that stage resets the top's own ``clk_core`` logic and one
+drives the ``rst_n`` port of each lane, so the top and all four lanes enter and
+leave reset at the same edge. The stage takes the low pin at the third rising
+``clk_core`` edge after ``rst_core_n`` falls, or at the fourth when it falls
+close to an edge, and this edge is called the reset edge. Every ``clk_core``
+register still takes its next value at the reset edge and is cleared just
+after it, so an SRAM completes the access that it takes at the reset edge and
+starts none after it. The ``clk_core`` logic leaves reset at the third rising
+``clk_core`` edge after ``rst_core_n`` rises.
+
+The timer checks the release of every register's reset pin against the clock.
+It does not time a path from a reset pin to a register's output by default, so
+the paths from the register stage through the registers that it clears to
+every SRAM input are timed in a run of their own (``make reset-edge-timing``),
+at both corners in func and mbist.
 
 Every flip-flop takes its domain's reset as an asynchronous reset, except for
 these, which have no reset:
@@ -252,12 +283,24 @@ these, which have no reset:
 * the address and data holding registers of the template crossing
 * the synchronizers listed with "none" in section 2.5, which are flushed while
   their domain is in reset
+* the synchronizer of ``rst_core_n`` and the register stage behind it
 
 No reset clears the SRAM contents.
 
 No port accepts a transfer while the logic behind it is in reset.
-``cand_ready`` and ``evt_valid`` are 0 while the ``clk_core`` logic is in
-reset, and ``reg_ack`` is 0 while the ``clk_reg`` logic is in reset.
+``cand_ready`` and ``evt_valid`` are 0 while ``rst_core_n`` is low and while
+the ``clk_core`` logic is in reset, and ``reg_ack`` is 0 while the ``clk_reg``
+logic is in reset. ``cand_ready``, ``evt_valid``, ``mbist_done`` and
+``mbist_fail`` are gated at the pins by an ``evp_reset_sync`` of
+``rst_core_n``, which the pin resets at once and which drives nothing else, so
+these four outputs read 0 while the pin is low. From the fall of the pin to
+the reset edge the ``clk_core`` logic runs on, and a beat or event that it
+exchanges inside the block in those cycles is lost with the reset.
+
+From power-up to the first reset edge the ``clk_core`` logic runs from the
+state in which its flip-flops power up, for at most four ``clk_core`` edges.
+The SRAMs may take accesses then, but their contents are undefined at
+power-up in any case, and the four gated outputs read 0 throughout.
 
 2.4 Reset of one domain alone
 -----------------------------
@@ -265,25 +308,27 @@ reset, and ``reg_ack`` is 0 while the ``clk_reg`` logic is in reset.
 A ``clk_core`` reset alone loses every candidate in flight and every buffered
 event. The input stage counts beats from 0 again. The framing error count
 returns to 0. The BIST state and its outputs clear. The SRAM contents,
-``CONTROL.LOAD`` and both flags of ``ERROR`` are unaffected. A ``clk_core`` reset also ends the quiet
-window that a BIST run opens (section 10.2). A host write of 0 to ``LOAD``
-then takes effect again from the third ``clk_reg`` edge after ``rst_core_n``
-falls, or from the fourth when it falls close to a ``clk_reg`` edge, and
-from edge R + 3 of section 10.2 at the earliest.
+``CONTROL.LOAD`` and both flags of ``ERROR`` are unaffected. A ``clk_core``
+reset also ends the quiet window that a BIST run opens (section 10.2). A host
+write of 0 to ``LOAD`` then takes effect again from the third ``clk_reg`` edge
+after the reset edge, or from the fourth when the reset edge comes close to a
+``clk_reg`` edge, and from edge R + 3 of section 10.2 at the earliest.
 
-The core side of the template crossing clears its request synchronizer, the
-outcome in flight and its acknowledge. The acknowledge rises at the edge at
-which the lanes write an applied word, the second ``clk_core`` edge after the
-take (section 8.3). A reset before that edge cuts both the write and the
-acknowledge. Whether a template write in progress is taken again depends on
+Just after the reset edge the core side of the template crossing clears its
+request synchronizer, the outcome in flight and its acknowledge. The
+acknowledge rises at the edge at which the lanes write an applied word, the
+second ``clk_core`` edge after the take (section 8.3). A reset edge before
+that edge cuts both the write and the acknowledge. A reset edge at that edge
+finds the word written, and the acknowledge that rises there is cleared just
+after it. Whether a template write in progress is taken again depends on
 whether the register side had captured the acknowledge, that is, whether the
-first stage of its acknowledge synchronizer had taken it before the reset
-asserted.
+first stage of its acknowledge synchronizer had taken it before it was
+cleared.
 
 * Not captured. The register side still holds the request, and the core side
   takes it again after the reset. The retake writes the word, a second time if
-  the reset came after the lanes' write edge, and ``reg_ack`` carries the
-  outcome of the retake.
+  the reset edge came at or after the lanes' write edge, and ``reg_ack``
+  carries the outcome of the retake.
 * Captured. The acknowledge had risen, so the lanes had already written an
   applied word. The register side records the outcome of the first take,
   gives ``reg_ack`` and lowers the request within two ``clk_reg`` edges. A
@@ -295,11 +340,8 @@ lanes have written the word, whenever a ``clk_core`` reset asserts. A write that
 the quiet window of a BIST run dropped is applied by its retake when the
 closing reset came before the acknowledge was captured, and stays dropped and
 flagged otherwise, and the host writes it again in the reload that follows the
-reset. From the assertion of a ``clk_core`` reset to the first ``clk_core``
-edge within it, the crossing's write strobe to the lanes has no defined value.
-The lanes are held in the same reset and ignore it, because the crossing and
-every lane take copies of the one core reset, which is released only at a
-``clk_core`` edge.
+reset. The crossing and every lane take the reset at the same edge, so a word
+is written whole or not at all, and every other SRAM word keeps its value.
 
 A ``clk_reg`` reset alone sets ``CONTROL.LOAD`` to 1, so the dispatcher stops
 taking candidates, and clears both flags of ``ERROR``. Candidates already
@@ -329,18 +371,18 @@ Reset          Minimum length          At nominal period
 ``rst_reg_n``  8 ``clk_reg`` cycles    320 ns
 ============== ======================= ==================
 
-Assertion is asynchronous, so every flip-flop with a reset clears at once. The
-length is set by the state that needs clock edges to clear and by the
+The length is set by the state that needs clock edges to clear and by the
 handshakes that must settle in the other domain.
 
-A ``clk_core`` reset must let every clock-gate latch take its disabled enable
+A ``clk_core`` reset must reach the reset edge (three edges, four when the pin
+falls close to an edge), let every clock-gate latch take its disabled enable
 (one edge) and end any SRAM access in progress (one edge). Sixteen cycles cover
-these with margin. They
-also span more than three ``clk_reg`` periods (136 ns against 120 ns), so every
-register-side synchronizer of a core signal samples the reset state at least
-twice. The register side therefore always sees the template acknowledge low
-during a core reset, and ``STATUS`` shows ``IDLE`` = 0 for at least one read
-cycle.
+these with margin. The ``clk_core`` logic is then in reset from the reset edge
+to the third edge after the pin rises, at least 15 cycles (128 ns) and so more
+than three ``clk_reg`` periods (120 ns), and every register-side synchronizer
+of a core signal samples the reset state at least twice. The register side
+therefore always sees the template acknowledge low during a core reset, and
+``STATUS`` shows ``IDLE`` = 0 for at least one read cycle.
 
 A ``clk_reg`` reset must flush the register-side synchronizers that have no
 reset (two edges), and must carry ``LOAD`` = 1 to the core side before the
@@ -799,8 +841,8 @@ the acknowledge low, and starts no new transfer before. The core side takes no r
 while an outcome is in flight or its acknowledge is high.
 
 The rule is kept by the crossing alone. The lanes take each write as their
-ports define it (interface specification, section 8.4), and the lane's RTL is
-the frozen one (section 1.4).
+ports define it (interface specification, section 8.4), and the lane's logic
+is the frozen one (section 1.4).
 
 The edges of a transfer at the nominal periods are listed below. Edge E is the
 ``clk_reg`` edge that takes the request, and ``clk_core`` edges are counted
@@ -831,11 +873,11 @@ specification, section 4.1, gives this latency to the host.
 
 With this structure a ``clk_reg`` reset during a transfer can neither write a
 cleared word nor leave a stale acknowledge. A word that the core side has taken
-is written with the held address and data. A ``clk_core`` reset that asserts
-before edge 5 cuts the write and the acknowledge, and the core side takes the
-request again after the reset. One that asserts after edge 5 finds the word
-written, and the request is taken again only if the register side had not yet
-captured the acknowledge (section 2.4). At the nominal periods it has always
+is written with the held address and data. A ``clk_core`` reset whose reset
+edge (section 2.3) comes before edge 5 cuts the write and the acknowledge, and
+the core side takes the request again after the reset. One whose reset edge is
+edge 5 or later finds the word written, and the request is taken again only if
+the register side had not yet captured the acknowledge (section 2.4). At the nominal periods it has always
 captured it by edge 10, and between edges 5 and 10 the outcome depends on the
 phase of the two clocks. Writing the same word twice has no other effect.
 
@@ -990,8 +1032,8 @@ every macro are the same ``clk_core``. ``A_DLY`` and ``B_DLY`` are tied to 1.
 A run overwrites every template and every buffered event, and the lanes and the
 event buffer are not emptied when it starts. Both streams are therefore held
 quiet from the run's start until the next ``clk_core`` reset with ``test_mode``
-at 0, which clears the quiet flag at its assertion and holds both streams in
-reset until it ends. The stop is formed from the start synchronizer and the BIST state,
+at 0, which clears the quiet flag just after its reset edge (section 2.3) and
+holds both streams in reset until it ends. The stop is formed from the start synchronizer and the BIST state,
 which show the start in the cycle before edge 3, so it already holds at edge 3.
 From edge 3 a quiet flag set at the start holds it until a ``clk_core`` reset
 clears the flag. A second run inside the window keeps it. The outcome at the
@@ -1035,8 +1077,8 @@ flag is there in time because edge R + 1 comes at least 80 ns after the pin
 rises and edge 3 at most four ``clk_core`` periods (34 ns) after it, so the
 flag's first stage takes it by edge R + 1 and the second by edge R + 2. The
 synchronized flag holds the lock until a ``clk_core`` reset clears the flag,
-and a write of 0 takes effect again from the third ``clk_reg`` edge after
-``rst_core_n`` falls, or from the fourth when the flag falls close to a
+and a write of 0 takes effect again from the third ``clk_reg`` edge after the
+reset edge (section 2.3), or from the fourth when the flag falls close to a
 ``clk_reg`` edge. A write of 0 that lands between edge 3 and edge
 R + 1 may clear ``LOAD`` briefly. The run has then already stopped the
 dispatcher, and edge R + 1 sets ``LOAD`` again. A ``clk_reg`` reset inside the
@@ -1049,17 +1091,17 @@ R + 1, and the host must reload the templates and clear ``LOAD`` as after a
 whole run. The lock then ends by the same rule, but not before edge R + 2,
 at which the flip-flop that copies the start still holds it. A write of 0
 takes effect from the later of edge R + 3 and the third (or fourth)
-``clk_reg`` edge after ``rst_core_n`` falls. A reset in the first
-``clk_core`` cycle after the flag's first stage has taken it, at edge R - 1 or
-R, therefore ends the lock after edge R + 2. A pin that rises while the
+``clk_reg`` edge after the reset edge. A reset edge in the first ``clk_core``
+cycle after the flag's first stage has taken it, at edge R - 1 or R, therefore
+ends the lock after edge R + 2. A pin that rises while the
 ``clk_core`` logic is in reset starts no run, and it sets ``LOAD`` and locks it
 at edges R + 1 and R + 2 only. A host that clears ``LOAD`` before reloading
 after the reset gets candidates scored against whatever the SRAMs hold, as at
 power-up.
 
-A ``clk_core`` reset during a run ends it at once. The BIST enables and the
-memory enables then fall together, the SRAM contents are undefined, and the
-templates must be reloaded.
+A ``clk_core`` reset during a run ends it just after the reset edge. The BIST
+enables and the memory enables then fall together, the SRAM contents are
+undefined, and the templates must be reloaded.
 
 10.3 Cycle count
 ----------------

@@ -100,7 +100,7 @@ $(FILL_VIEWS)/lane/evp_lane_%_hold.lib: FORCE
 # Hand-off set
 # ------------------------------------------------------------------------------
 
-# Filled layout of both levels, abstracts and netlists of release 1.1, both
+# Filled layout of both levels, their abstracts and netlists, both
 # sets of parasitics, setup and hold views, constraints by mode, the tap map
 # and the reports. Each model library is renamed after its file, so that a
 # setup and a hold model can be loaded side by side.

@@ -19,7 +19,6 @@ HANDOFF_RC_CORNERS := $(foreach corner,$(TOP_CORNERS),$(corner):$(TOP_RC_CORNER_
 # are up to date, so that a changed flow script cannot start a new layout
 # under the hand-off. A missing one stops the target. The top's abstract,
 # which sign-off does not need, is written here from the final database.
-# The ECO's hand-off sets the top folder, built files and view targets.
 HANDOFF_TOP   ?= $(TOP)
 HANDOFF_BUILT ?= $(TOP)/6_final.odb $(TOP)/final/evp_top.gds $(TOP)/final/evp_top.v \
                  $(LANE)/final/evp_lane.gds $(LANE)/final/evp_lane.v $(LANE)/views/evp_lane.lef \
