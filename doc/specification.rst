@@ -2067,7 +2067,12 @@ setup window (func, up to 3 ns above the worst) lost at most 0.30 ns to
 grounded fill and kept at least 0.23 ns above the worst, so that the window
 holds every path that fill can make the worst. Hold is judged without fill
 (section 17.5), and the hold nets are kept off only to spare the paths with
-least hold margin the coupling through floating fill.
+least hold margin the coupling through floating fill. At the top a net on hold
+paths alone therefore keeps the lane's clearance, past the extractor's reach
+on its own layer and 1.0 um off its footprint elsewhere. With the wider
+clearance of a setup net, the 131 hold nets of release 3.0's top left the
+800 um window at the die's centre 29.67% of Metal5 against the target of
+30% (run 033).
 
 The clearances are listed below. On other layers the clearance is measured
 from the wire's footprint.
@@ -2079,8 +2084,9 @@ any signal or supply wire                  0.42 um     none
 lane net within a window                   2.6 um      1.0 um
 lane setup net within 0.1 ns of the worst  2.6 um      2.6 um on the next layers,
                                                        1.0 um further
-top net within a window                    3.5 um      2.6 um on the next layers,
+top setup net within a window              3.5 um      2.6 um on the next layers,
                                                        1.0 um further
+top net on hold paths alone, in a window   2.6 um      1.0 um
 lane clock wire on Metal1 to Metal5        2.6 um      1.0 um
 top clock wire on Metal1 to Metal5         2.6 um      2.6 um on the next layers,
                                                        1.0 um two layers away,

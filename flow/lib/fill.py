@@ -366,7 +366,8 @@ def fill_metal(layout, top, name, outline, settings, owned, nets, skip):
     # below. Each list runs from the wire's own layer outwards, its last entry
     # serving every layer further away.
     here = METAL_ORDER.index(name)
-    for kind, top_kind in (("clock", "clock_top_metal"), ("critical", "critical"), ("closest", "closest")):
+    for kind, top_kind in (("clock", "clock_top_metal"), ("critical", "critical"), ("closest", "closest"),
+                           ("hold", "hold")):
         for other in METAL_ORDER:
             wires = nets.get(kind, {}).get(other)
             if wires is None or wires.is_empty():
@@ -479,28 +480,42 @@ def main():
     if not clock_names:
         fail(f"{args.def_file} marks no net as a clock")
     # Nets of setup paths within closest_slack_ns of the worst keep the wider
-    # closest clearance, the rest the critical one.
+    # closest clearance, the rest the critical one. Where the settings give a
+    # hold clearance, nets that lie on hold paths alone take it instead, since
+    # they are kept off only to spare them the coupling through floating fill.
     critical_names = set()
     closest_names = set()
+    hold_names = set()
     if args.critical:
         closest_ns = settings["clearance"].get("closest_slack_ns")
+        setup_names = set()
+        listed = set()
         for number, line in enumerate(open(args.critical), 1):
             fields = line.split()
             if len(fields) != 2:
                 fail(f"{args.critical}:{number} is not a net and its slack")
-            critical_names.add(fields[0])
-            if fields[1] != "hold":
-                try:
-                    margin = float(fields[1])
-                except ValueError:
-                    fail(f"{args.critical}:{number} holds no slack")
-                if closest_ns is not None and margin <= closest_ns:
-                    closest_names.add(fields[0])
-        if not critical_names:
+            listed.add(fields[0])
+            if fields[1] == "hold":
+                hold_names.add(fields[0])
+                continue
+            setup_names.add(fields[0])
+            try:
+                margin = float(fields[1])
+            except ValueError:
+                fail(f"{args.critical}:{number} holds no slack")
+            if closest_ns is not None and margin <= closest_ns:
+                closest_names.add(fields[0])
+        if not listed:
             fail(f"{args.critical} names no net")
-        unknown = sorted(critical_names - net_names)
+        unknown = sorted(listed - net_names)
         if unknown:
             fail(f"{args.critical} names {len(unknown)} nets that the DEF lacks, such as {unknown[0]}")
+        if "hold" in settings["clearance"]:
+            hold_names -= setup_names
+            critical_names = setup_names
+        else:
+            critical_names = listed
+            hold_names = set()
     lefs = [str(Path(path).resolve()) for path in args.lef]
     clock_shapes, def_dbu = read_nets(args.tech, str(Path(args.map).resolve()), lefs, args.def_file, clock_names)
     critical_shapes = {}
@@ -509,9 +524,12 @@ def main():
         critical_shapes, _ = read_nets(args.tech, str(Path(args.map).resolve()), lefs, args.def_file, critical_names)
     if closest_names:
         closest_shapes, _ = read_nets(args.tech, str(Path(args.map).resolve()), lefs, args.def_file, closest_names)
+    hold_shapes = {}
+    if hold_names:
+        hold_shapes, _ = read_nets(args.tech, str(Path(args.map).resolve()), lefs, args.def_file, hold_names)
     if abs(def_dbu - layout.dbu) > 1e-9:
         fail(f"the DEF's unit {def_dbu} differs from the GDS's {layout.dbu}")
-    nets = {"clock": clock_shapes, "critical": critical_shapes, "closest": closest_shapes}
+    nets = {"clock": clock_shapes, "critical": critical_shapes, "closest": closest_shapes, "hold": hold_shapes}
 
     # Filled blocks bring their own fill into their cells.
     for entry in args.block:
