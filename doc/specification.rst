@@ -1921,8 +1921,12 @@ cell, and the block's figures include the four placements of that cell. The
 rules and the targets of this plan are listed below in percent. Each block
 target lies at least 2 points inside its rule, but Metal2's lies 1.5 points
 inside, since fill kept off the nets near the worst on every layer leaves
-the block of release 2.0 at 36.98% there (run 026). The lane's targets are
-set from what it can reach and what the block needs from it.
+the block of release 2.0 at 36.98% there (run 026). Metal5's window target
+was 30% until release 3.0, whose worst setup path lies in the top's
+preprocessor: with its 97 nets kept off Metal4 to TopMetal1, the 800 um
+window at the die's centre reaches 29.81% (run 033), and the target now
+keeps 2 points, as on Metal2 and Metal3. The lane's targets are set from
+what it can reach and what the block needs from it.
 
 =========  ==============  ==============  ======================  ======================
 Layer      Global rule     Window rule     Lane target             Block target
@@ -1933,7 +1937,7 @@ Metal1     35 to 60        25 to 75        40 to 55, window 35     40 to 55, win
 Metal2     35 to 60        25 to 75        35.5 to 55, window 30   36.5 to 55, window 27
 Metal3     35 to 60        25 to 75        35.5 to 55, window 30   37 to 55, window 27
 Metal4     35 to 60        25 to 75        39 to 55, window 35     40 to 55, window 30
-Metal5     35 to 60        25 to 75        45 to 56, window 35     45 to 56, window 30
+Metal5     35 to 60        25 to 75        45 to 56, window 35     45 to 56, window 27
 TopMetal1  25 to 70        none            28 to 65, no fill       28 to 65, no fill
 TopMetal2  25 to 70        none            none drawn              28 to 65, no fill
 =========  ==============  ==============  ======================  ======================
