@@ -38,19 +38,19 @@ evp_top,bench_lane_cycles_per_candidate,149
 evp_top,bench_traffic_end_ns,787188
 evp_top,bench_traffic_start_ns,685233
 evp_top,bench_turnaround_cycles,6
-evp_top,cell_area_um2,185439
+evp_top,cell_area_um2,184940
 evp_top,core_area_um2,4.12851e+06
 evp_top,die_area_um2,4.24613e+06
-evp_top,excepted_endpoints,1456
+evp_top,excepted_endpoints,1464
 evp_top,exceptions,54
-evp_top,hold_slack_ns,0.040641
+evp_top,hold_slack_ns,0.029527
 evp_top,max_delays_ns,8.5
 evp_top,period_ns,8.51
-evp_top,power_mw,91.3116
-evp_top,setup_slack_ns,1.42561
-evp_top,synth_cells,5309
-evp_top,timed_endpoints,18423
-evp_top,wire_length_um,1.06805e+06
+evp_top,power_mw,91.1959
+evp_top,setup_slack_ns,0.745891
+evp_top,synth_cells,5292
+evp_top,timed_endpoints,18448
+evp_top,wire_length_um,1.09238e+06
 evp_top_eco,bench_cycles_per_candidate,37.25
 evp_top_eco,bench_lane_cycles_per_candidate,149
 evp_top_eco,bench_traffic_end_ns,787188
@@ -92,16 +92,16 @@ evp_top_fill,bench_lane_cycles_per_candidate,149
 evp_top_fill,bench_traffic_end_ns,787188
 evp_top_fill,bench_traffic_start_ns,685233
 evp_top_fill,bench_turnaround_cycles,6
-evp_top_fill,cell_area_um2,185439
+evp_top_fill,cell_area_um2,184940
 evp_top_fill,core_area_um2,4.12851e+06
 evp_top_fill,die_area_um2,4.24613e+06
-evp_top_fill,excepted_endpoints,1456
+evp_top_fill,excepted_endpoints,1464
 evp_top_fill,exceptions,54
-evp_top_fill,hold_slack_ns,0.040641
+evp_top_fill,hold_slack_ns,0.029527
 evp_top_fill,max_delays_ns,8.5
 evp_top_fill,period_ns,8.51
-evp_top_fill,power_mw,91.3116
-evp_top_fill,setup_slack_ns,1.42561
-evp_top_fill,synth_cells,5309
-evp_top_fill,timed_endpoints,18423
-evp_top_fill,wire_length_um,1.06805e+06
+evp_top_fill,power_mw,91.1959
+evp_top_fill,setup_slack_ns,0.745891
+evp_top_fill,synth_cells,5292
+evp_top_fill,timed_endpoints,18448
+evp_top_fill,wire_length_um,1.09238e+06
