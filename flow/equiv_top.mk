@@ -17,11 +17,11 @@ EQUIV_TOP_WORK    ?= build/equiv_top
 EQUIV_TOP_THREADS ?= 4
 
 # Bad input
-# The third gate back from the data pin of pair_q[2][10], a NAND of its carry
-# logic, becomes a NOR. The bit then differs for some pixel pairs only.
+# The second gate back from the data pin of pair_q[2][10], a NOR of its carry
+# logic, becomes a NAND. The bit then differs for some pixel pairs only.
 EQUIV_TOP_BAD_REGISTER ?= u_preprocessor.pair_q[2][10]
-EQUIV_TOP_BAD_THROUGH  ?= B,B1
-EQUIV_TOP_BAD_CELL     ?= sg13g2_nor2_1
+EQUIV_TOP_BAD_THROUGH  ?= B1
+EQUIV_TOP_BAD_CELL     ?= sg13g2_nand2_1
 
 # $(call top_final_equivalence,NETLIST,WORK)
 top_final_equivalence = $(call top_equivalence,evp_top,$(EQUIV_TOP_RTL),$(1),$(EQUIV_TOP_STAGES),$(2),$(TOP_LIBERTY),scan_out,scan_en=0,clk_core clk_reg,$(TOP_LEF),$(EQUIV_TOP_THREADS))
