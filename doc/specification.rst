@@ -94,10 +94,10 @@ The RTL was frozen at commit a0ac168. A later change to the RTL must give its
 reason from a report, a review finding or a failing test, and is listed in the
 table below. Every change of logic is in the top. The lane's RTL changed only
 in a simulation assertion of its SRAM wrapper (commit 97f390f), and its
-netlist and layout are those of release 2.0. Release 2.1 was a metal-only ECO of release 2.0's top, with its
-change as a patch. Release 3.0 takes that change into the RTL and mends the
-core reset, and its top is laid out again from the RTL. Its lane, rebuilt
-from the unchanged lane RTL, is release 2.0's layout.
+netlist and layout are those of release 2.0. Release 2.1 was a metal-only ECO
+of release 2.0's top, with its change as a patch. Release 3.0 takes that
+change into the RTL and mends the core reset, and its top is laid out again
+from the RTL.
 
 ======= ================================================= ==================================
 Commit  Change                                            Reason
@@ -133,19 +133,17 @@ and energy parts, which rest on 64 random runs of 20,000 cycles. The
 equivalence checker proves the same netlist equal to the RTL at every output
 and SRAM input, with ``scan_en`` at 0 (review finding F3).
 
-The top's sign-off proves its final netlist equal to the RTL at all but 59 of
-7,169 compare points, registers of the preprocessor's pair sums of squares
-(36 bits of ``pair_q``), energy sum (18 bits of ``energy_q``) and pixel sum
-(5 bits of ``pixel_total_q``), which rest on 64 random runs of 20,000 cycles.
+The top's sign-off proves its final netlist equal to the RTL at all but 56 of
+7,178 compare points, registers of the preprocessor's pair sums of squares
+(34 bits of ``pair_q``), energy sum (16 bits of ``energy_q``) and pixel sum
+(6 bits of ``pixel_total_q``), which rest on 64 random runs of 20,000 cycles
+(run 034).
 The equivalence checker proves the same netlist, with its scan flops, spare
 cells and the lanes as blocks, equal to the RTL at every output and at every
 lane and SRAM input, with ``scan_en`` at 0, so every value that these
 registers pass on is proved (``make equiv-top-final``, review finding L4).
 The proof runs with the checker's control rule off, since the top has two
-clocks, and leaves the crossings to the sign-off's crossing check. Release
-2.1's final top netlist is proved the same way against its patched RTL,
-where the sign-off leaves 56 of 7,172 points, the same registers, to random
-runs.
+clocks, and leaves the crossings to the sign-off's crossing check.
 
 1.5 Size
 --------
@@ -1369,18 +1367,19 @@ flops carry none, because a ``dont_touch`` flop stops the clock tree builder.
 They have no load and no clock, so no later step changes them, and the count
 after routing shows that each one remains.
 
-The groups of the clean build of release 2.0 (run 026) are listed below. A
-lane's figures hold for each of the four lanes.
+The groups of the clean build of release 3.0 (run 034) are listed below. A
+lane's figures hold for each of the four lanes. Release 2.0's top had 32
+groups, with its farthest register 131.3 um from one.
 
 =========== ======== ============= ============ ============ =========== ===================
 Level       Groups   Spare cells   Of them      Tie cells    Area        Farthest register
                                    flops
 =========== ======== ============= ============ ============ =========== ===================
 lane        31       620           62           217          11,530 um^2 128.9 um
-top         32       640           64           224          11,902 um^2 131.3 um
+top         31       620           62           217          11,530 um^2 134.6 um
 =========== ======== ============= ============ ============ =========== ===================
 
-The block holds 4 x 837 + 864 = 4,212 spare and tie cells. With every group
+The block holds 5 x 837 = 4,185 spare and tie cells. With every group
 the placed lane's utilization (section 13.1) is 0.573, against 0.550 with a
 single group.
 
@@ -1410,37 +1409,14 @@ exactly the flops of the maps, and fail on a map flop that sits on a chain and
 on a functional flop taken off its chain. The top's placement check admits a
 register without a clock only among the spare flops.
 
-Release 2.1's patch (section 9.1) uses eleven spares of the top's group 22,
-the group nearest the register port's registers (18.8 um from their mean),
-as listed below. The ECO's map marks them in its ``used`` column, and is
-written only where each used spare is connected pin by pin as the ECO's
-record gives it and every other spare is present and unused. The scan checks
-leave out exactly the 63 unused spare flops of the top and count the flag's
-flop on the ``clk_reg`` chain.
-
-=============== ================== ============================================
-Spare           Cell               Role
-=============== ================== ============================================
-spare_22_00     sg13g2_sdfrbp_1    ``unmapped_error_q``, the flag
-spare_22_09     sg13g2_nor2_1      address 0x8000 to 0x8003
-spare_22_11     sg13g2_a21oi_1     address outside the map
-spare_22_04     sg13g2_inv_1       an access open at the port
-spare_22_05     sg13g2_nand2_1     set term, inverted
-spare_22_07     sg13g2_nand2_1     write to ``ERROR``, inverted
-spare_22_03     sg13g2_inv_1       ``reg_wdata[1]``, inverted
-spare_22_10     sg13g2_a21oi_1     clear term, both AND inputs on one net
-spare_22_12     sg13g2_o21ai_1     the flag's next state
-spare_22_08     sg13g2_nor2_1      the flag on a read
-spare_22_14     sg13g2_mux2_1      ``ERROR`` bit 1 into ``rdata_q[1]``
-=============== ================== ============================================
-
-Group 22 sits at the die's west edge under the register port's vertical
-Metal2 wires. Routed with every other net held as it is, the patch's nets
-could not reach the flag flop's two outputs and the two NOR2 outputs (six
-violations, run 029), so four release nets beside those pins are routed
-again with the patch's. A group placed away from the channels' dense
-vertical wiring, or a keep-out of upper-layer wire over the spares' pins,
-would leave every pin of a group open to a metal-only change.
+Release 2.1 mapped its patch (section 9.1) onto eleven spares of the top's
+group 22 by a metal-only ECO (run 029). That group sat at the die's west edge
+under the register port's vertical Metal2 wires, where the patch's nets could
+not reach three of the spares' outputs until four release nets beside them
+were routed again. A group placed away from the channels' dense vertical
+wiring, or a keep-out of upper-layer wire over the spares' pins, would leave
+every pin of a group open to a metal-only change. Release 3.0 carries the
+patch in its RTL, and every spare of both levels is unused.
 
 14 Clocking
 ===========
