@@ -14,26 +14,19 @@ on the east edge, and the clocks, resets, register port, test pins and supply
 taps are on the south edge. The function, ports and registers are given in the
 Farnham-EVP Specification and the Farnham-EVP Interface Specification.
 
-This issue of the notes covers release 2.1, release 2.0's block with one
-change made in its metal layers alone: ``ERROR.UNMAPPED``, a sticky flag of
-register accesses to unmapped addresses, built on the top's spare cells
-(section 9). Every layer below Metal1 is drawn as in release 2.0, and every
-figure that section 9 does not give is release 2.0's.
-
-Release 2.0 is the block implemented again from
-its RTL with the function of release 1.1 and the template acknowledge at the
-lanes' write edge, spare cells at both levels, every layer inside the
-outlines and fill that keeps the timing margin. The outline, pins, lane
-places, channels and power grid are those of release 1.2. Every figure below
-names the run it comes from. Where a section still gives a figure of run 020,
-release 1.2, release 2.0 has no figure of its own yet, and the README lists
-those items as open.
+This issue of the notes covers release 3.0 (section 9). Its top is laid out
+from its RTL, which holds the sticky flag ``ERROR.UNMAPPED`` and the core
+reset taken at a clock edge, around four placements of the lane of release
+2.0. Both levels carry spare cells, every layer lies inside the outlines, and
+the fill keeps the timing margin. Every figure below names the run it comes
+from, run 034 for the layout of release 3.0. A figure of an earlier run
+belongs to the unchanged lane or has not been measured again on release 3.0.
 
 1.1 Outline and orientation
 ---------------------------
 
 The outline is 1,910.40 x 2,222.64 um (4,246,131 um^2), with its origin at the
-lower left corner (run 015). The block is placed at R0, as built, with the
+lower left corner (run 034). The block is placed at R0, as built, with the
 supply taps facing the chip's core ring on the south side. Every side and
 position in this document is given for that orientation.
 
@@ -49,22 +42,22 @@ layer of both levels, routed and filled, against the outline (run 023).
 
 Every signal pin sits on the outline and is reached from outside it. The pins
 are grouped by interface as listed below. Positions are pin centers in um,
-along the edge named (run 015). The position of each single pin is in the
+along the edge named (run 034). The position of each single pin is in the
 abstract.
 
 ======================== ======================================== ====== ========================== ===========================
 Interface                Ports                                    Edge   Layers                     Position
 ======================== ======================================== ====== ========================== ===========================
-candidate stream         ``cand_valid``, ``cand_last``,           west   Metal3 (63), Metal5 (4)    y = 988.26 to 1,244.46
+candidate stream         ``cand_valid``, ``cand_last``,           west   Metal3 (62), Metal5 (5)    y = 988.26 to 1,247.82
                          ``cand_data[63:0]``, ``cand_ready``
-event stream             ``evt_ready``, ``evt_valid``,            east   Metal3 (41), Metal5 (25)   y = 1,099.98 to 1,176.42
+event stream             ``evt_ready``, ``evt_valid``,            east   Metal3 (32), Metal5 (34)   y = 988.26 to 1,175.58
                          ``evt_data[63:0]``
 clocks                   ``clk_core``, ``clk_reg``                south  Metal2                     x = 14.88, 19.68
-resets, register port    ``rst_core_n``, ``rst_reg_n``,           south  Metal2 (52), Metal4 (33)   x = 32.16 to 159.84
+resets, register port    ``rst_core_n``, ``rst_reg_n``,           south  Metal2 (54), Metal4 (31)   x = 32.16 to 159.84
                          ``reg_req``, ``reg_write``,
                          ``reg_addr[15:0]``, ``reg_wdata[31:0]``,
                          ``reg_ack``, ``reg_rdata[31:0]``
-test                     ``test_mode``, ``scan_en``,              south  Metal2 (21), Metal4 (24)   x = 910.56 to 1,029.60
+test                     ``test_mode``, ``scan_en``,              south  Metal2 (26), Metal4 (19)   x = 910.56 to 1,029.60
                          ``scan_in[19:0]``, ``scan_out[19:0]``,
                          ``mbist_start``, ``mbist_done``,
                          ``mbist_fail``
@@ -78,7 +71,7 @@ wide and 1.00 um deep. The clock pins stand at the foot of the west channel,
 where the block's clock trunk starts, and the test pins at the foot of the
 channel between the south lanes, whose center is at x = 970.08 um. On the
 south edge a Metal2 pin may lie under a Metal4 pin at the same x (for example
-``mbist_start`` and ``scan_out[8]`` at x = 917.28 um), so the chip reaches
+``mbist_start`` and ``scan_in[0]`` at x = 910.56 um), so the chip reaches
 each on its own layer.
 
 1.3 Layers
@@ -135,9 +128,9 @@ of 50 ps and derates of 5% late and 5% early on cells and nets, in every mode.
 2.2 Insertion delay and skew
 ----------------------------
 
-The flat timing of run 028 times the top with its four lanes as netlists, on
+The flat timing of run 034 times the top with its four lanes as netlists, on
 the sign-off parasitics of both levels. It takes the arrival of the rising
-edge at each of the 9,638 ``clk_core`` flip-flops (1,622 of the top's own and
+edge at each of the 9,640 ``clk_core`` flip-flops (1,624 of the top's own and
 2,004 in each lane), midway between early and late, measured from the
 ``clk_core`` pin. The SRAM clock pins are not counted. The figures are listed
 below.
@@ -145,13 +138,13 @@ below.
 ============ ============ ============ ============ ============
 Corner       Minimum      Mean         Maximum      Skew
 ============ ============ ============ ============ ============
-slow         2.349 ns     2.463 ns     2.574 ns     0.226 ns
-fast         0.985 ns     1.037 ns     1.096 ns     0.110 ns
+slow         2.340 ns     2.448 ns     2.564 ns     0.224 ns
+fast         0.981 ns     1.030 ns     1.100 ns     0.119 ns
 ============ ============ ============ ============ ============
 
 The limits are 5.1 ns of insertion delay and 0.7 ns of skew. At the slow
-corner the top's own flip-flops are reached from 2.455 to 2.574 ns and the
-lanes' from 2.349 to 2.552 ns. The typical corner was not run in the flat
+corner the top's own flip-flops are reached from 2.390 to 2.564 ns and the
+lanes' from 2.340 to 2.548 ns. The typical corner was not run in the flat
 timing.
 
 The candidate finder and the event formatter of the chip exchange data with
@@ -166,11 +159,11 @@ port budgets.
 
 Inside the block every SRAM clock pin is driven through its own buffers ahead
 of the flip-flops of its level, so that the SRAM inputs meet their hold time
-without delay cells. At the slow corner the flat timing of run 028 reads each
+without delay cells. At the slow corner the flat timing of run 034 reads each
 lane SRAM 0.861 to 0.865 ns ahead of the mean arrival at its lane's
-flip-flops, and the event SRAMs 0.900 to 0.901 ns ahead of the top's, against
-the range of 0.7 to 1.0 ns of the Farnham-EVP Specification, section 14.3. At
-the fast corner the advance is 0.361 to 0.365 ns. The advance is fixed in the
+flip-flops, and the event SRAMs 0.871 ns ahead of the top's, against the
+range of 0.7 to 1.0 ns of the Farnham-EVP Specification, section 14.3. At the
+fast corner the advance is 0.353 to 0.362 ns. The advance is fixed in the
 layout, and the chip has nothing to set for it.
 
 2.4 Port budgets
@@ -226,41 +219,46 @@ Clock        Slow         Typical      Fast
 ============ ============ ============ ============
 
 The candidate bus's registers in the input stage sit behind the stage's clock
-gates and are reached about 0.1 ns after the mean at the fast corner, so the
-worst hold path of the block is a candidate input against its budget:
-``cand_data[16]`` holds +0.016 ns at the fast corner (section 2.5). The
-chip's side of a candidate input must hold its minimum budget of 0 ns after
-the mean arrival.
+gates and are reached late. At the fast corner the sign-off of run 034 finds
+the top's latest port register among them
+(``u_input_stage.g_slice[1].beat_q[10]`` at 1.071 ns against the top's mean
+of 1.040 ns), and the worst hold path of the block is a candidate input
+against its budget: ``cand_data[39]`` holds +0.020 ns at the fast corner
+(section 2.5). The chip's side of a candidate input must hold its minimum
+budget of 0 ns after the mean arrival.
 
 2.5 Timing results
 ------------------
 
-The worst slack of the flat timing of run 028, with the lanes as netlists, is
+The worst slack of the flat timing of run 034, with the lanes as netlists, is
 listed below for each mode and corner, without fill and with the fill taken
 as grounded metal. The bounds of the filled block take the clock arrival
 moves between the two runs at each path's own launch and capture pins off
 both checks: setup with fill and hold without fill (Farnham-EVP
 Specification, section 17.5). The largest move, listed beside them, is that
-of any clock pin of the block. The worst setup path at the slow corner lies
-inside a lane, from the patch buffer's sum to the correlator's energy
-register; at the fast corner in func and mbist it runs from the BIST state to
-``cand_ready``.
+of any clock pin of the block. Without fill the worst setup path at the slow
+corner lies in the top, from the input stage's beat index to the
+preprocessor's pair sums (``u_input_stage.beat_index_q[1]`` to
+``u_preprocessor.pair_q[3][16]``). With fill it lies inside a lane, from the
+patch buffer's sum to the correlator's energy register. At the fast corner in
+func and mbist the worst setup path runs from the core reset synchronizer to
+``evt_valid``.
 
 ====== ============ ============ ============ ============ ========== ============ ============
 Mode   Corner       Setup        Setup,       Hold         Largest    Setup        Hold
                     without fill with fill    without fill move       bound        bound
 ====== ============ ============ ============ ============ ========== ============ ============
-func   slow         +0.756 ns    +0.731 ns    +0.163 ns    9.4 ps     +0.727 ns    +0.161 ns
-func   fast         +3.460 ns    +3.455 ns    +0.016 ns    3.0 ps     +3.454 ns    +0.015 ns
-mbist  slow         +0.756 ns    +0.731 ns    +0.163 ns    9.4 ps     +0.727 ns    +0.161 ns
-mbist  fast         +3.460 ns    +3.455 ns    +0.016 ns    3.0 ps     +3.454 ns    +0.015 ns
-shift  slow         +3.363 ns    +3.358 ns    +0.163 ns    9.4 ps     +3.354 ns    +0.161 ns
-shift  fast         +6.475 ns    +6.473 ns    +0.041 ns    3.0 ps     +6.472 ns    +0.040 ns
+func   slow         +0.746 ns    +0.731 ns    +0.183 ns    11.5 ps    +0.725 ns    +0.178 ns
+func   fast         +3.466 ns    +3.301 ns    +0.020 ns    4.0 ps     +3.299 ns    +0.018 ns
+mbist  slow         +0.746 ns    +0.731 ns    +0.183 ns    11.5 ps    +0.725 ns    +0.178 ns
+mbist  fast         +3.466 ns    +3.301 ns    +0.020 ns    4.0 ps     +3.299 ns    +0.018 ns
+shift  slow         +3.026 ns    +3.037 ns    +0.183 ns    11.5 ps    +3.025 ns    +0.178 ns
+shift  fast         +6.386 ns    +6.376 ns    +0.061 ns    4.0 ps     +6.376 ns    +0.058 ns
 ====== ============ ============ ============ ============ ========== ============ ============
 
-With fill the insertion delay at the slow corner is 2.577 ns against 2.574 ns,
-the skew 0.224 ns against 0.226 ns and the SRAM clock advance 0.862 to
-0.901 ns against 0.861 to 0.901 ns. The typical corner is timed flat only in
+With fill the insertion delay at the slow corner is 2.570 ns against 2.564 ns,
+the skew 0.222 ns against 0.224 ns and the SRAM clock advance 0.862 to
+0.872 ns against 0.861 to 0.871 ns. The typical corner is timed flat only in
 the hand-off set's check (section 8). Timing is closed at the slow corner,
 and hold also at the fast corner.
 
@@ -397,10 +395,10 @@ edge of the window. An event already offered before the start stays offered
 with unchanged data until it is taken, and the chip's event formatter may take
 it as a valid event, because it was formed before the run. ``CONTROL.LOAD`` is
 locked at 1, so a write of 0 is acknowledged and has no effect. A template
-write that the core side takes at the run's first edge is applied, as in
-release 1.0, and reaches the SRAMs before the BIST takes them, and the run
-then overwrites it. Every template write taken from the next edge until the
-core reset is dropped and flagged. The reload of step 6 therefore works only
+write that the core side takes at the run's first edge is applied and
+reaches the SRAMs before the BIST takes them, and the run then overwrites it.
+Every template write taken from the next edge until the core reset is
+dropped and flagged. The reload of step 6 therefore works only
 after the reset. The edges of the window and the bounds of the lock are
 given in the Farnham-EVP Specification, section 10.2, and the outcome for a
 start at each edge of a beat or an event handshake in the Farnham-EVP
@@ -409,8 +407,8 @@ Interface Specification, section 7.1.
 A ``clk_core`` reset during a run ends it just after the reset edge, leaves the
 SRAM contents undefined and clears both outputs, and the templates must then be reloaded. A
 ``clk_reg`` reset during a run does not affect it. A pin held high through a
-reset starts no run. The check of the final netlists of run 020 ran the BIST
-in 10,267 cycles, and all ten SRAMs passed.
+reset starts no run. The check of the final netlists of run 034 runs the BIST
+in 10,267 cycles, and all ten SRAMs pass.
 
 5 Test
 ======
@@ -440,47 +438,43 @@ value.
 5.2 Scan chains
 ---------------
 
-Every flip-flop is on a chain, and no chain mixes clocks. Chain i runs from
-``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 15 pass through the lanes,
-four to a lane, so that chain i is chain i mod 4 of lane i div 4 (``u_lane0``
-to ``u_lane3``). The chains are listed below with their lengths and with the
+Every flip-flop but the spares is on a chain, and no chain mixes clocks.
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 15 pass
+through the lanes, four to a lane, so that chain i is chain i mod 4 of lane
+i div 4 (``u_lane0`` to ``u_lane3``), and chains 16 to 19 hold the top's own
+flip-flops. The chains are listed below with their lengths and with the
 flip-flops next to their input and output pins, as traced in the final
-netlists of release 1.1, which the fill of release 1.2 leaves unchanged
-(run 020). The ECO put its four new flip-flops inside
-chains 18 and 19, between two neighbours, so that the ends are those of
-release 1.0. Release 2.1's flag (``spare_22_00``) sits in chain 19 between
-``u_template_bus.state_q[1]`` and ``state_q[0]``, so chain 19 holds 119
-flip-flops with the ends of release 2.0 (runs 029 and 032). The scan
-simulation of run 020 shifted every chain with exactly these lengths and no
-inversion.
+netlists of run 034. No chain inverts, and the 62 spare flip-flops of each
+level are on none (section 9). The scan simulation of run 034 shifts every
+chain with exactly these lengths.
 
 ===== ============ ====== ======================================================= =======================================================
 Chain Clock        Length First flip-flop (from ``scan_in``)                      Last flip-flop (to ``scan_out``)
 ===== ============ ====== ======================================================= =======================================================
-0     ``clk_core`` 501    ``u_lane0/u_patch_buffer.next_pixels[22]$_DFF_PN0_``    ``u_lane0/u_patch_buffer.pixels[9]$_DFF_PN0_``
-1     ``clk_core`` 501    ``u_lane0/u_patch_buffer.next_pixels[27]$_DFF_PN0_``    ``u_lane0/u_patch_buffer.pixels[2]$_DFF_PN0_``
-2     ``clk_core`` 501    ``u_lane0/u_patch_buffer.next_pixels[29]$_DFF_PN0_``    ``u_lane0/u_interpolator.numerator_x[33]$_DFF_PN0_``
-3     ``clk_core`` 501    ``u_lane0/u_interpolator.numerator_y[34]$_DFF_PN0_``    ``u_lane0/u_interpolator.divisor[0]$_DFF_PN0_``
-4     ``clk_core`` 501    ``u_lane1/u_patch_buffer.next_pixels[22]$_DFF_PN0_``    ``u_lane1/u_patch_buffer.pixels[9]$_DFF_PN0_``
-5     ``clk_core`` 501    ``u_lane1/u_patch_buffer.next_pixels[27]$_DFF_PN0_``    ``u_lane1/u_patch_buffer.pixels[2]$_DFF_PN0_``
-6     ``clk_core`` 501    ``u_lane1/u_patch_buffer.next_pixels[29]$_DFF_PN0_``    ``u_lane1/u_interpolator.numerator_x[33]$_DFF_PN0_``
-7     ``clk_core`` 501    ``u_lane1/u_interpolator.numerator_y[34]$_DFF_PN0_``    ``u_lane1/u_interpolator.divisor[0]$_DFF_PN0_``
-8     ``clk_core`` 501    ``u_lane2/u_patch_buffer.next_pixels[22]$_DFF_PN0_``    ``u_lane2/u_patch_buffer.pixels[9]$_DFF_PN0_``
-9     ``clk_core`` 501    ``u_lane2/u_patch_buffer.next_pixels[27]$_DFF_PN0_``    ``u_lane2/u_patch_buffer.pixels[2]$_DFF_PN0_``
-10    ``clk_core`` 501    ``u_lane2/u_patch_buffer.next_pixels[29]$_DFF_PN0_``    ``u_lane2/u_interpolator.numerator_x[33]$_DFF_PN0_``
-11    ``clk_core`` 501    ``u_lane2/u_interpolator.numerator_y[34]$_DFF_PN0_``    ``u_lane2/u_interpolator.divisor[0]$_DFF_PN0_``
-12    ``clk_core`` 501    ``u_lane3/u_patch_buffer.next_pixels[22]$_DFF_PN0_``    ``u_lane3/u_patch_buffer.pixels[9]$_DFF_PN0_``
-13    ``clk_core`` 501    ``u_lane3/u_patch_buffer.next_pixels[27]$_DFF_PN0_``    ``u_lane3/u_patch_buffer.pixels[2]$_DFF_PN0_``
-14    ``clk_core`` 501    ``u_lane3/u_patch_buffer.next_pixels[29]$_DFF_PN0_``    ``u_lane3/u_interpolator.numerator_x[33]$_DFF_PN0_``
-15    ``clk_core`` 501    ``u_lane3/u_interpolator.numerator_y[34]$_DFF_PN0_``    ``u_lane3/u_interpolator.divisor[0]$_DFF_PN0_``
-16    ``clk_core`` 539    ``u_dispatcher.coords_q[23]$_DFF_PP0_``                 ``u_dispatcher.pixels_q[95]$_DFF_PP0_``
-17    ``clk_core`` 539    ``u_tag_fifo.g_entry[9].entry_q[30]$_DFF_PP0_``         ``u_tag_fifo.g_entry[8].entry_q[37]$_DFF_PP0_``
-18    ``clk_core`` 540    ``u_tag_fifo.g_entry[8].entry_q[28]$_DFF_PP0_``         ``u_tag_fifo.g_entry[6].entry_q[17]$_DFF_PP0_``
-19    ``clk_reg``  119    ``u_reg_port.rdata_q[5]$_DFF_PP0_``                     ``u_template_bus.hold_addr_q[5]$_DFF_P_``
+0     ``clk_core`` 501    ``u_lane0/u_patch_buffer.next_pixels[18]$_DFF_PN0_``    ``u_lane0/u_patch_buffer.pixels[19]$_DFF_PN0_``
+1     ``clk_core`` 501    ``u_lane0/u_patch_buffer.pixels[33]$_DFF_PN0_``         ``u_lane0/u_patch_buffer.next_pixels[3]$_DFF_PN0_``
+2     ``clk_core`` 501    ``u_lane0/u_patch_buffer.pixels[1]$_DFF_PN0_``          ``u_lane0/u_interpolator.numerator_x[32]$_DFF_PN0_``
+3     ``clk_core`` 501    ``u_lane0/u_interpolator.numerator_y[35]$_DFF_PN0_``    ``u_lane0/u_interpolator.divisor[38]$_DFF_PN0_``
+4     ``clk_core`` 501    ``u_lane1/u_patch_buffer.next_pixels[18]$_DFF_PN0_``    ``u_lane1/u_patch_buffer.pixels[19]$_DFF_PN0_``
+5     ``clk_core`` 501    ``u_lane1/u_patch_buffer.pixels[33]$_DFF_PN0_``         ``u_lane1/u_patch_buffer.next_pixels[3]$_DFF_PN0_``
+6     ``clk_core`` 501    ``u_lane1/u_patch_buffer.pixels[1]$_DFF_PN0_``          ``u_lane1/u_interpolator.numerator_x[32]$_DFF_PN0_``
+7     ``clk_core`` 501    ``u_lane1/u_interpolator.numerator_y[35]$_DFF_PN0_``    ``u_lane1/u_interpolator.divisor[38]$_DFF_PN0_``
+8     ``clk_core`` 501    ``u_lane2/u_patch_buffer.next_pixels[18]$_DFF_PN0_``    ``u_lane2/u_patch_buffer.pixels[19]$_DFF_PN0_``
+9     ``clk_core`` 501    ``u_lane2/u_patch_buffer.pixels[33]$_DFF_PN0_``         ``u_lane2/u_patch_buffer.next_pixels[3]$_DFF_PN0_``
+10    ``clk_core`` 501    ``u_lane2/u_patch_buffer.pixels[1]$_DFF_PN0_``          ``u_lane2/u_interpolator.numerator_x[32]$_DFF_PN0_``
+11    ``clk_core`` 501    ``u_lane2/u_interpolator.numerator_y[35]$_DFF_PN0_``    ``u_lane2/u_interpolator.divisor[38]$_DFF_PN0_``
+12    ``clk_core`` 501    ``u_lane3/u_patch_buffer.next_pixels[18]$_DFF_PN0_``    ``u_lane3/u_patch_buffer.pixels[19]$_DFF_PN0_``
+13    ``clk_core`` 501    ``u_lane3/u_patch_buffer.pixels[33]$_DFF_PN0_``         ``u_lane3/u_patch_buffer.next_pixels[3]$_DFF_PN0_``
+14    ``clk_core`` 501    ``u_lane3/u_patch_buffer.pixels[1]$_DFF_PN0_``          ``u_lane3/u_interpolator.numerator_x[32]$_DFF_PN0_``
+15    ``clk_core`` 501    ``u_lane3/u_interpolator.numerator_y[35]$_DFF_PN0_``    ``u_lane3/u_interpolator.divisor[38]$_DFF_PN0_``
+16    ``clk_core`` 541    ``u_dispatcher.pixels_q[80]$_DFF_PP0_``                 ``u_input_stage.g_slice[2].beat_q[40]$_DFF_PP0_``
+17    ``clk_core`` 541    ``u_tag_fifo.g_entry[3].entry_q[25]$_DFF_PP0_``         ``u_tag_fifo.g_entry[7].entry_q[28]$_DFF_PP0_``
+18    ``clk_core`` 542    ``u_mbist.background_q$_DFFE_PP0P_``                    ``u_tag_fifo.g_entry[4].entry_q[19]$_DFF_PP0_``
+19    ``clk_reg``  119    ``u_reg_port.u_framing_sync.stage1[1]$_DFF_P_``         ``u_template_bus.hold_data_q[0]$_DFF_P_``
 ===== ============ ====== ======================================================= =======================================================
 
-The chains hold 9,752 flip-flops, 2,004 in each lane and 1,736 in the top. A
-full load takes 540 shift cycles, 21.60 us at 40 ns. The pin position of every
+The chains hold 9,759 flip-flops, 2,004 in each lane and 1,743 in the top. A
+full load takes 542 shift cycles, 21.68 us at 40 ns. The pin position of every
 ``scan_in`` and ``scan_out`` bit is in the abstract, within the test group of
 section 1.2.
 
@@ -489,7 +483,7 @@ section 1.2.
 
 Every clock gate is an ``sg13g2_slgcp_1`` whose test enable ``SCE`` is driven
 by ``scan_en``. There are 29 in the top and 30 in each lane, 149 in all (final
-netlists of run 015). In shift every gate is held open. In func and mbist each
+netlists of run 034). In shift every gate is held open. In func and mbist each
 gate follows its functional enable, and so it would in a capture cycle with
 ``scan_en`` at 0.
 
@@ -498,7 +492,7 @@ gate follows its functional enable, and so it would in a capture cycle with
 
 Func, mbist and shift are timed, in the sign-off run of each level at the
 slow, typical and fast corners and in the flat timing at the slow and fast
-corners (run 020). The scan simulation shifts every chain on the final
+corners (run 034). The scan simulation shifts every chain on the final
 netlists. Scan capture was not timed and has no constraint set, and no ATPG
 patterns were generated, so no fault coverage exists.
 
@@ -511,43 +505,42 @@ patterns were generated, so no fault coverage exists.
 The supply enters only through five ``VDD`` and five ``VSS`` taps on
 TopMetal2 at the south edge, each 29 um wide. The chip's core ring must join
 every tap. The taps are listed below with the current that each carries at
-1.25 times the workload's power, from the flat grid analysis of the filled build
-in run 020. The
-hand-off carries it as ``evp_top_taps.csv``.
+1.25 times the workload's power, from the flat grid analysis of the filled
+block in run 034. The hand-off carries it as ``evp_top_taps.csv``.
 
 ====== ====== ========== ========== ======= ========== ======= =========
 Tap    Net    Layer      x0 (um)    y0      x1 (um)    y1      Current
 ====== ====== ========== ========== ======= ========== ======= =========
-VDD_0  VDD    TopMetal2  127.98     0.00    156.98     12.00   19.78 mA
-VDD_1  VDD    TopMetal2  527.98     0.00    556.98     12.00   23.75 mA
-VDD_2  VDD    TopMetal2  927.98     0.00    956.98     12.00   15.84 mA
-VDD_3  VDD    TopMetal2  1,283.18   0.00    1,312.18   12.00   22.38 mA
-VDD_4  VDD    TopMetal2  1,683.18   0.00    1,712.18   12.00   25.31 mA
-VSS_0  VSS    TopMetal2  202.98     0.00    231.98     9.90    23.68 mA
-VSS_1  VSS    TopMetal2  602.98     0.00    631.98     9.90    23.05 mA
-VSS_2  VSS    TopMetal2  1,008.18   0.00    1,037.18   9.90    17.21 mA
-VSS_3  VSS    TopMetal2  1,358.18   0.00    1,387.18   9.90    22.25 mA
-VSS_4  VSS    TopMetal2  1,758.18   0.00    1,787.18   9.90    20.87 mA
+VDD_0  VDD    TopMetal2  127.98     0.00    156.98     12.00   19.53 mA
+VDD_1  VDD    TopMetal2  527.98     0.00    556.98     12.00   23.39 mA
+VDD_2  VDD    TopMetal2  927.98     0.00    956.98     12.00   15.58 mA
+VDD_3  VDD    TopMetal2  1,283.18   0.00    1,312.18   12.00   22.06 mA
+VDD_4  VDD    TopMetal2  1,683.18   0.00    1,712.18   12.00   24.99 mA
+VSS_0  VSS    TopMetal2  202.98     0.00    231.98     9.90    23.35 mA
+VSS_1  VSS    TopMetal2  602.98     0.00    631.98     9.90    22.71 mA
+VSS_2  VSS    TopMetal2  1,008.18   0.00    1,037.18   9.90    16.94 mA
+VSS_3  VSS    TopMetal2  1,358.18   0.00    1,387.18   9.90    21.93 mA
+VSS_4  VSS    TopMetal2  1,758.18   0.00    1,787.18   9.90    20.61 mA
 ====== ====== ========== ========== ======= ========== ======= =========
 
-The block draws 92.5 mW at the workload in the filled block's sign-off run of
-run 020,
-which at 1.25 times and 1.08 V is 107.1 mA per rail. The grid was designed for the
-estimate of 250 mW, which at 1.25 times is 290 mA per rail and 58 mA per tap.
+The block draws 91.2 mW at the workload in the filled block's sign-off run of
+run 034, which at 1.25 times and 1.08 V is 105.6 mA per rail. The grid was
+designed for the estimate of 250 mW, which at 1.25 times is 290 mA per rail
+and 58 mA per tap.
 
 6.2 Drop budget and the ring
 ----------------------------
 
 The static drop limit is 2% of 1.08 V per rail at 1.25 times the power,
 21.6 mV, and it belongs to the block as a whole. The specification splits it
-into 0.75% for the lane and 1.25% for the top. The flat analysis of run 020,
+into 0.75% for the lane and 1.25% for the top. The flat analysis of run 034,
 at 1.25 times the workload's power, gives the drops below.
 
 ======= ================= ================= ================= ============
 Net     Block, worst      Top's own cells   Worst lane        Limit
 ======= ================= ================= ================= ============
-VDD     4.16 mV (0.39%)   2.88 mV           4.16 mV           21.6 mV
-VSS     4.76 mV (0.44%)   3.51 mV           4.76 mV           21.6 mV
+VDD     4.00 mV (0.37%)   2.86 mV           4.00 mV           21.6 mV
+VSS     4.51 mV (0.42%)   3.46 mV           4.51 mV           21.6 mV
 ======= ================= ================= ================= ============
 
 The analysis holds all five taps of a net at one ideal potential, and every
@@ -557,13 +550,14 @@ one potential and carry the tap currents of section 6.1. The drop of the ring
 up to the taps, and any difference between the taps of one net, falls in the
 chip's own budget and adds to the figures above.
 
-The filled block's sign-off run of run 020 reads 0.612% at the workload power on VSS
-(6.61 mV) and 0.553% on VDD, within the top's share of 1.0% at the
-workload. About 4.7 mV of that reading comes from the sign-off solver's mesh,
-which feeds each TopMetal2 strap from its north end only, and not from the
-grid (run 009, and the Farnham-EVP Specification, section 15.8). The sum of
-the two levels' sign-off readings at 1.25 times the workload, 8.23 mV on VDD
-and 8.98 mV on VSS, lies above the flat figures and within the limit.
+The filled block's sign-off run of run 034 reads 0.603% at the workload power
+on VSS (6.51 mV) and 0.545% on VDD (5.89 mV), within the top's share of 1.0%
+at the workload. About 4.7 mV of that reading comes from the sign-off
+solver's mesh, which feeds each TopMetal2 strap from its north end only, and
+not from the grid (run 009, and the Farnham-EVP Specification, section 15.8).
+The sum of the two levels' sign-off readings at 1.25 times the workload,
+8.05 mV on VDD and 8.68 mV on VSS, lies above the flat figures and within the
+limit.
 
 6.3 Current density
 -------------------
@@ -571,35 +565,35 @@ and 8.98 mV on VSS, lies above the flat figures and within the limit.
 The current density limit is 70% of each layer's DCCURRENTDENSITY in the
 kit's technology LEF, with the cut limits read per um^2 of cut. The worst
 density on each layer and via at 1.25 times the workload's power, from the
-flat analysis of run 020, is listed below. The last column gives the share of
+flat analysis of run 034, is listed below. The last column gives the share of
 the 70% limit.
 
 =========== ===== ================= ================= ====== ========================
 Layer       Net   Worst density     70% limit         Share  Where
 =========== ===== ================= ================= ====== ========================
-Metal1      VDD   0.1978 mA/um      0.7000 mA/um      28.3%  ``u_lane3``
-Via1        VSS   0.0074 mA/cut     0.0101 mA/cut     72.8%  ``u_lane3``
-Via2        VSS   0.0074 mA/cut     0.0101 mA/cut     72.8%  ``u_lane3``
-Via3        VSS   0.0074 mA/cut     0.0101 mA/cut     72.8%  ``u_lane3``
-Metal4      VSS   0.0243 mA/um      1.4000 mA/um      1.7%   ``u_lane3``, SRAM pin
-Via4        VSS   0.0074 mA/cut     0.0101 mA/cut     72.8%  ``u_lane3``
-Metal5      VDD   0.0924 mA/um      1.4000 mA/um      6.6%   ``u_lane3``
-TopVia1     VDD   0.0232 mA/cut     0.1729 mA/cut     13.4%  ``u_lane3``
-TopMetal1   VSS   0.6540 mA/um      10.5000 mA/um     6.2%   top, south band
-TopVia2     VSS   0.3434 mA/cut     5.6700 mA/cut     6.1%   top, south band
-TopMetal2   VSS   1.6978 mA/um      11.2000 mA/um     15.2%  top, VSS tap
+Metal1      VDD   0.1766 mA/um      0.7000 mA/um      25.2%  ``u_lane2``
+Via1        VDD   0.0064 mA/cut     0.0101 mA/cut     63.5%  ``u_lane2``
+Via2        VDD   0.0064 mA/cut     0.0101 mA/cut     63.5%  ``u_lane2``
+Via3        VDD   0.0064 mA/cut     0.0101 mA/cut     63.5%  ``u_lane2``
+Metal4      VSS   0.0239 mA/um      1.4000 mA/um      1.7%   ``u_lane3``, SRAM pin
+Via4        VDD   0.0064 mA/cut     0.0101 mA/cut     63.5%  ``u_lane2``
+Metal5      VDD   0.0912 mA/um      1.4000 mA/um      6.5%   ``u_lane3``
+TopVia1     VDD   0.0229 mA/cut     0.1729 mA/cut     13.3%  ``u_lane3``
+TopMetal1   VSS   0.6451 mA/um      10.5000 mA/um     6.1%   top, south band
+TopVia2     VSS   0.3387 mA/cut     5.6700 mA/cut     6.0%   top, south band
+TopMetal2   VSS   1.6746 mA/um      11.2000 mA/um     15.0%  top, VSS tap
 =========== ===== ================= ================= ====== ========================
 
-No segment or via array is over its limit. The highest share, 72.8% on Via1
+No segment or via array is over its limit. The highest share, 63.5% on Via1
 to Via4, lies in the via stacks from the Metal1 rails of a lane.
 
 6.4 Decoupling
 --------------
 
-The block contains no decoupling cells. The final layouts of run 015 hold
+The block contains no decoupling cells. The final layouts of run 034 hold
 none of the kit's ``sg13g2_decap_4`` and ``sg13g2_decap_8``, which the flow
 does not use. The gaps in the rows hold filler cells (``sg13g2_fill_1`` to
-``sg13g2_fill_8``), 29,273 in the top and 22,976 in each lane. Only static
+``sg13g2_fill_8``), 28,314 in the top and 22,112 in each lane. Only static
 drop was analysed, so the block's dynamic drop and any need for decoupling
 on the chip side near the taps are not known.
 
@@ -614,32 +608,30 @@ kit's filler datatype (22) of Activ, GatPoly and Metal1 to Metal5, and
 TopMetal1 and TopMetal2 are not filled. Every fill piece is floating.
 
 The densities of the block with its fill are listed below against the kit's
-rules and the plan's targets. They come from this fill stage run on the
-routed layouts of run 020. The windows are squares of 800 um, 400 um apart,
-clipped at the outline.
+rules and the plan's targets. They come from the fill stage of run 034. The
+windows are squares of 800 um, 400 um apart, clipped at the outline.
 
 =========== ================ =============== ================ =================== ==============================
 Layer       Global min, max  Window min, max Target, global   Block, global       Block, windows
 =========== ================ =============== ================ =================== ==============================
-Activ       35%, 55%         25%, 65%        37% to 50%       38.11%              34.60% to 41.51%
-GatPoly     15%              none            18% minimum      25.36%              22.43% to 27.81%
-Metal1      35%, 60%         25%, 75%        40% to 55%       43.86%              38.15% to 47.51%
-Metal2      35%, 60%         25%, 75%        36.5% to 55%     37.07%              27.97% to 41.36%
-Metal3      35%, 60%         25%, 75%        37% to 55%       37.96%              27.95% to 42.85%
-Metal4      35%, 60%         25%, 75%        40% to 55%       42.59%              33.75% to 47.69%
-Metal5      35%, 60%         25%, 75%        45% to 56%       50.93%              30.50% to 68.35%
-TopMetal1   25%, 70%         none            28% to 65%       30.76% (no fill)    27.58% to 35.85%
+Activ       35%, 55%         25%, 65%        37% to 50%       38.29%              34.71% to 41.66%
+GatPoly     15%              none            18% minimum      25.02%              22.01% to 27.37%
+Metal1      35%, 60%         25%, 75%        40% to 55%       43.73%              37.84% to 47.63%
+Metal2      35%, 60%         25%, 75%        36.5% to 55%     37.41%              27.93% to 41.45%
+Metal3      35%, 60%         25%, 75%        37% to 55%       38.24%              28.22% to 43.03%
+Metal4      35%, 60%         25%, 75%        40% to 55%       42.61%              33.60% to 47.97%
+Metal5      35%, 60%         25%, 75%        45% to 56%       50.84%              29.81% to 67.53%
+TopMetal1   25%, 70%         none            28% to 65%       31.67% (no fill)    28.54% to 37.37%
 TopMetal2   25%, 70%         none            28% to 65%       59.51% (no fill)    59.10% to 59.88%
 =========== ================ =============== ================ =================== ==============================
 
 The sign-off of the filled block runs the kit's density deck on the whole
-block. Run on the filled block of the same layouts, the deck passes all 37 of
-its rules. The lane alone reaches 35.52% on Metal2 and 36.76% on Metal3,
-against its targets of 35.5%, because its SRAMs own Metal1 to Metal4 over a
-third of its area. Fill kept off the nets of the paths near the worst costs
-the block 0.7 to 1.7 points on Metal1 to Metal5 against release 1.2. On the
-block of release 2.0, Metal2 reads 36.98% with fill (run 026), above its
-target of 36.5%, which lies 1.5 points inside the rule.
+block, and the deck passes in run 034. The lane alone reaches 35.98% on
+Metal2 and 37.49% on Metal3, against its targets of 35.5%, because its SRAMs
+own Metal1 to Metal4 over a third of its area. Fill is kept off the nets of
+the paths near the worst slack, which lowers the block's figures. Metal2
+reads 37.41%, above its target of 36.5%, which lies 1.5 points inside the
+rule, and the lowest Metal5 window reads 29.81% against the rule's 25%.
 
 7.1 Keep-offs and markers
 -------------------------
@@ -681,24 +673,27 @@ hand-off's setup views are written with grounded fill and its hold views
 without fill (section 8.2).
 
 The setup slack at the slow corner is listed below without fill, with the
-fill of release 1.2 and with the fill of this stage, both bounded path by
-path on the routed layouts of run 020. Func and mbist time the same paths.
+fill taken as grounded metal and bounded path by path. All three columns come
+from the fill timing of run 034, and func and mbist time the same paths.
 
-======= ======= =========== ============ ============ ============ ============
-Level   Mode    No fill     1.2, fill    1.2, bound   Fill         Bound
-======= ======= =========== ============ ============ ============ ============
-lane    func    +0.610 ns   +0.484 ns    +0.483 ns    +0.596 ns    +0.595 ns
-lane    shift   +18.208 ns  +18.025 ns   +18.024 ns   +18.200 ns   +18.194 ns
-block   func    +0.570 ns   +0.462 ns    +0.452 ns    +0.570 ns    +0.563 ns
-block   shift   +3.475 ns   +3.387 ns    +3.373 ns    +3.464 ns    +3.457 ns
-======= ======= =========== ============ ============ ============ ============
+======= ======= =========== ============ ============
+Level   Mode    No fill     Fill         Bound
+======= ======= =========== ============ ============
+lane    func    +0.756 ns   +0.731 ns    +0.728 ns
+lane    shift   +18.241 ns  +18.239 ns   +18.236 ns
+block   func    +0.746 ns   +0.731 ns    +0.725 ns
+block   shift   +3.026 ns   +3.037 ns    +3.025 ns
+======= ======= =========== ============ ============
 
-Grounded fill therefore costs the block 7 ps in func and 18 ps in shift, and
-the lane 15 ps and 14 ps, within the specification's 30 ps. The largest
-clock arrival move at the slow corner is 11.1 ps in the block (16.8 ps with
-the fill of release 1.2), at ``core_idle_q`` of the top, and 5.1 ps in the
-lane. Hold at the fast corner is bounded by +0.047 ns in the block and
-+0.010 ns in the lane, against +0.051 ns and +0.011 ns without fill.
+Grounded fill therefore costs the block 21 ps in func and 1 ps in shift, and
+the lane 28 ps and 5 ps, within the specification's 30 ps. The largest clock
+arrival move at the slow corner is 11.5 ps in the block and 7.3 ps in the
+lane, both at the read data register of a lane's SRAM
+(``u_sram0.read_data[40]``). Hold at the fast corner is bounded by +0.018 ns
+in the block and +0.028 ns in the lane, against +0.020 ns and +0.030 ns
+without fill. At the fast corner, where the specification sets no limit on
+the cost, grounded fill takes 0.167 ns from the block's worst func path, from
+the core reset synchronizer to ``evt_valid``, which keeps +3.299 ns.
 
 8 Hand-off
 ==========
@@ -722,15 +717,14 @@ The SRAMs' fast view is characterized at -55 C.
 8.2 Files
 ---------
 
-``make fill-handoff`` writes the hand-off set of release 2.0 into one folder
+``make fill-handoff`` writes the hand-off set of release 3.0 into one folder
 (``build/handoff_fill``) with a manifest, from the fill stage and the sign-off
-runs of the filled levels. It holds the files of the release 1.2 set and the
-spare-cell map of each level, and stops if a file that it names is missing.
+runs of the filled levels, and stops if a file that it names is missing.
 ``make handoff`` still writes the set of release 1.0 without fill. The files
-are listed below. Each parasitics file and timing view comes twice, as
-section 7.2 describes: ``no_fill`` parasitics and ``hold`` views without fill,
-and ``grounded_fill`` parasitics and ``setup`` views with the fill taken as
-grounded metal.
+of the set, the spare-cell map of each level among them, are listed below.
+Each parasitics file and timing view comes twice, as section 7.2 describes:
+``no_fill`` parasitics and ``hold`` views without fill, and ``grounded_fill``
+parasitics and ``setup`` views with the fill taken as grounded metal.
 
 ===================================================== ============================================ ================
 File                                                  Content                                      Corner, mode
@@ -765,8 +759,8 @@ File                                                  Content                   
 ===================================================== ============================================ ================
 
 The views are written without the clock arrival move of section 7.2, so the
-chip's timing of the block should keep 16.8 ps of margin at the slow corner
-and 6.3 ps at the fast one on both checks. The typical corner's views have no
+chip's timing of the block should keep 11.5 ps of margin at the slow corner
+and 4.0 ps at the fast one on both checks. The typical corner's views have no
 bound of their own.
 
 Each timing model serves its own mode at its own corner, with the constraints
@@ -798,8 +792,8 @@ view and top model against the netlists at the slow corner.
 The chip's floorplan, routing and timing need the abstract, the constraints
 and the models of the top, and its layout merge needs ``evp_top.gds``. The
 lane's files serve a timing run of the block with its lanes as netlists, as
-the flat timing of run 020 did. That run reads
-``evp_top.v`` and ``evp_lane.v``, the top's parasitics for the top, and the
+the flat timing of run 034 does. That run reads ``evp_top.v`` and
+``evp_lane.v``, the top's parasitics for the top, and the
 lane's parasitics once for each lane by its instance path (``read_spef -path
 u_lane0`` to ``u_lane3``), with the constraints of the mode and the kit's cell
 and SRAM Liberty of the corner.
@@ -807,17 +801,17 @@ and SRAM Liberty of the corner.
 8.3 Open items
 --------------
 
-The following were not checked or stay open at run 028.
+The following were not checked or stay open at run 034.
 
 * The top's timing models read the ``clk_reg`` port slacks at the slow corner
-  up to 27 ps better than the netlists, beyond the 20 ps allowed (section
-  2.1). The set's other checks pass.
-* Clock arrivals move by up to 9.4 ps at the slow corner with grounded fill
+  better than the netlists by more than the 20 ps allowed (section 2.1). The
+  figure of release 3.0 is in the README.
+* Clock arrivals move by up to 11.5 ps at the slow corner with grounded fill
   in the block and 7.3 ps in the lane. Each path's bound takes the moves at
   its own launch and capture pins off (section 7.2).
 * A floating fill piece between two signal wires couples them, which neither
   bound covers, and the typical corner has no bound.
-* Grounded fill costs the block's worst setup path 29 ps and the lane's
+* Grounded fill costs the block's worst setup path 21 ps and the lane's
   28 ps, within the 30 ps that the plan allows.
 * Only static drop was analysed. No dynamic drop figure exists.
 * The top's own drop in its sign-off run holds about 4.7 mV from the sign-off
@@ -834,78 +828,36 @@ The following were not checked or stay open at run 028.
   while both streams are held quiet (section 4.2).
 * The lane's worst hold at the fast corner is +0.029 ns, and +0.028 ns with
   the lane's own clock arrival moves under fill. The block's flat hold at the
-  fast corner is +0.016 ns, on a candidate input against its port budget
-  (run 026).
+  fast corner is +0.020 ns, on a candidate input against its port budget
+  (run 034).
 * The testbench lifts ``test_mode`` for 1 ns inside the power-up reset,
   because the simulator applies an asynchronous reset only on a falling edge
   (run 007). A gate-level simulation of the chip that starts from a random
   state may need the same.
 
-9 Release 2.1
+9 Release 3.0
 =============
 
-Release 2.1 adds ``ERROR.UNMAPPED`` (bit 1 of ``ERROR``, interface sections
-5.1 and 5.5) to release 2.0's top in its metal layers alone. The lane, the
-outline, the pins, the placement, the clock tree and every layer below
-Metal1 are those of release 2.0. The host's template loading of section 4.1
-may also read bit 1 of ``ERROR`` after the load, and clear it by writing 1 to
-bit 1.
+Release 3.0 lays the top out from its RTL, which holds release 2.1's
+``ERROR.UNMAPPED`` (bit 1 of ``ERROR``, Farnham-EVP Interface Specification,
+sections 5.1 and 5.5) and the core reset taken at a clock edge (Farnham-EVP
+Specification, section 2.3). The lane is that of release 2.0. The top's
+outline and pins are placed by the floorplan script of the earlier releases,
+and the pin positions of section 1.2 are those of run 034. The host's
+template loading of section 4.1 may also read bit 1 of ``ERROR`` after the
+load, and clear it by writing 1 to bit 1.
 
-9.1 Changed masks
------------------
+``cand_ready``, ``evt_valid``, ``mbist_done`` and ``mbist_fail`` fall with
+``rst_core_n``, as before. The ``clk_core`` logic behind them runs on to its
+reset edge, two to three cycles later (section 3.1), and is cleared just after
+it. In those cycles the input stage may take in the beat that the sender
+holds, and the reset then discards it. Until the reset edge the block still
+samples ``cand_valid`` and ``evt_ready`` while ``cand_ready`` and
+``evt_valid`` read 0, so the chip's candidate source must not make
+``cand_valid`` depend combinationally on ``cand_ready``, nor its event sink
+``evt_ready`` on ``evt_valid`` (Farnham-EVP Interface Specification,
+sections 2 and 3).
 
-The filled GDS of both releases were compared layer by layer (run 031). The
-changed mask layers are listed below. Every other layer, Activ and GatPoly
-fill, contacts, wells and implants included, is equal, as are TopVia2 and
-TopMetal2.
-
-============ ================================================================
-Layer        Change
-============ ================================================================
-Metal1       wiring of the changed nets, and 167 fill pieces removed
-Via1         vias of the changed nets
-Metal2       wiring, and 103 fill pieces removed
-Via2         vias
-Metal3       wiring, and 153 fill pieces removed
-Via3         vias
-Metal4       wiring, and 105 fill pieces removed
-Via4         vias
-Metal5       wiring, and 28 fill pieces removed
-TopVia1      vias of two rerouted nets
-TopMetal1    wiring of two rerouted nets
-============ ================================================================
-
-The changes lie in a strip from the west edge to x = 43 um, between y = 54
-and y = 1,008 um. The fill was not drawn again: release 2.0's fill stands
-but for the pieces within the fill settings' clearance of the 36 changed
-nets, and those nets join the nets kept free.
-
-9.2 Spares, clock and scan
---------------------------
-
-Eleven spares of the top's group 22 carry the flag and its read path
-(specification, section 13.5). The flag's flop ``spare_22_00`` is clocked by
-``clknet_leaf_4_clk_reg``, now eight loads, whose slew at the slow corner
-rose from 0.078 to 0.094 ns; the ``clk_reg`` skew is unchanged (run 029). It
-sits on scan chain 19 between ``u_template_bus.state_q[1]`` and
-``state_q[0]``, so that chain holds 119 flip-flops, and the top's 63 unused
-spare flops stay off every chain (section 5.2). Hold on the stitched link at
-the fast corner in shift mode is +0.145 ns.
-
-9.3 Timing and hand-off
------------------------
-
-The block's flat timing is that of release 2.0 (section 2.5) but for the
-``clk_core`` insertion, 2.577 against 2.574 ns at the slow corner, and the
-skew, 0.228 against 0.226 ns. The fill costs the worst setup path 29 ps and
-moves clock arrivals by up to 9.3 ps. The patch's paths have 14.1 ns of
-setup slack or more in func and mbist at the slow corner, and 0.145 ns of
-hold or more at the fast corner.
-
-The hand-off set of release 2.1 (``make eco-handoff``, ``build/handoff_eco``)
-holds the files of section 8.2 for the changed top, and adds both levels'
-final DEFs, whose SHA-256 the manifest lists. The top's spare-cell map marks
-the used spares in its ``used`` column. The top's timing models still read
-the ``clk_reg`` ports up to 27 ps better than the netlists at the slow
-corner; a second attempt by the port net's own wiring missed (run 030), so
-the margin of section 2.1 stands.
+Each level carries 837 spare cells in 31 groups, 62 of them flip-flops, as
+the spare-cell maps of the hand-off set list them. No spare is used, and no
+spare flip-flop is on a scan chain (section 5.2).

@@ -43,6 +43,8 @@ Run  Level and flow state     Stage         WNS (ns)  TNS (ns)   Hold (ns)   Ove
 030  top, clk_reg port net    models        n/a       n/a        n/a         n/a                 0          scratch copies of run 028
 031  top, ECO fill and masks  fill checks   n/a       n/a        n/a         n/a                 n/a        ECO of run 029, filled
 032  all, release 2.1         release       +0.756    0          +0.029      0                   0          as runs 028 and 029
+033  top, reset at an edge    sign-off      +0.746    0          +0.030      0                   0          top 184,940
+034  all, release 3.0         release       +0.746    0          +0.029      0                   0          as run 033
 ===  =======================  ============  ========  =========  ==========  ==================  =========  ======================
 
 The records are listed below.
@@ -114,6 +116,10 @@ The records are listed below.
   and the comparison of both filled GDS layer by layer.
 * ``032-release-2.1.rst``: the clean build of release 2.1, its six sign-off
   runs, the release runs and the hand-off set.
+* ``033-reset-edge.rst``: the core reset taken at a clock edge, the top laid
+  out three times, the fill's Metal5 window and the review's findings.
+* ``034-release-3.0.rst``: the clean build of release 3.0, its four sign-off
+  runs, the own checks and the hand-off set.
 
 ``signoff.csv`` holds the figures of the recorded sign-off runs, and
 ``reports/`` short excerpts of the reports, those of run 018 at its top and
