@@ -211,6 +211,7 @@ module evp_tb;
     if (checks_on && in_reset && !rst_core_n && !test_mode) begin
       if (cand_ready) fail("cand_ready high during core reset");
       if (evt_valid) fail("evt_valid high during core reset");
+      if (mbist_done || mbist_fail) fail("mbist_done or mbist_fail high during core reset");
     end
   end
 
@@ -2274,6 +2275,56 @@ module evp_tb;
     reg_expect(ERROR, 32'h1, 32'h0, "ERROR after the write hold sweep");
   endtask
 
+  // The pin falls between the third and fourth clk_core edges after the write
+  // edge, and the clk_core logic takes the reset at the third edge after the
+  // fall, after the clk_reg edge at E + 80 ns that captures the acknowledge.
+  // The transfer must then end without a second take. A reset taken at the
+  // first or second edge after the fall would clear the acknowledge ahead of
+  // that capture edge, and reg_ack would come only after the retake.
+  localparam real ACK_RESET_FIRST = 3.2;
+  localparam real ACK_RESET_STEP  = 0.3;
+  localparam int  ACK_RESET_STEPS = 3;
+
+  task automatic ack_reset_step(input int step, input real periods, input int addr);
+    longint      take_reg;
+    realtime     write_at;
+    logic [31:0] data;
+    string       where;
+
+    take_reg = latest_phase(reg_cycle + 3);
+    write_at = core_edge_time(core_edge_after(reg_edge_at(take_reg)) + 4);
+    where    = $sformatf("ack reset step %0d, reset %0.1f periods after the write edge", step, periods);
+    fork
+      begin
+        #(write_at + periods * period_ns - $realtime) rst_core_n = 1'b0;
+        #(16.0 * period_ns) rst_core_n = 1'b1;
+      end
+      begin
+        reg_until(take_reg - 2);
+        write_template_word(1'b1, addr);
+      end
+    join
+
+    if (reg_ack_edge > take_reg + 7)
+      fail($sformatf("%s: reg_ack at clk_reg edge E + %0d, the write was taken again", where,
+                     reg_ack_edge - take_reg));
+    reg_rd(ERROR, data);
+    if (data[0] !== 1'b0) fail($sformatf("%s: ERROR.TW_DROPPED %b after its reg_ack", where, data[0]));
+    $display("INFO %s, reg_ack at clk_reg edge E + %0d", where, reg_ack_edge - take_reg);
+  endtask
+
+  task automatic ack_reset_sweep();
+    int words[$];
+
+    swept_state(1'b0, words);
+    for (int step = 0; step < ACK_RESET_STEPS; step++) begin
+      write_template_word(1'b0, words[step % words.size()]);
+      ack_reset_step(step, ACK_RESET_FIRST + ACK_RESET_STEP * step, words[step % words.size()]);
+    end
+    template_zero_score("ack reset steps");
+    reg_expect(ERROR, 32'h1, 32'h0, "ERROR after the ack reset steps");
+  endtask
+
   // In back-to-back traffic each reset waits until four good candidates have
   // been taken since the reset before, and 40 cycles more, so that all four
   // lanes are in their coarse pass and read both SRAMs at every edge. The
@@ -2576,6 +2627,7 @@ module evp_tb;
       "write_edge_reset":  write_edge_sweep(1'b0);
       "write_hold_reset":  write_hold_sweep(1'b0);
       "read_hold_reset":   read_hold_sweep(1'b0);
+      "ack_reset_edge":    ack_reset_sweep();
       "reset_traffic":     run_reset_traffic();
       "backpressure":      run_backpressure();
       "mbist":             run_mbist();

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # quiet_mutants.py
-# Mutants of the quiet window and template acknowledge
+# Mutants of the logic added since the frozen RTL
 # ==============================================================================
 
 import argparse
@@ -12,14 +12,22 @@ import shutil
 import subprocess
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor
 from glob import glob
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-CASES = ["quiet_candidates", "load_lock", "bist_core_reset", "bist_reg_reset",
+# The register cases of ERROR.UNMAPPED take well under a second, so they run
+# first. Its reset cases wait for events without a bound of their own, and a
+# mutant that stops the events would run them to the watchdog, so they come
+# after the window cases, which catch such mutants sooner.
+CASES = ["unmapped",
+         "quiet_candidates", "load_lock", "bist_core_reset", "bist_reg_reset",
          "quiet_events", "quiet_end", "bist_reload", "bist_early_reset", "bist_flag_reset",
-         "template_retake", "template_at_start", "write_edge_reset"]
+         "template_retake", "template_at_start", "write_edge_reset",
+         "unmapped_resets", "write_hold_reset", "read_hold_reset", "ack_reset_edge",
+         "mbist_fault +sram_fault=u_event_buffer.g_half1.u_sram:stuck1:77:13"]
 
 TREE = ["rtl", "tb", "model", "tests", "designs"]
 
@@ -36,14 +44,50 @@ RUN_SECONDS = 300
 # Each mutant replaces one snippet, which must occur exactly once in its file.
 # Neighbour lines are part of a snippet only where a port connection is
 # repeated in another instance.
-TOP_INPUT_STOP  = "    .cand_ready         (cand_ready),\n    .streams_stop       (streams_stop),"
+TOP_INPUT_STOP  = "    .cand_ready         (input_ready),\n    .streams_stop       (streams_stop),"
 TOP_BUFFER_STOP = "    .evt_ready        (evt_ready),\n    .streams_stop     (streams_stop),"
+
+PORT = "rtl/top/evp_reg_port.sv"
+TOP  = "rtl/top/evp_top.sv"
+
+UNMAPPED_DECODE = ("assign unmapped_access = register_access & (reg_addr[15:11] != 5'd0) & "
+                   "(reg_addr[15:2] != 14'h2000);")
+UNMAPPED_SET     = "end else if (unmapped_access) begin"
+UNMAPPED_CLEAR   = "end else if (error_write & unmapped_bit) begin"
+UNMAPPED_RESET   = "if (!rst_n) begin\n      unmapped_error_q <= 1'b0;"
+UNMAPPED_CLEARED = "unmapped_bit) begin\n      unmapped_error_q <= 1'b0;"
+ERROR_READ       = "ADDR_ERROR:   read_value = {30'd0, unmapped_error_q, tw_dropped_error_q};"
+
+RESET_COPIES = "core_reset_copy_q <= {5{core_edge_rst_n}};"
+EDGE_SYNC    = "  evp_sync u_core_reset_edge_sync (\n    .clk      (clk_core),\n    .rst_n    (1'b1),"
+BIST_OUTPUTS = "    .mbist_done       (bist_done),\n    .mbist_fail       (bist_fail),"
 
 
 def connection(name, file, snippet, signal):
     return [
         (f"{name}_0", file, snippet, snippet.replace(f"({signal})", "(1'b0)")),
         (f"{name}_1", file, snippet, snippet.replace(f"({signal})", "(1'b1)")),
+    ]
+
+
+def decode(name, replacement):
+    return (name, PORT, UNMAPPED_DECODE, f"assign unmapped_access = {replacement};")
+
+
+def error_read(name, replacement):
+    return (name, PORT, ERROR_READ, f"ADDR_ERROR:   read_value = {replacement};")
+
+
+def copies(name, replacement):
+    return (name, TOP, RESET_COPIES, f"core_reset_copy_q <= {replacement};")
+
+
+def pin_gate(name, port, inner):
+    line = f"assign {port} = {inner} & core_pin_rst_n;"
+    return [
+        (f"{name}_open", TOP, line, f"assign {port} = {inner};"),
+        (f"{name}_inverted", TOP, line, f"assign {port} = {inner} & ~core_pin_rst_n;"),
+        (f"{name}_edge", TOP, line, f"assign {port} = {inner} & core_edge_rst_n;"),
     ]
 
 
@@ -151,6 +195,55 @@ MUTANTS = [
     ("rp_set_not_lock", "rtl/top/evp_reg_port.sv",
      "end else if (start_rise | load_lock) begin", "end else if (start_rise | ~load_lock) begin"),
 
+    # ERROR.UNMAPPED decode
+    decode("ua_0", "1'b0"),
+    decode("ua_1", "1'b1"),
+    decode("ua_no_access", "(reg_addr[15:11] != 5'd0) & (reg_addr[15:2] != 14'h2000)"),
+    decode("ua_no_template", "register_access & (reg_addr[15:2] != 14'h2000)"),
+    decode("ua_no_registers", "register_access & (reg_addr[15:11] != 5'd0)"),
+    decode("ua_template_inverted",
+           "register_access & (reg_addr[15:11] == 5'd0) & (reg_addr[15:2] != 14'h2000)"),
+    decode("ua_registers_inverted",
+           "register_access & (reg_addr[15:11] != 5'd0) & (reg_addr[15:2] == 14'h2000)"),
+    decode("ua_template_wide",
+           "register_access & (reg_addr[15:12] != 4'd0) & (reg_addr[15:2] != 14'h2000)"),
+    decode("ua_template_narrow",
+           "register_access & (reg_addr[15:10] != 6'd0) & (reg_addr[15:2] != 14'h2000)"),
+    decode("ua_registers_wide",
+           "register_access & (reg_addr[15:11] != 5'd0) & (reg_addr[15:3] != 13'h1000)"),
+    decode("ua_registers_narrow",
+           "register_access & (reg_addr[15:11] != 5'd0) & (reg_addr[15:1] != 15'h4000)"),
+    decode("ua_registers_moved",
+           "register_access & (reg_addr[15:11] != 5'd0) & (reg_addr[15:2] != 14'h2001)"),
+    decode("ua_or", "register_access & ((reg_addr[15:11] != 5'd0) | (reg_addr[15:2] != 14'h2000))"),
+    decode("ua_reads_only",
+           "register_access & ~reg_write & (reg_addr[15:11] != 5'd0) & (reg_addr[15:2] != 14'h2000)"),
+    decode("ua_writes_only",
+           "register_access & reg_write & (reg_addr[15:11] != 5'd0) & (reg_addr[15:2] != 14'h2000)"),
+
+    # ERROR.UNMAPPED flag
+    ("uq_reset_1", PORT, UNMAPPED_RESET, "if (!rst_n) begin\n      unmapped_error_q <= 1'b1;"),
+    ("uq_reset_lost", PORT, UNMAPPED_RESET, "if (1'b0) begin\n      unmapped_error_q <= 1'b0;"),
+    ("uq_set_never", PORT, UNMAPPED_SET, "end else if (1'b0) begin"),
+    ("uq_set_always", PORT, UNMAPPED_SET, "end else if (1'b1) begin"),
+    ("uq_set_inverted", PORT, UNMAPPED_SET, "end else if (~unmapped_access) begin"),
+    ("uq_set_value_0", PORT, "unmapped_error_q <= 1'b1;", "unmapped_error_q <= 1'b0;"),
+    ("uq_clear_never", PORT, UNMAPPED_CLEAR, "end else if (1'b0) begin"),
+    ("uq_clear_any_error_write", PORT, UNMAPPED_CLEAR, "end else if (error_write) begin"),
+    ("uq_clear_any_bit_1", PORT, UNMAPPED_CLEAR, "end else if (unmapped_bit) begin"),
+    ("uq_clear_bit_0", PORT, UNMAPPED_CLEAR, "end else if (error_write & write_bit) begin"),
+    ("uq_clear_bit_inverted", PORT, UNMAPPED_CLEAR, "end else if (error_write & ~unmapped_bit) begin"),
+    ("uq_clear_or", PORT, UNMAPPED_CLEAR, "end else if (error_write | unmapped_bit) begin"),
+    ("uq_clear_value_1", PORT, UNMAPPED_CLEARED, "unmapped_bit) begin\n      unmapped_error_q <= 1'b1;"),
+
+    # ERROR read value
+    error_read("rd_release", "{31'd0, tw_dropped_error_q}"),
+    error_read("rd_swapped", "{30'd0, tw_dropped_error_q, unmapped_error_q}"),
+    error_read("rd_bit1_1", "{30'd0, 1'b1, tw_dropped_error_q}"),
+    error_read("rd_bit1_0", "{30'd0, 1'b0, tw_dropped_error_q}"),
+    error_read("rd_bit0_unmapped", "{30'd0, unmapped_error_q, unmapped_error_q}"),
+    error_read("rd_bit2", "{29'd0, unmapped_error_q, unmapped_error_q, tw_dropped_error_q}"),
+
     # template crossing
     ("tb_apply_no_quiet", "rtl/top/evp_template_bus.sv",
      "assign apply = take & ~run_sync & block_idle & ~bist_quiet;",
@@ -204,15 +297,40 @@ MUTANTS = [
                 "streams_quiet"),
     *connection("top_bist_quiet", "rtl/top/evp_top.sv", "    .bist_quiet      (streams_quiet),",
                 "streams_quiet"),
+    ("top_bit_0", TOP, ".unmapped_bit      (reg_wdata[1]),", ".unmapped_bit      (1'b0),"),
+    ("top_bit_1", TOP, ".unmapped_bit      (reg_wdata[1]),", ".unmapped_bit      (1'b1),"),
+    ("top_bit_wdata_0", TOP, ".unmapped_bit      (reg_wdata[1]),", ".unmapped_bit      (reg_wdata[0]),"),
+    ("top_bit_wdata_2", TOP, ".unmapped_bit      (reg_wdata[1]),", ".unmapped_bit      (reg_wdata[2]),"),
+    *connection("top_core_done", TOP, "    .core_mbist_done   (bist_done),", "bist_done"),
+    *connection("top_core_fail", TOP, "    .core_mbist_fail   (bist_fail),", "bist_fail"),
+    ("top_bist_swapped", TOP, BIST_OUTPUTS,
+     "    .mbist_done       (bist_fail),\n    .mbist_fail       (bist_done),"),
+
+    # core reset taken at a clock edge
+    copies("rc_copies_never", "'1"),
+    copies("rc_copies_pin", "{5{core_pin_rst_n}}"),
+    copies("rc_copies_top_never", "{{4{core_edge_rst_n}}, 1'b1}"),
+    copies("rc_copies_lanes_never", "{{4{1'b1}}, core_edge_rst_n}"),
+    *connection("rc_edge_in", TOP, "    .data_in  (rst_core_n),", "rst_core_n"),
+    ("rc_edge_cleared", TOP, EDGE_SYNC,
+     "  evp_sync #(.RESET(1'b1)) u_core_reset_edge_sync (\n    .clk      (clk_core),\n"
+     "    .rst_n    (rst_core_n),"),
+    *pin_gate("rc_cand_ready", "cand_ready", "input_ready"),
+    *pin_gate("rc_evt_valid", "evt_valid", "buffer_valid"),
+    *pin_gate("rc_mbist_done", "mbist_done", "bist_done"),
+    *pin_gate("rc_mbist_fail", "mbist_fail", "bist_fail"),
 ]
 
 # Added lines that carry no logic of their own: declarations, block frames,
-# the reset branch headers (their values are mutated), the synchronizer's
-# clock, reset and output pins, and the BIST controller's two outputs at the
-# top, which the mutants of their drivers cover.
+# the reset branch headers (their values are mutated), the synchronizers'
+# clock, reset and output pins, and the outputs at the top that only feed
+# logic with mutants of its own (the BIST controller's two streams outputs,
+# the input stage's ready and the event buffer's valid ahead of their pin
+# gates).
 UNMUTATED = re.compile(r"^((input|output)\s+logic\b|logic\b|always_ff\b|begin$|end$|end else begin$|"
-                       r"if \(!rst(_core)?_n\) begin$|\);$|\.(clk|rst_n|data_out)\s*\(|"
-                       r"\.streams_quiet\s+\(streams_quiet\),$)")
+                       r"if \(!rst(_core)?_n\) begin$|\);$|\.(clk|rst_n|rst_n_out|data_out)\s*\(|"
+                       r"\.streams_quiet\s+\(streams_quiet\),$|\.cand_ready\s+\(input_ready\),$|"
+                       r"\.evt_valid\s+\(buffer_valid\),$)")
 
 # ------------------------------------------------------------------------------
 # Helpers
@@ -242,6 +360,32 @@ def git(*arguments):
     return result
 
 
+def simulation_only(lines):
+    """Indexes of the lines that synthesis never reads, directives included."""
+    # Assertions and their helpers inside `ifndef SYNTHESIS are not logic of
+    # the block, so they need no mutant. The blocks are found by position,
+    # with nesting, so that an `else branch counts for the right side.
+    frames = []
+    hidden = set()
+    for index, line in enumerate(lines):
+        words = line.split()
+        directive = words[0] if words else ""
+        name = words[1] if len(words) > 1 else ""
+        if directive in ("`ifdef", "`ifndef"):
+            frames.append([directive == "`ifndef", name == "SYNTHESIS"])
+        elif directive == "`elsif" and frames:
+            frames[-1] = [False, name == "SYNTHESIS"]
+        elif directive == "`else" and frames:
+            if any(negated and synthesis for negated, synthesis in frames):
+                hidden.add(index)
+            frames[-1][0] = not frames[-1][0]
+        if any(negated and synthesis for negated, synthesis in frames):
+            hidden.add(index)
+        if directive == "`endif" and frames:
+            frames.pop()
+    return hidden
+
+
 def added_lines(reference):
     """Lines of logic in rtl/ that the frozen RTL at the reference commit lacks."""
     if git("cat-file", "-e", f"{reference}^{{commit}}").returncode != 0:
@@ -262,10 +406,14 @@ def added_lines(reference):
                 sys.exit(f"mutants: cannot read {name} at {reference}:\n{shown.stderr}")
             before = shown.stdout.splitlines()
         after = path.read_text().splitlines()
-        for line in difflib.unified_diff(before, after, lineterm="", n=0):
-            if line.startswith("+") and not line.startswith("+++"):
-                text = line[1:].strip()
-                if text and not text.startswith("//"):
+        hidden = simulation_only(after)
+        matcher = difflib.SequenceMatcher(None, before, after)
+        for tag, _start, _end, first, last in matcher.get_opcodes():
+            if tag not in ("replace", "insert"):
+                continue
+            for index in range(first, last):
+                text = after[index].strip()
+                if text and not text.startswith("//") and index not in hidden:
                     lines.setdefault(name, []).append(text)
     return lines
 
@@ -324,8 +472,9 @@ def build(tree, objects, jobs):
 
 
 def run_case(tree, binary, case, logs):
-    output = logs / f"{case}.log"
-    code = run([str(binary), "+verilator+seed+1", f"+test={case}", "+period_ns=8.51"],
+    test, *plusargs = case.split()
+    output = logs / f"{test}.log"
+    code = run([str(binary), "+verilator+seed+1", f"+test={test}", *plusargs, "+period_ns=8.51"],
                tree, output, RUN_SECONDS)
     text = output.read_text(errors="replace")
     passed = code == 0 and "BENCH PASS" in text
@@ -336,18 +485,51 @@ def run_case(tree, binary, case, logs):
     return passed, reason
 
 
+def try_mutant(work, base, mutant, cases, jobs):
+    """Result row of one mutant, or an error that stops the run."""
+    name, file, find, replace = mutant
+    start = time.time()
+    tree = work / "mutants" / name
+    shutil.rmtree(tree, ignore_errors=True)
+    shutil.copytree(base, tree, ignore=shutil.ignore_patterns("obj"))
+    source = tree / file
+    text = source.read_text()
+    if text.count(find) != 1 or find == replace:
+        return None, 0, f"mutants: {name}: the snippet occurs {text.count(find)} times in {file}"
+    source.write_text(text.replace(find, replace))
+    line = text[:text.index(find)].count("\n") + 1
+    objects = work / "obj" / name
+    binary = build(tree, objects, jobs)
+    if binary is None:
+        return None, 0, f"mutants: {name} does not build, see {objects}"
+    caught_by, reason = "", ""
+    for case in cases:
+        passed, reason = run_case(tree, binary, case, objects)
+        if not passed:
+            caught_by = case.split()[0]
+            break
+    status = "caught" if caught_by else "survived"
+    location = f"{Path(file).name}:{line}"
+    shutil.rmtree(tree, ignore_errors=True)
+    for item in objects.glob("*"):
+        if item.suffix not in (".log",):
+            item.unlink() if item.is_file() else shutil.rmtree(item)
+    return (name, location, status, caught_by, reason), time.time() - start, ""
+
+
 # ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Mutants of the quiet window and template acknowledge")
+    parser = argparse.ArgumentParser(description="Mutants of the logic added since the frozen RTL")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "quiet_mutants")
     parser.add_argument("--reference", default=REFERENCE, help="commit of the frozen RTL")
     parser.add_argument("--cases", default=",".join(CASES))
     parser.add_argument("--only", default="", help="comma list of mutant names")
-    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--jobs", type=int, default=4, help="compile jobs of one build")
+    parser.add_argument("--parallel", type=int, default=3, help="mutants built and run at a time")
     options = parser.parse_args()
 
     cases = [case for case in options.cases.split(",") if case]
@@ -385,39 +567,18 @@ def main():
             return 1
     log(f"base: {len(cases)} cases pass ({time.time() - start:.0f} s)")
 
+    # mutants, a few at a time, logged in list order
     results = []
-    for name, file, find, replace in mutants:
-        start = time.time()
-        tree = work / "mutants" / name
-        shutil.rmtree(tree, ignore_errors=True)
-        shutil.copytree(base, tree, ignore=shutil.ignore_patterns("obj"))
-        source = tree / file
-        text = source.read_text()
-        if text.count(find) != 1 or find == replace:
-            log(f"mutants: {name}: the snippet occurs {text.count(find)} times in {file}")
-            return 1
-        source.write_text(text.replace(find, replace))
-        line = text[:text.index(find)].count("\n") + 1
-        objects = work / "obj" / name
-        binary = build(tree, objects, options.jobs)
-        if binary is None:
-            log(f"mutants: {name} does not build, see {objects}")
-            return 1
-        caught_by, reason = "", ""
-        for case in cases:
-            passed, reason = run_case(tree, binary, case, objects)
-            if not passed:
-                caught_by = case
-                break
-        status = "caught" if caught_by else "survived"
-        location = f"{Path(file).name}:{line}"
-        results.append((name, location, status, caught_by, reason))
-        log(f"{name:22s} {location:26s} {status:9s} {caught_by:18s} "
-            f"{time.time() - start:4.0f} s  {reason[:110]}")
-        shutil.rmtree(tree, ignore_errors=True)
-        for item in objects.glob("*"):
-            if item.suffix not in (".log",):
-                item.unlink() if item.is_file() else shutil.rmtree(item)
+    with ThreadPoolExecutor(max_workers=options.parallel) as pool:
+        rows = pool.map(lambda mutant: try_mutant(work, base, mutant, cases, options.jobs), mutants)
+        for result, seconds, error in rows:
+            if error:
+                log(error)
+                pool.shutdown(cancel_futures=True)
+                return 1
+            name, location, status, caught_by, reason = result
+            log(f"{name:24s} {location:26s} {status:9s} {caught_by:18s} {seconds:4.0f} s  {reason[:110]}")
+            results.append(result)
 
     survivors = [r for r in results if r[2] == "survived"]
     summary = work / "mutants.txt"
