@@ -1,14 +1,14 @@
 # ==============================================================================
 # quiet.mk
-# Mutants and proof of the BIST quiet window
+# Post-freeze mutants and the BIST quiet window proof
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
-# Mutants of the quiet window and the template acknowledge
+# Mutants of the logic added since the freeze
 # ------------------------------------------------------------------------------
 
 # Every line of logic added to the RTL since the frozen RTL must have a mutant,
-# and every mutant must fail a run of the window's cases. The bad input keeps
+# and every mutant must fail a run of the listed cases. The bad input keeps
 # only one case, under which a mutant of the lock's flip-flop survives, so the
 # script must end with status 1.
 QUIET_MUTANTS      ?= build/quiet_mutants
