@@ -707,8 +707,10 @@ cells. They are answered in release 2.1.
        moving the ``clk_core`` trunk or breaking the antenna rule (run 030).
        The pending row carries the figures and the plan for a third attempt.
      - ``make eco-handoff`` (the top models against the netlists)
-     - open: 21 to 27 ps better at the slow corner; the tried rules 40 to
-       57 ps, TopMetal1 15 to 20 ps with an antenna ratio of 790
+     - open at release 2.1: 21 to 27 ps better at the slow corner; the tried
+       rules 40 to 57 ps, TopMetal1 15 to 20 ps with an antenna ratio of 790.
+       Release 3.0's top, laid out again with the same scripts and no change
+       aimed at K9, reads at most 14 ps better (run 034), so the check passes
    * - L2
      - The README's picture shows the lanes as closed boxes and the arm
        under its fill, so neither the lanes' SRAMs nor the arm's cells can

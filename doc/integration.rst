@@ -113,14 +113,14 @@ false and leave them unbounded.
 Either clock may be stopped while no reset, template transfer or BIST run is
 in progress.
 
-Inside the block the ``clk_reg`` pin's net runs about 740 um up the west
-channel to the root of the block's ``clk_reg`` tree. A timing model of the
-block holds the pin as a lumped capacitance, so the top's models time
-``clk_reg`` about 25 ps later than the netlists do at the slow corner (run
-028): setup at the ``clk_reg`` inputs and hold at the ``clk_reg`` outputs
-read up to 27 ps better through the models. The chip's timing of those ports
-through the models should keep that margin, or read the netlists and
-parasitics of the set (section 8).
+Inside the block the ``clk_reg`` pin's net runs up the west channel to the
+root of the block's ``clk_reg`` tree. A timing model of the block holds the
+pin as a lumped capacitance, so the top's models read setup at the
+``clk_reg`` inputs and hold at the ``clk_reg`` outputs up to 14 ps better
+than the netlists at the slow corner (run 034), within the 20 ps that the
+models may read better. The chip's timing of those ports through the models
+should keep that margin, or read the netlists and parasitics of the set
+(section 8).
 
 The block was timed with a setup uncertainty of 0.26 ns, a hold uncertainty
 of 50 ps and derates of 5% late and 5% early on cells and nets, in every mode.
@@ -803,9 +803,11 @@ and SRAM Liberty of the corner.
 
 The following were not checked or stay open at run 034.
 
-* The top's timing models read the ``clk_reg`` port slacks at the slow corner
-  better than the netlists by more than the 20 ps allowed (section 2.1). The
-  figure of release 3.0 is in the README.
+* The set's constraints, read with the grounded-fill parasitics in shift mode
+  at the slow corner, give the block's worst setup 12 ps below the flat
+  timing with fill (3.025 against 3.037 ns, on ``reg_addr[11]``), where the
+  hand-off check allows 10 ps. The budgets are resolved against registers
+  chosen without fill. The chip should keep 12 ps of margin on those paths.
 * Clock arrivals move by up to 11.5 ps at the slow corner with grounded fill
   in the block and 7.3 ps in the lane. Each path's bound takes the moves at
   its own launch and capture pins off (section 7.2).
