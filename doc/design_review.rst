@@ -862,8 +862,11 @@ proofs on copies. They are answered in release 3.0.
      - reading
      - changed
 
-Not shown, and answered by the documents: a receiver whose ``evt_ready``
-follows ``evt_valid`` combinationally would bring the pin's moment back into
-the event buffer, since ``evt_valid`` now falls with the pin while the logic
-runs to its reset edge; the interface specification (section 3) rules such a
-receiver out, as it rules out a ``cand_valid`` that follows ``cand_ready``.
+Not a fault: a receiver whose ``evt_ready`` follows ``evt_valid``
+combinationally brings the pin's moment into the event buffer's offer
+register, since ``evt_valid`` falls with the pin while the logic runs to its
+reset edge. From there it reaches the read pointer and the event SRAMs' read
+port, which the reset edge clears or leaves unread, and the block's idle
+state only through two more registers, so a template write that it could
+decide is taken at or after the reset edge. The interface specification
+(section 3) allows such a receiver.

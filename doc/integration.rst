@@ -854,11 +854,9 @@ load, and clear it by writing 1 to bit 1.
 reset edge, two to three cycles later (section 3.1), and is cleared just after
 it. In those cycles the input stage may take in the beat that the sender
 holds, and the reset then discards it. Until the reset edge the block still
-samples ``cand_valid`` and ``evt_ready`` while ``cand_ready`` and
-``evt_valid`` read 0, so the chip's candidate source must not make
-``cand_valid`` depend combinationally on ``cand_ready``, nor its event sink
-``evt_ready`` on ``evt_valid`` (Farnham-EVP Interface Specification,
-sections 2 and 3).
+samples ``cand_valid`` while ``cand_ready`` reads 0, so the chip's candidate
+source must not make ``cand_valid`` depend combinationally on ``cand_ready``
+(Farnham-EVP Interface Specification, section 2).
 
 Each level carries 837 spare cells in 31 groups, 62 of them flip-flops, as
 the spare-cell maps of the hand-off set list them. No spare is used, and no

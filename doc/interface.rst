@@ -83,10 +83,8 @@ and ``evt_ready`` are both 1. Once ``evt_valid`` is 1 it stays 1 and
 ``clk_core`` reset, at which the event is lost. From the start of a BIST run
 until the next ``clk_core`` reset no new event is offered (section 7.1).
 ``evt_data`` is defined only while ``evt_valid`` is 1.
-``evt_valid`` does not depend combinationally on ``evt_ready``, and
-``evt_ready`` must not depend combinationally on ``evt_valid``, because
-``evt_valid`` falls at once when ``rst_core_n`` falls while the block samples
-``evt_ready`` until its reset edge.
+``evt_valid`` does not depend combinationally on ``evt_ready``, so
+``evt_ready`` may depend on ``evt_valid``.
 
 Events leave in the order in which their candidates were accepted, and a
 dropped candidate gives no event. The receiver may hold ``evt_ready`` low for
