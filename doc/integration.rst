@@ -722,41 +722,44 @@ The SRAMs' fast view is characterized at -55 C.
 runs of the filled levels, and stops if a file that it names is missing.
 ``make handoff`` still writes the set of release 1.0 without fill. The files
 of the set, the spare-cell map of each level among them, are listed below.
-Each parasitics file and timing view comes twice, as section 7.2 describes:
-``no_fill`` parasitics and ``hold`` views without fill, and ``grounded_fill``
-parasitics and ``setup`` views with the fill taken as grounded metal.
+Each parasitics file, constraint file and timing view comes twice, as section
+7.2 describes: ``no_fill`` parasitics and ``hold`` constraints and views
+without fill, and ``grounded_fill`` parasitics and ``setup`` constraints and
+views with the fill taken as grounded metal. The constraints of each kind
+count the port budgets from the register nearest the mean clock arrival on
+its own parasitics, as the flat timing with and without fill does.
 
-===================================================== ============================================ ================
-File                                                  Content                                      Corner, mode
-===================================================== ============================================ ================
-``evp_top.gds``                                       layout of the whole block with its fill,     none
-                                                      the filled lanes and the SRAM macros
-``evp_top.lef``                                       abstract of the block (section 1)            none
-``evp_top.v``                                         netlist of the top, with the lanes as        none
-                                                      instances of ``evp_lane``
-``evp_top_{slow,typ,fast}_{no_fill,grounded_fill}``   parasitics of the top (``.spef``)            one corner each
-``evp_top_{func,shift,mbist}_{slow,typ,fast}.sdc``    constraints of each mode at each corner,     mode and corner
-                                                      every value resolved, each read alone
-``evp_top_{func,shift}_{slow,typ,fast}_{setup,hold}`` timing model of the block (``.lib``)         mode and corner
-``evp_lane.gds``                                      layout of the lane with its fill             none
-``evp_lane.lef``                                      abstract of the lane                         none
-``evp_lane.v``                                        netlist of the lane                          none
-``evp_lane_{slow,typ,fast}_{no_fill,grounded_fill}``  parasitics of the lane (``.spef``)           one corner each
-``evp_lane_{slow,typ,fast}_{setup,hold}``             timing view of the lane (``.lib``), from     one corner each,
-                                                      its functional constraints                   func
-``evp_top_taps.csv``                                  tap map of section 6.1                       1.25 times the
-                                                                                                   workload power
-``evp_{top,lane}_spares.tsv``                         spare cells of each level as routed, by      none
-                                                      instance, cell, level, location and group
-``reports/``                                          sign-off reports of both filled levels,      none
-                                                      the density reports of the fill, the flat
-                                                      timing with and without fill and its
-                                                      bounds, the flat grid analysis with its
-                                                      drop map, the TopMetal2 spacing and
-                                                      channel checks
-``MANIFEST.txt``                                      every file with its kind, mode, corner,      none
-                                                      size, checksum and source, and the commit
-===================================================== ============================================ ================
+=============================================================== ============================================ ================
+File                                                            Content                                      Corner, mode
+=============================================================== ============================================ ================
+``evp_top.gds``                                                 layout of the whole block with its fill,     none
+                                                                the filled lanes and the SRAM macros
+``evp_top.lef``                                                 abstract of the block (section 1)            none
+``evp_top.v``                                                   netlist of the top, with the lanes as        none
+                                                                instances of ``evp_lane``
+``evp_top_{slow,typ,fast}_{no_fill,grounded_fill}``             parasitics of the top (``.spef``)            one corner each
+``evp_top_{func,shift,mbist}_{slow,typ,fast}_{setup,hold}.sdc`` constraints of each mode at each corner,     mode and corner
+                                                                every value resolved, each read alone
+``evp_top_{func,shift}_{slow,typ,fast}_{setup,hold}``           timing model of the block (``.lib``)         mode and corner
+``evp_lane.gds``                                                layout of the lane with its fill             none
+``evp_lane.lef``                                                abstract of the lane                         none
+``evp_lane.v``                                                  netlist of the lane                          none
+``evp_lane_{slow,typ,fast}_{no_fill,grounded_fill}``            parasitics of the lane (``.spef``)           one corner each
+``evp_lane_{slow,typ,fast}_{setup,hold}``                       timing view of the lane (``.lib``), from     one corner each,
+                                                                its functional constraints                   func
+``evp_top_taps.csv``                                            tap map of section 6.1                       1.25 times the
+                                                                                                             workload power
+``evp_{top,lane}_spares.tsv``                                   spare cells of each level as routed, by      none
+                                                                instance, cell, level, location and group
+``reports/``                                                    sign-off reports of both filled levels,      none
+                                                                the density reports of the fill, the flat
+                                                                timing with and without fill and its
+                                                                bounds, the flat grid analysis with its
+                                                                drop map, the TopMetal2 spacing and
+                                                                channel checks
+``MANIFEST.txt``                                                every file with its kind, mode, corner,      none
+                                                                size, checksum and source, and the commit
+=============================================================== ============================================ ================
 
 The views are written without the clock arrival move of section 7.2, so the
 chip's timing of the block should keep 11.5 ps of margin at the slow corner

@@ -64,15 +64,16 @@ FILL_HANDOFF_INPUTS = $(TOP_FILL)/evp_top.gds $(LANE_FILL)/evp_lane.gds \
 # parasitics (setup). Each folder holds a copy of the top's netlist. The
 # parasitics and netlists are marked old, so that no rule of the fill stage
 # or the top's flow is started from here.
-# $(call fill_views,FOLDER,TOP_PARASITICS,LANE_PARASITICS,OLD)
+# $(call fill_views,FOLDER,TOP_PARASITICS,LANE_PARASITICS)
 fill_views = $(MAKE) --no-print-directory THREADS=$(HANDOFF_THREADS) PNR="$(PNR) -threads $(HANDOFF_THREADS)" \
     TOP=$(1) TOP_SIGNOFF=$(2) LANE_SIGNOFF=$(3) \
-    $(addprefix -o ,$(1)/final/evp_top.v $(LANE)/final/evp_lane.v $(FILL_HANDOFF_SPEF) $(4)) mode-views-top
+    $(addprefix -o ,$(1)/final/evp_top.v $(LANE)/final/evp_lane.v $(FILL_HANDOFF_SPEF)) mode-views-top
 
-# One constraint file per mode and corner serves both views. It is resolved
-# on the parasitics without fill, as sign-off reads the block, and copied
-# into the setup folder before its models are written.
-FILL_SETUP_SDC = $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(FILL_VIEWS)/setup/views/evp_top_$(mode)_$(corner).sdc))
+# Each kind of view has its own constraints, resolved on the parasitics that
+# its models are written from. Every budget's reference register is then the
+# one that the flat timing with or without fill takes, and a register picked
+# without fill can sit on a deeper branch, whose late arrival under the
+# derates differs from the mean by more than its midpoint does.
 
 # Lane views from the lane's own netlist, constraints and parasitics, one
 # corner a session.
@@ -114,12 +115,11 @@ fill-handoff-set: fill-handoff-spares
 	    || { echo "fill-handoff: the fill misses a density target"; exit 1; }
 	$(if $(filter $(FILL_GRID),$(FILL_HANDOFF_GRID)),,@echo "fill-handoff: $(FILL_GRID) holds no tap map, the grid reports come from $(GRID_BUILD)")
 
-	@rm -rf $(FILL_VIEWS) && mkdir -p $(FILL_VIEWS)/hold/final $(FILL_VIEWS)/setup/final $(FILL_VIEWS)/setup/views $(FILL_VIEWS)/setup/logs
+	@rm -rf $(FILL_VIEWS) && mkdir -p $(FILL_VIEWS)/hold/final $(FILL_VIEWS)/setup/final
 	cp $(TOP)/final/evp_top.v $(FILL_VIEWS)/hold/final/
 	cp $(TOP)/final/evp_top.v $(FILL_VIEWS)/setup/final/
 	$(call fill_views,$(FILL_VIEWS)/hold,$(FILL_SIGNOFF_TOP),$(FILL_SIGNOFF_LANE))
-	cp $(subst /setup/,/hold/,$(FILL_SETUP_SDC)) $(FILL_VIEWS)/setup/views/
-	$(call fill_views,$(FILL_VIEWS)/setup,$(TOP_FILL),$(LANE_FILL),$(FILL_SETUP_SDC))
+	$(call fill_views,$(FILL_VIEWS)/setup,$(TOP_FILL),$(LANE_FILL))
 	$(MAKE) --no-print-directory $(FILL_LANE_VIEWS)
 
 	@rm -rf $(FILL_HANDOFF) && mkdir -p $(FILL_HANDOFF)/reports
@@ -133,9 +133,9 @@ fill-handoff-set: fill-handoff-spares
 	    cp $(LANE_FILL)/parasitics/$$rc.spef $(FILL_HANDOFF)/evp_lane_$${corner}_grounded_fill.spef; \
 	    cp $(FILL_VIEWS)/lane/evp_lane_$${corner}_setup.lib $(FILL_VIEWS)/lane/evp_lane_$${corner}_hold.lib $(FILL_HANDOFF)/; \
 	done
-	cp $(subst /setup/,/hold/,$(FILL_SETUP_SDC)) $(FILL_HANDOFF)/
 	for check in setup hold; do for mode in $(TOP_MODES); do for corner in $(TOP_CORNERS); do \
 	    views=$(FILL_VIEWS)/$$check/views; name=evp_top_$${mode}_$$corner; \
+	    cp $$views/$$name.sdc $(FILL_HANDOFF)/$${name}_$$check.sdc; \
 	    if [ $$mode = mbist ] && sed 's/evp_top_mbist_/evp_top_func_/' $$views/$$name.lib \
 	        | cmp -s - $$views/evp_top_func_$$corner.lib; then continue; fi; \
 	    sed "2s/^library ($$name) {$$/library ($${name}_$$check) {/" $$views/$$name.lib > $(FILL_HANDOFF)/$${name}_$$check.lib; \
@@ -172,9 +172,9 @@ fill-handoff-set: fill-handoff-spares
 
 # The release checks run again by sub-make, once for each kind of view, each
 # on a folder of links that gives the set's files the names those checks
-# read. Setup runs read the grounded-fill parasitics and setup models against
-# the flat timing with fill, hold runs the parasitics without fill and hold
-# models against the flat timing without fill. Each run compares both worst
+# read. Setup runs read the grounded-fill parasitics, setup constraints and
+# setup models against the flat timing with fill, hold runs their hold
+# counterparts against the flat timing without fill. Each run compares both worst
 # slacks, and the one that its views serve is the figure that counts for the
 # chip.
 FILL_PARASITICS_setup := grounded_fill
@@ -197,8 +197,10 @@ fill-handoff-links:
 	@test -s $(FILL_HANDOFF)/MANIFEST.txt || { echo "fill-handoff: $(FILL_HANDOFF) holds no set, run make fill-handoff-set"; exit 1; }
 	@for check in setup hold; do \
 	    folder=$(FILL_HANDOFF_CHECK)/$$check/set; rm -rf $$folder && mkdir -p $$folder; \
-	    for file in evp_top.v evp_lane.v $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),evp_top_$(mode)_$(corner).sdc)); do \
+	    for file in evp_top.v evp_lane.v; do \
 	        ln -s $(abspath $(FILL_HANDOFF))/$$file $$folder/$$file; done; \
+	    for file in $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),evp_top_$(mode)_$(corner))); do \
+	        ln -s $(abspath $(FILL_HANDOFF))/$${file}_$$check.sdc $$folder/$$file.sdc; done; \
 	    for corner in $(TOP_CORNERS); do \
 	        case $$check in setup) kind=$(FILL_PARASITICS_setup);; hold) kind=$(FILL_PARASITICS_hold);; esac; \
 	        for level in top lane; do \

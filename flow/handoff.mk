@@ -72,11 +72,8 @@ handoff: check-ir-flat check-density
 # slack must equal the flat timing's within the tolerance. The typical corner
 # has no flat run of its own in flat.mk, so it is timed here the same way.
 # The hand-off constraints of each mode and corner are resolved as the flat
-# timing resolves them, each at its one corner. The filled set's constraints
-# are resolved without fill, so that one file serves its setup and hold
-# views, and a reference register's arrival then moves by its own share of
-# the fill's clock move against the flat timing with fill; the tolerance is
-# 10 ps.
+# timing resolves them, each at its one corner, and the filled set's setup
+# and hold constraints each on the parasitics of their own views.
 HANDOFF_TIMER        ?= sta -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
 HANDOFF_TOLERANCE_NS ?= 0.010
 HANDOFF_CORNERS      := $(foreach corner,$(TOP_CORNERS),$(TOP_RC_CORNER_$(corner)))

@@ -84,10 +84,14 @@ def main():
         for check in ('setup', 'hold'):
             entries.append((f'evp_lane_{short}_{check}.lib', f'{check} view', 'func', full,
                             f'{args.lane_views}/evp_lane_{short}_{check}.lib'))
-    for mode in args.modes:
-        for short, full in corners.items():
-            entries.append((f'evp_top_{mode}_{short}.sdc', 'constraints', mode, full,
-                            f'{args.views}/evp_top_{mode}_{short}.sdc (resolved at {full})'))
+    constraints = [('', args.views, '')]
+    if filled:
+        constraints = [('_setup', args.setup_views, ' with grounded fill'), ('_hold', args.views, ' without fill')]
+    for suffix, views, parasitics in constraints:
+        for mode in args.modes:
+            for short, full in corners.items():
+                entries.append((f'evp_top_{mode}_{short}{suffix}.sdc', 'constraints', mode, full,
+                                f'{views}/evp_top_{mode}_{short}.sdc (resolved at {full}{parasitics})'))
 
     # A mode whose model equals the functional one at every corner is left out
     models = [('', 'timing model', args.views)]
@@ -143,9 +147,9 @@ def main():
         lines += [
             'Both GDS hold the metal and Activ fill. The parasitics come twice by corner: CORNER_no_fill',
             'is the sign-off extraction, which reads no fill, and CORNER_grounded_fill the same extraction',
-            'of the DEF with the metal fill as one grounded net. Setup views and models (_setup) are',
-            'written from the grounded-fill parasitics and hold views and models (_hold) from those',
-            'without fill, each model library named after its file.',
+            'of the DEF with the metal fill as one grounded net. Setup constraints, views and models',
+            '(_setup) are written from the grounded-fill parasitics and hold constraints, views and',
+            'models (_hold) from those without fill, each model library named after its file.',
             'Each lane instance (u_lane0 to u_lane3) takes evp_lane_CORNER_*.spef by read_spef -path.',
             '',
         ]
