@@ -19,14 +19,14 @@ from its RTL, which holds the sticky flag ``ERROR.UNMAPPED`` and the core
 reset taken at a clock edge, around four placements of the lane of release
 2.0. Both levels carry spare cells, every layer lies inside the outlines, and
 the fill keeps the timing margin. Every figure below names the run it comes
-from, run 034 for the layout of release 3.0. A figure of an earlier run
+from, run 035 for the layout of release 3.0. A figure of an earlier run
 belongs to the unchanged lane or has not been measured again on release 3.0.
 
 1.1 Outline and orientation
 ---------------------------
 
 The outline is 1,910.40 x 2,222.64 um (4,246,131 um^2), with its origin at the
-lower left corner (run 034). The block is placed at R0, as built, with the
+lower left corner (run 035). The block is placed at R0, as built, with the
 supply taps facing the chip's core ring on the south side. Every side and
 position in this document is given for that orientation.
 
@@ -42,7 +42,7 @@ layer of both levels, routed and filled, against the outline (run 023).
 
 Every signal pin sits on the outline and is reached from outside it. The pins
 are grouped by interface as listed below. Positions are pin centers in um,
-along the edge named (run 034). The position of each single pin is in the
+along the edge named (run 035). The position of each single pin is in the
 abstract.
 
 ======================== ======================================== ====== ========================== ===========================
@@ -117,7 +117,7 @@ Inside the block the ``clk_reg`` pin's net runs up the west channel to the
 root of the block's ``clk_reg`` tree. A timing model of the block holds the
 pin as a lumped capacitance, so the top's models read setup at the
 ``clk_reg`` inputs and hold at the ``clk_reg`` outputs up to 14 ps better
-than the netlists at the slow corner (run 034), within the 20 ps that the
+than the netlists at the slow corner (run 035), within the 20 ps that the
 models may read better. The chip's timing of those ports through the models
 should keep that margin, or read the netlists and parasitics of the set
 (section 8).
@@ -128,7 +128,7 @@ of 50 ps and derates of 5% late and 5% early on cells and nets, in every mode.
 2.2 Insertion delay and skew
 ----------------------------
 
-The flat timing of run 034 times the top with its four lanes as netlists, on
+The flat timing of run 035 times the top with its four lanes as netlists, on
 the sign-off parasitics of both levels. It takes the arrival of the rising
 edge at each of the 9,640 ``clk_core`` flip-flops (1,624 of the top's own and
 2,004 in each lane), midway between early and late, measured from the
@@ -159,7 +159,7 @@ port budgets.
 
 Inside the block every SRAM clock pin is driven through its own buffers ahead
 of the flip-flops of its level, so that the SRAM inputs meet their hold time
-without delay cells. At the slow corner the flat timing of run 034 reads each
+without delay cells. At the slow corner the flat timing of run 035 reads each
 lane SRAM 0.861 to 0.865 ns ahead of the mean arrival at its lane's
 flip-flops, and the event SRAMs 0.871 ns ahead of the top's, against the
 range of 0.7 to 1.0 ns of the Farnham-EVP Specification, section 14.3. At the
@@ -205,10 +205,11 @@ block was timed with each input driven by ``sg13g2_buf_4`` (the clocks by
 The mean arrivals from which the budgets count are listed below, over every
 register of the block that the clock reaches, with the sign-off parasitics
 and the lanes as netlists, at each corner alone (the release 2.0 layout of
-run 028). The hand-off set holds the constraints of each mode once for each
-corner, and each file names one register per clock as the reference, the one
-whose arrival lies nearest the mean at that corner, as the flat timing takes
-it. The sign-off runs read a mode's constraints with the three corners loaded
+run 028). The hand-off set holds the constraints of each mode at each
+corner twice, for the setup views and for the hold views (section 8.2), and
+each file names one register per clock as the reference, the one whose
+arrival lies nearest the mean at that corner on the parasitics of its views,
+as the flat timing takes it. The sign-off runs read a mode's constraints with the three corners loaded
 and take the register nearest the mean at every corner.
 
 ============ ============ ============ ============
@@ -219,7 +220,7 @@ Clock        Slow         Typical      Fast
 ============ ============ ============ ============
 
 The candidate bus's registers in the input stage sit behind the stage's clock
-gates and are reached late. At the fast corner the sign-off of run 034 finds
+gates and are reached late. At the fast corner the sign-off of run 035 finds
 the top's latest port register among them
 (``u_input_stage.g_slice[1].beat_q[10]`` at 1.071 ns against the top's mean
 of 1.040 ns), and the worst hold path of the block is a candidate input
@@ -230,7 +231,7 @@ budget of 0 ns after the mean arrival.
 2.5 Timing results
 ------------------
 
-The worst slack of the flat timing of run 034, with the lanes as netlists, is
+The worst slack of the flat timing of run 035, with the lanes as netlists, is
 listed below for each mode and corner, without fill and with the fill taken
 as grounded metal. The bounds of the filled block take the clock arrival
 moves between the two runs at each path's own launch and capture pins off
@@ -407,7 +408,7 @@ Interface Specification, section 7.1.
 A ``clk_core`` reset during a run ends it just after the reset edge, leaves the
 SRAM contents undefined and clears both outputs, and the templates must then be reloaded. A
 ``clk_reg`` reset during a run does not affect it. A pin held high through a
-reset starts no run. The check of the final netlists of run 034 runs the BIST
+reset starts no run. The check of the final netlists of run 035 runs the BIST
 in 10,267 cycles, and all ten SRAMs pass.
 
 5 Test
@@ -444,8 +445,8 @@ through the lanes, four to a lane, so that chain i is chain i mod 4 of lane
 i div 4 (``u_lane0`` to ``u_lane3``), and chains 16 to 19 hold the top's own
 flip-flops. The chains are listed below with their lengths and with the
 flip-flops next to their input and output pins, as traced in the final
-netlists of run 034. No chain inverts, and the 62 spare flip-flops of each
-level are on none (section 9). The scan simulation of run 034 shifts every
+netlists of run 035. No chain inverts, and the 62 spare flip-flops of each
+level are on none (section 9). The scan simulation of run 035 shifts every
 chain with exactly these lengths.
 
 ===== ============ ====== ======================================================= =======================================================
@@ -483,7 +484,7 @@ section 1.2.
 
 Every clock gate is an ``sg13g2_slgcp_1`` whose test enable ``SCE`` is driven
 by ``scan_en``. There are 29 in the top and 30 in each lane, 149 in all (final
-netlists of run 034). In shift every gate is held open. In func and mbist each
+netlists of run 035). In shift every gate is held open. In func and mbist each
 gate follows its functional enable, and so it would in a capture cycle with
 ``scan_en`` at 0.
 
@@ -492,7 +493,7 @@ gate follows its functional enable, and so it would in a capture cycle with
 
 Func, mbist and shift are timed, in the sign-off run of each level at the
 slow, typical and fast corners and in the flat timing at the slow and fast
-corners (run 034). The scan simulation shifts every chain on the final
+corners (run 035). The scan simulation shifts every chain on the final
 netlists. Scan capture was not timed and has no constraint set, and no ATPG
 patterns were generated, so no fault coverage exists.
 
@@ -506,7 +507,7 @@ The supply enters only through five ``VDD`` and five ``VSS`` taps on
 TopMetal2 at the south edge, each 29 um wide. The chip's core ring must join
 every tap. The taps are listed below with the current that each carries at
 1.25 times the workload's power, from the flat grid analysis of the filled
-block in run 034. The hand-off carries it as ``evp_top_taps.csv``.
+block in run 035. The hand-off carries it as ``evp_top_taps.csv``.
 
 ====== ====== ========== ========== ======= ========== ======= =========
 Tap    Net    Layer      x0 (um)    y0      x1 (um)    y1      Current
@@ -524,7 +525,7 @@ VSS_4  VSS    TopMetal2  1,758.18   0.00    1,787.18   9.90    20.61 mA
 ====== ====== ========== ========== ======= ========== ======= =========
 
 The block draws 91.2 mW at the workload in the filled block's sign-off run of
-run 034, which at 1.25 times and 1.08 V is 105.6 mA per rail. The grid was
+run 035, which at 1.25 times and 1.08 V is 105.6 mA per rail. The grid was
 designed for the estimate of 250 mW, which at 1.25 times is 290 mA per rail
 and 58 mA per tap.
 
@@ -533,7 +534,7 @@ and 58 mA per tap.
 
 The static drop limit is 2% of 1.08 V per rail at 1.25 times the power,
 21.6 mV, and it belongs to the block as a whole. The specification splits it
-into 0.75% for the lane and 1.25% for the top. The flat analysis of run 034,
+into 0.75% for the lane and 1.25% for the top. The flat analysis of run 035,
 at 1.25 times the workload's power, gives the drops below.
 
 ======= ================= ================= ================= ============
@@ -550,7 +551,7 @@ one potential and carry the tap currents of section 6.1. The drop of the ring
 up to the taps, and any difference between the taps of one net, falls in the
 chip's own budget and adds to the figures above.
 
-The filled block's sign-off run of run 034 reads 0.603% at the workload power
+The filled block's sign-off run of run 035 reads 0.603% at the workload power
 on VSS (6.51 mV) and 0.545% on VDD (5.89 mV), within the top's share of 1.0%
 at the workload. About 4.7 mV of that reading comes from the sign-off
 solver's mesh, which feeds each TopMetal2 strap from its north end only, and
@@ -565,7 +566,7 @@ limit.
 The current density limit is 70% of each layer's DCCURRENTDENSITY in the
 kit's technology LEF, with the cut limits read per um^2 of cut. The worst
 density on each layer and via at 1.25 times the workload's power, from the
-flat analysis of run 034, is listed below. The last column gives the share of
+flat analysis of run 035, is listed below. The last column gives the share of
 the 70% limit.
 
 =========== ===== ================= ================= ====== ========================
@@ -590,7 +591,7 @@ to Via4, lies in the via stacks from the Metal1 rails of a lane.
 6.4 Decoupling
 --------------
 
-The block contains no decoupling cells. The final layouts of run 034 hold
+The block contains no decoupling cells. The final layouts of run 035 hold
 none of the kit's ``sg13g2_decap_4`` and ``sg13g2_decap_8``, which the flow
 does not use. The gaps in the rows hold filler cells (``sg13g2_fill_1`` to
 ``sg13g2_fill_8``), 28,314 in the top and 22,112 in each lane. Only static
@@ -608,7 +609,7 @@ kit's filler datatype (22) of Activ, GatPoly and Metal1 to Metal5, and
 TopMetal1 and TopMetal2 are not filled. Every fill piece is floating.
 
 The densities of the block with its fill are listed below against the kit's
-rules and the plan's targets. They come from the fill stage of run 034. The
+rules and the plan's targets. They come from the fill stage of run 035. The
 windows are squares of 800 um, 400 um apart, clipped at the outline.
 
 =========== ================ =============== ================ =================== ==============================
@@ -626,7 +627,7 @@ TopMetal2   25%, 70%         none            28% to 65%       59.51% (no fill)  
 =========== ================ =============== ================ =================== ==============================
 
 The sign-off of the filled block runs the kit's density deck on the whole
-block, and the deck passes in run 034. The lane alone reaches 35.98% on
+block, and the deck passes in run 035. The lane alone reaches 35.98% on
 Metal2 and 37.49% on Metal3, against its targets of 35.5%, because its SRAMs
 own Metal1 to Metal4 over a third of its area. Fill is kept off the nets of
 the paths near the worst slack, which lowers the block's figures. Metal2
@@ -669,12 +670,12 @@ states: setup with the fill taken as grounded metal, hold without fill, each
 path less the clock arrival moves at its own launch and capture pins. The
 lane is timed alone (``make fill-lane-timing``) and the block flat (``make
 fill-clock-arrivals``), in every mode at the slow and fast corners. The
-hand-off's setup views are written with grounded fill and its hold views
-without fill (section 8.2).
+hand-off's setup views and constraints are written with grounded fill and
+its hold views and constraints without fill (section 8.2).
 
 The setup slack at the slow corner is listed below without fill, with the
 fill taken as grounded metal and bounded path by path. All three columns come
-from the fill timing of run 034, and func and mbist time the same paths.
+from the fill timing of run 035, and func and mbist time the same paths.
 
 ======= ======= =========== ============ ============
 Level   Mode    No fill     Fill         Bound
@@ -795,7 +796,7 @@ view and top model against the netlists at the slow corner.
 The chip's floorplan, routing and timing need the abstract, the constraints
 and the models of the top, and its layout merge needs ``evp_top.gds``. The
 lane's files serve a timing run of the block with its lanes as netlists, as
-the flat timing of run 034 does. That run reads ``evp_top.v`` and
+the flat timing of run 035 does. That run reads ``evp_top.v`` and
 ``evp_lane.v``, the top's parasitics for the top, and the
 lane's parasitics once for each lane by its instance path (``read_spef -path
 u_lane0`` to ``u_lane3``), with the constraints of the mode and the kit's cell
@@ -804,13 +805,8 @@ and SRAM Liberty of the corner.
 8.3 Open items
 --------------
 
-The following were not checked or stay open at run 034.
+The following were not checked or stay open at run 035.
 
-* The set's constraints, read with the grounded-fill parasitics in shift mode
-  at the slow corner, give the block's worst setup 12 ps below the flat
-  timing with fill (3.025 against 3.037 ns, on ``reg_addr[11]``), where the
-  hand-off check allows 10 ps. The budgets are resolved against registers
-  chosen without fill. The chip should keep 12 ps of margin on those paths.
 * Clock arrivals move by up to 11.5 ps at the slow corner with grounded fill
   in the block and 7.3 ps in the lane. Each path's bound takes the moves at
   its own launch and capture pins off (section 7.2).
@@ -834,7 +830,7 @@ The following were not checked or stay open at run 034.
 * The lane's worst hold at the fast corner is +0.029 ns, and +0.028 ns with
   the lane's own clock arrival moves under fill. The block's flat hold at the
   fast corner is +0.020 ns, on a candidate input against its port budget
-  (run 034).
+  (run 035).
 * The testbench lifts ``test_mode`` for 1 ns inside the power-up reset,
   because the simulator applies an asynchronous reset only on a falling edge
   (run 007). A gate-level simulation of the chip that starts from a random
@@ -848,7 +844,7 @@ Release 3.0 lays the top out from its RTL, which holds release 2.1's
 sections 5.1 and 5.5) and the core reset taken at a clock edge (Farnham-EVP
 Specification, section 2.3). The lane is that of release 2.0. The top's
 outline and pins are placed by the floorplan script of the earlier releases,
-and the pin positions of section 1.2 are those of run 034. The host's
+and the pin positions of section 1.2 are those of run 035. The host's
 template loading of section 4.1 may also read bit 1 of ``ERROR`` after the
 load, and clear it by writing 1 to bit 1.
 

@@ -45,6 +45,7 @@ Run  Level and flow state     Stage         WNS (ns)  TNS (ns)   Hold (ns)   Ove
 032  all, release 2.1         release       +0.756    0          +0.029      0                   0          as runs 028 and 029
 033  top, reset at an edge    sign-off      +0.746    0          +0.030      0                   0          top 184,940
 034  all, release 3.0         release       +0.746    0          +0.029      0                   0          as run 033
+035  all, release 3.0 again   release       +0.746    0          +0.029      0                   0          as run 033
 ===  =======================  ============  ========  =========  ==========  ==================  =========  ======================
 
 The records are listed below.
@@ -120,6 +121,9 @@ The records are listed below.
   out three times, the fill's Metal5 window and the review's findings.
 * ``034-release-3.0.rst``: the clean build of release 3.0, its four sign-off
   runs, the own checks and the hand-off set.
+* ``035-release-3.0-signed-off.rst``: the clean build of release 3.0 that
+  passed every own check, the cause of the setup set's 12 ps and its hand-off
+  set with every check passing.
 
 ``signoff.csv`` holds the figures of the recorded sign-off runs, and
 ``reports/`` short excerpts of the reports, those of run 018 at its top and
