@@ -7,6 +7,10 @@
 
 module evp_tb;
 
+  // Multipliers per correlator in the lanes. A run at the smaller size sets
+  // this value and the lanes' together.
+  parameter int LANE_MULTIPLIERS = 8;
+
   localparam logic [15:0] CONTROL = 16'h8000;
   localparam logic [15:0] STATUS  = 16'h8001;
   localparam logic [15:0] ERROR   = 16'h8002;
@@ -593,6 +597,13 @@ module evp_tb;
     $display("FIGURE cycles_per_candidate %0.2f", per_candidate);
     $display("FIGURE lane_cycles_per_candidate %0.2f", lane_cycles);
     $display("FIGURE turnaround_cycles %0.2f", turnaround);
+
+    // The throughput targets hold for eight multipliers per correlator only.
+    // With four, every word takes two cycles and the figures are printed.
+    if (LANE_MULTIPLIERS != 8) begin
+      $display("INFO throughput targets not judged with MULTIPLIERS %0d", LANE_MULTIPLIERS);
+      return;
+    end
     if (per_candidate > 40.0) fail($sformatf("cycles_per_candidate %0.2f over 40", per_candidate));
     if (lane_cycles > 160.0) fail($sformatf("lane_cycles_per_candidate %0.2f over 160", lane_cycles));
     if (turnaround > 7.0) fail($sformatf("turnaround_cycles %0.2f over 7", turnaround));
@@ -2712,6 +2723,7 @@ module evp_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    $display("INFO bench LANE_MULTIPLIERS %0d", LANE_MULTIPLIERS);
     foreach (code_x_seen[c]) begin
       code_x_seen[c] = 1'b0;
       code_y_seen[c] = 1'b0;
