@@ -114,3 +114,40 @@ check-mbist-streams:
 check-mbist-streams-fault: $(STREAMS_BAD_TOP)
 	$(call expect_failure,streams_quiet_off,edge 3: beat transferred,mbist-streams --top-netlist $(STREAMS_BAD_TOP) --work $(NETSIM)/quiet_off)
 	$(call expect_failure,streams_stuck,run 2: mbist_fail 1,mbist-streams --top-netlist '$(NETLIST_TOP)' --fault-stuck u_lane1.u_sram0:300:17)
+
+# ------------------------------------------------------------------------------
+# Top bench with four multipliers per correlator
+# ------------------------------------------------------------------------------
+
+# The sign-off runs the bench with the lanes at their default size. These
+# runs repeat the top's sign-off list with every lane at four multipliers,
+# from X and from a random two-state start.
+MULTIPLIERS_SIM   := poppy sim --seed 7 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+                     --top evp_tb --top evp_tb_multipliers_4 -f {files}
+BENCH_MULTIPLIERS := python3 scripts/bench_multipliers.py --timeout $(SIM_TIMEOUT) \
+                     --start 'x=$(MULTIPLIERS_SIM)' \
+                     --start 'random1=$(MULTIPLIERS_SIM) --two-state=random:1 --two-state-module evp_top'
+MULTIPLIERS_WORK  ?= build/bench_multipliers
+MULTIPLIERS_BAD   ?= $(MULTIPLIERS_WORK)_fault
+
+.PHONY: bench-multipliers bench-multipliers-fault
+
+bench-multipliers:
+	$(BENCH_MULTIPLIERS) --work $(MULTIPLIERS_WORK)
+
+# The bad input takes the second half of a word's pixels from below the first
+# byte, which reads nothing at eight multipliers.
+bench-multipliers-fault:
+	@rm -rf $(MULTIPLIERS_BAD) && mkdir -p $(MULTIPLIERS_BAD)
+	cp -r rtl $(MULTIPLIERS_BAD)/rtl
+	python3 tb/proofs/mutate.py rtl/lane/evp_correlator.sv $(MULTIPLIERS_BAD)/rtl/lane/evp_correlator.sv \
+	    --replace "lane : lane + 4 * int'(half_read);" "lane : lane - 4 * int'(half_read);"
+	@if $(BENCH_MULTIPLIERS) --rtl $(MULTIPLIERS_BAD)/rtl --work $(MULTIPLIERS_BAD)/runs \
+	        > $(MULTIPLIERS_BAD)/check.log 2>&1; then \
+	    echo "bench-multipliers: passed on its bad input"; exit 1; \
+	elif grep -qE 'BENCH FAIL: test=exact_sweep .*event of case' $(MULTIPLIERS_BAD)/check.log; then \
+	    echo "bench-multipliers: failed as expected"; \
+	    grep -E 'BENCH FAIL: test=exact_sweep|runs failed' $(MULTIPLIERS_BAD)/check.log | head -3; \
+	else \
+	    echo "bench-multipliers: failed for another reason"; tail -20 $(MULTIPLIERS_BAD)/check.log; exit 1; \
+	fi
