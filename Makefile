@@ -363,6 +363,7 @@ signoff-checks-fill:
 signoff-checks-proofs:
 	$(MAKE) check-proofs check-proofs-fault
 	$(MAKE) reset-edge-bench reset-edge-bench-fault
+	$(MAKE) bench-multipliers bench-multipliers-fault
 
 include flow/handoff.mk
 include flow/density.mk

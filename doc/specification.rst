@@ -1150,10 +1150,12 @@ enabled registers use a hold multiplexer.
 
 ``MULTIPLIERS`` is a parameter of ``evp_correlator``, passed from ``evp_lane``,
 with the default 8. At 8 each SRAM word is multiplied in one cycle, and at 4
-each word takes two cycles. The RTL builds and simulates at both values, and the
-testbench runs the default. The first synthesis of the lane, at the slow corner
-and 8.51 ns, gave the counts below. Cells exclude the SRAMs, and the area
-includes them.
+each word takes two cycles. The RTL builds and simulates at both values. The
+sign-off runs the testbench at the default, and the top's sign-off runs are
+also run with every lane at 4, where each event and register value is checked
+as at 8 and the throughput targets are not judged. The first synthesis of the
+lane, at the slow corner and 8.51 ns, gave the counts below. Cells exclude the
+SRAMs, and the area includes them.
 
 ============= ======== =========== ============== ==============================
 MULTIPLIERS   Cells    Registers   Area           Lane period

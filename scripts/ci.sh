@@ -32,6 +32,10 @@ step() {
 step lane-function signoff run signoff/evp_lane.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff-lane
 step top-function  signoff run signoff/evp_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff-top
 
+# The top's bench runs with four multipliers per correlator, and their bad input
+step multipliers       make bench-multipliers
+step multipliers-fault make bench-multipliers-fault
+
 # Lock and design of the filled levels, whose bench is the ones above
 step lane-fill-lock signoff run signoff/evp_lane_fill.toml --only lock,design --out build/ci/signoff-lane-fill
 step top-fill-lock  signoff run signoff/evp_top_fill.toml --only lock,design --out build/ci/signoff-top-fill
