@@ -46,6 +46,7 @@ Run  Level and flow state     Stage         WNS (ns)  TNS (ns)   Hold (ns)   Ove
 033  top, reset at an edge    sign-off      +0.746    0          +0.030      0                   0          top 184,940
 034  all, release 3.0         release       +0.746    0          +0.029      0                   0          as run 033
 035  all, release 3.0 again   release       +0.746    0          +0.029      0                   0          as run 033
+036  all, bench at 4 added    sign-off      +0.746    0          +0.029      0                   0          as run 033
 ===  =======================  ============  ========  =========  ==========  ==================  =========  ======================
 
 The records are listed below.
@@ -124,6 +125,9 @@ The records are listed below.
 * ``035-release-3.0-signed-off.rst``: the clean build of release 3.0 that
   passed every own check, the cause of the setup set's 12 ps and its hand-off
   set with every check passing.
+* ``036-multipliers-4.rst``: the bench runs with every lane at four
+  multipliers and their bad input, and a clean build with them among the own
+  checks.
 
 ``signoff.csv`` holds the figures of the recorded sign-off runs, and
 ``reports/`` short excerpts of the reports, those of run 018 at its top and
