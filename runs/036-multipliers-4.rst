@@ -74,10 +74,20 @@ Every own check of the three groups passed and every bad input failed as it
 must (``reports/036/own_checks.txt``), the post-freeze mutants with 134 of
 134 caught among them.
 
+``make fill-handoff`` then ran on this build from 03:32:59 to 04:25:40 UTC
+and ended with exit 0. Every check of the hand-off set passed, and every
+mode and corner of both constraint sets read the flat timing with a
+difference of 0.000 ns, as at run 035.
+
 3. Not run
 ==========
 
-CI ran on commit 9937b67 in a fresh clone with an empty HOME: 15 passed, 0
-failed, in 1,649 s, beside this run's first stages. The ECO of release 2.1
+CI ran in a fresh clone with an empty HOME on commit 9937b67, beside this
+run's first stages (15 passed, 0 failed, 1,649 s), and alone on commit
+49b164b (15 passed, 0 failed, 1,415 s). The two new steps took 47 s and 25 s
+of the second run. That run is over the 20 minutes that CI aims at, since
+the sign-off's two function steps took 662 s and 539 s of it, with their
+mutant draws taking 661 s and 538 s. At run 035 the whole CI took 756 s on
+commit d6fb400, on another machine; the slower draws were not traced. The ECO of release 2.1
 was not run. The README's picture was not drawn again, as the layouts are
 unchanged.
